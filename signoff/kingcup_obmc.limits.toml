@@ -1,0 +1,74 @@
+# Kingcup-OBMC sign-off limits, from the specification.
+# One flat level on ASAP7. Paths and lists that follow the implementation
+# belong in signoff/kingcup_obmc.toml, which includes this file.
+
+kind = "block"
+kit  = "asap7"
+
+# Planned size is about 50,000 placed cells; this ceiling is twice that.
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+# Signal layers M1 to M7, power on M8 and M9.
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M9"
+
+# Macro power taken for the static IR drop analysis.
+[power]
+macro_mw.fakeregfile_64x64 = 1.2
+macro_mw.fakeram7_256x34   = 0.6
+
+# Clocks. Uncertainty holds in every mode; periods are set by mode.
+[[timing.clock]]
+name           = "*"
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name      = "core_clk"
+modes     = ["func"]
+period_ns = 0.941
+
+[[timing.clock]]
+name      = "cfg_clk"
+modes     = ["func"]
+period_ns = 1.882
+
+[[timing.clock]]
+name      = "core_clk"
+modes     = ["shift"]
+period_ns = 10.0
+
+# Port budgets in functional mode, counted from the mean clock arrival at the
+# registers. Each interface's budget holds for both of its directions.
+[[timing.port]]
+name      = "cand_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.376]
+output_ns = [0.0, 0.376]
+
+[[timing.port]]
+name      = "nbr_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name      = "res_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name      = "s_axi_*"
+modes     = ["func"]
+input_ns  = [0.0, 1.035]
+output_ns = [0.0, 1.035]
+
+# Sustained throughput, from the testbench's line 'FIGURE pixels_per_cycle N'
+# in the sustained workload run.
+[[goal]]
+figure = "bench_pixels_per_cycle"
+min    = 32
