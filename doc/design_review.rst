@@ -1,0 +1,186 @@
+==========================
+Kingcup-OBMC design review
+==========================
+
+The architecture plan was reviewed against the requirements before design
+work began. The review worked concrete cases through the plan step by step,
+recomputed its area, timing, clock, power and scan budgets, and kept only
+faults that a failing case shows (DR-1 to DR-14). A second review of the plan
+found five more cases (SR-1 to SR-5). The fixes are part of the Kingcup-OBMC
+specification and the Kingcup-OBMC interface.
+
+The findings are listed below with their severity, the fix and the test or
+run that covers each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Above a 32x32 block lie four inter neighbours, each 8 wide, with one
+       vector and one reference. Forming segments from runs of equal motion
+       blended all 32 columns, while AV1 counts each neighbour and stops after
+       three (columns 0 to 23).
+     - High
+     - Each edge entry carries the neighbour's size, and the sequencer steps
+       by it and counts each inter neighbour.
+     - ``edges``
+   * - DR-2
+     - Back-to-back 16x16 blocks of two candidates. The next block's first word
+       must be addressed before its first beat, but ``cand_block_end`` comes
+       with the last beat, so either wrong words are blended or the port loses
+       two cycles a block (28.4 pixels per cycle).
+     - High
+     - The header carries the candidate count. ``cand_block_end`` is only
+       checked against it and sets ``STATUS.BLOCK_END`` on a mismatch.
+     - ``sustained``, ``errors``
+   * - DR-3
+     - In a 32-wide beat the left predictions of lanes 0 to 15 come from
+       macros of other slices, at least 80 bits whatever the packing.
+     - Medium
+     - A crossbar selected by block width in front of the word register, with
+       the packing that keeps each left prediction in the nearest slice.
+     - first placement: congestion map and timing of the crossbar paths
+   * - DR-4
+     - The candidate budget was taken as 941 - 376 = 565 ps, leaving out the
+       28 ps setup uncertainty.
+     - Low
+     - Port budgets of 537, 443, 488 and 819 ps.
+     - first placement: timing of each port group at SS
+   * - DR-5
+     - The enclosing design stops ``cfg_clk_en`` during reset. The synchronous
+       configuration reset then sees no clock edge, and ``CTRL``, ``LAMBDA``
+       and the AXI response flags stay unknown.
+     - High
+     - ``cfg_clk_en`` keeps alternating through either reset and for three
+       ``cfg_clk`` cycles after ``cfg_rst_n`` rises. Its register has no
+       reset.
+     - ``cfg_reset``, four-state reset simulation
+   * - DR-6
+     - ``LAMBDA`` = 0x02000000 and rate 0x8000 give a rate term of 2^32, which
+       wraps to 0 in a 32-bit seed, so the candidate costs its bare SATD and
+       wins.
+     - High
+     - The rate term is clamped to 0xFFFFFFFF before it seeds the
+       accumulator.
+     - ``saturate``
+   * - DR-7
+     - A core reset with several headers queued and one block half loaded
+       emptied the queues while both senders carried on. From then on each
+       block's candidates were scored against another block's neighbours.
+     - High
+     - A core reset drops all queued headers, words, candidates and results,
+       and both senders and the result consumer restart at a block boundary.
+       A word that arrives with no block waiting sets
+       ``STATUS.ORPHAN_WORD``.
+     - ``core_reset``, ``errors``
+   * - DR-8
+     - A ``LAMBDA`` write during a block of four 16x16 candidates scored the
+       block with two values, and an enable change during a candidate split
+       its beats between two settings.
+     - Medium
+     - ``LAMBDA`` and the enables are copied into the core on each block's
+       first accepted beat. A configuration reset is allowed only while no
+       AXI transaction is outstanding.
+     - ``registers``
+   * - DR-9
+     - Counters on ``cfg_clk`` see every second core edge, so 8x8 candidates
+       accepted every 2 cycles, or results leaving on consecutive cycles after
+       a stall, were miscounted.
+     - Medium
+     - The counters run on ``core_clk``, are cleared by the core reset and are
+       read over the one-period path.
+     - ``registers``
+   * - DR-10
+     - The transpose and column transform hold about 20,000 of 49,000 cells.
+       In a 30 um centre band that is 63% local utilization at synthesis and
+       over 76% after scan and repair, while the bands beside it sit near
+       19%.
+     - High
+     - Bands sized from unit area at no more than 50%, which makes the centre
+       band 50 um tall (40 to 90 um).
+     - first placement: density map and centre-band utilization
+   * - DR-11
+     - 941 - 28 - 85 - 45 = 783 ps per stage left nothing for the 5% derate
+       (about 43 ps) or for skew of up to 80 ps.
+     - Medium
+     - Stages planned at about 690 ps, and 630 ps where a path leaves its
+       slice.
+     - first placement: timing at SS with OCV and uncertainty
+   * - DR-12
+     - The farthest registers are about 300 um of wire from the southwest pin,
+       which costs 300 to 370 ps in LVT against 350 ps (395 to 420 ps against
+       420 ps for ``cfg_clk``). A hand-built trunk with gated branches came to
+       84 ps of skew against 80 ps.
+     - Medium
+     - An M7 trunk with SLVT buffers and a wide-spacing rule, and all gated
+       nets balanced by the tree builder.
+     - clock tree: own skew and insertion script
+   * - DR-13
+     - 16 chains of at most 700 flops hold 11,200 flops, and the registers of
+       the plan come to 11,100 to 11,600.
+     - Medium
+     - 20 chains of at most 650 flops, with the configuration domain's flops
+       on a chain of their own so that no lockup latch is needed.
+     - scan check: chain count and length, and the shift simulation
+   * - DR-14
+     - The 256x34 macro is 42 um tall in a 30 um south band, and beside the
+       west slice's macro pair only 2 to 4 um remained for the sequencer and
+       header queue.
+     - Medium
+     - A region 45 um tall at the west end for the motion macro, placed FN
+       with its pins facing east, and the sequencer and header queue in the
+       lower middle band beside it.
+     - first placement: floorplan check
+   * - SR-1
+     - A 32x32 block whose left neighbours are four blocks 32 wide and 8 high,
+       the first inter. AV1 blends rows 0 to 7 only, but an entry coded with
+       the width stepped 32 rows and blended all. With one inter left
+       neighbour 8 wide and 32 high, AV1 blends all 32 rows, but the width
+       code stepped 8 rows at a time, reached the limit of three and left
+       rows 24 to 31 unblended.
+     - High
+     - ``nb_size`` is the neighbour's size along the edge, its width in an
+       above entry and its height in a left entry.
+     - ``edges`` (cases c and d)
+   * - SR-2
+     - The phase of ``cfg_clk`` against ``cfg_clk_en`` was not defined. An
+       AXI master on the other phase of the divided clock ran one core cycle
+       out of step with ``cfg_clk`` and could lose a read.
+     - High
+     - ``cfg_clk_en`` must be 1 in the core cycle that starts at each rising
+       edge of the master's clock, so ``cfg_clk`` rises with it. The divided
+       clock's waveform serves as ``cfg_clk_en``.
+     - all bench runs, whose AXI master runs on a divided clock of its own
+       with that waveform as ``cfg_clk_en``
+   * - SR-3
+     - With the motion of 16 blocks queued, a 17th motion beat waited at the
+       port for a free slot, while the words that would free one waited
+       behind it.
+     - High
+     - The sender withholds a 17th block's motion until the oldest such
+       block's words are all accepted, and a one-beat holding register at the
+       port keeps a full motion queue from blocking a word (16 motion slots,
+       two-entry plan queue, prediction buffer two blocks deep).
+     - ``motion_ahead``
+   * - SR-4
+     - After a reset was asserted, the ports went on accepting transfers for
+       the synchronizer's delay, and those transfers were then lost.
+     - High
+     - A reset is held low for at least four cycles of its domain's clock,
+       the senders hold their valid inputs low meanwhile, and the ready
+       outputs fall within the synchronizer delay.
+     - ``core_reset``, ``cfg_reset`` (a transfer offered in the first cycle
+       after the reset rises)
+   * - SR-5
+     - Cutting ``LANES`` to 16 to reach the cell count doubles the column
+       reads of a 32x32 candidate's last band to 16 cycles, which puts the
+       handshake at edge 28 of the plan's pipeline against the limit of 24.
+     - Medium
+     - ``LANES`` is fixed at 32, and the cell count is met within the units.
+     - first synthesis: cell count

@@ -1,0 +1,791 @@
+==========================
+Kingcup-OBMC specification
+==========================
+
+1 Design and targets
+====================
+
+Kingcup-OBMC computes the overlapped block motion compensation cost of
+candidate motion vectors for an AV1/AV2 encoder. It sits between motion search
+and mode decision, and each of the eight encoder pipelines of the transcoder
+chip holds one instance. For each candidate the block blends the candidate's
+10-bit prediction with the above neighbour's and then the left neighbour's
+prediction using the AV1 overlapped-prediction masks, subtracts the blend from
+the source and sums the absolute values of the 8x8 Hadamard coefficients
+(SATD). A rate term is added to give the cost, and every result carries a flag
+that marks the best candidate of its block so far. The ports, the registers
+and the exact result computation are given in Kingcup-OBMC interface. This
+document covers the implementation behind them.
+
+The datapath has 32 pixel lanes. ``LANES`` is fixed at 32 because the column
+reads of the transpose set the latency (section 2.4). One 32-pixel candidate
+beat is accepted per cycle, so a 16x16 candidate is taken every 8 cycles. The
+block is hardened on ASAP7 as one flat level with nine SRAM macros and about
+50,000 placed cells (estimate).
+
+The targets are listed below with the check that measures each one.
+
+=======================  ===============================================  ==============================
+Target                   Value                                            Checked by
+=======================  ===============================================  ==============================
+Functional clock         ``core_clk``, 941 ps (1.0625 GHz) at SS,         sign-off timing
+                         0.63 V, 100 C, with OCV
+Hold                     also at the FF corner                            sign-off timing
+Configuration clock      ``cfg_clk``, 1,882 ps (531.25 MHz), made         sign-off timing
+                         inside from ``core_clk`` divided by 2
+Modes                    functional, scan shift at 100 MHz, full scan     sign-off timing, scan check
+                         and clock gating
+Clock uncertainty        28 ps setup, 8 ps hold                           sign-off timing
+Candidate port delay     376 ps                                           sign-off port budgets
+Neighbour port delay     470 ps                                           sign-off port budgets
+Result port delay        425 ps                                           sign-off port budgets
+AXI4-Lite port delay     1,035 ps of the ``cfg_clk`` period               sign-off port budgets
+Clock skew               80 ps                                            project clock script
+Insertion delay          350 ps (``core_clk``), 420 ps (``cfg_clk``),     project clock script
+                         from the southwest corner pin
+SLVT cells               at most 25% of all cells                         project cell script
+Starting utilization     46%                                              floorplan check
+Outline                  5:4 rectangle, fixed at RTL freeze               floorplan check
+Routing layers           signals on M1 to M7, power on M8 and M9          sign-off routing, floorplan check
+Static IR drop           3% of the supply on each rail, with 1.2 mW per   sign-off IR drop
+                         64x64 macro and 0.6 mW for the 256x34 macro
+Latency                  result within 24 cycles of the candidate's       testbench, all runs
+                         last beat while the result port is not stalled
+Throughput               32 pixels per cycle sustained, costs bit-exact   testbench, sustained run
+Size                     about 50,000 placed cells and nine macros        first synthesis, sign-off size
+=======================  ===============================================  ==============================
+
+2 Architecture and pipeline
+===========================
+
+2.1 Units
+---------
+
+The block is built from the units below. The cell counts are first estimates
+for 32 lanes before scan, hold and clock buffers.
+
+=================================  ==============================================  ============
+Unit                               Function                                        Cells (est.)
+=================================  ==============================================  ============
+Neighbour buffers and sequencer    holding register, header queue, word writes     6,000
+                                   and reads, left-prediction crossbar, edge
+                                   walk and lane plan
+Candidate input                    input register, beat count, credits, rate term  1,500
+32-lane blend                      above blend, then left blend                    9,000
+Residual and row transform         residual and 8-point Hadamard of each row of 8  6,000
+Transpose and column transform     four 8x8 tiles in flops, read by column,        20,000
+                                   8-point Hadamard
+Reduction, cost and compare        absolute sum, saturating accumulate, running    6,000
+                                   best, result queue
+Control                            AXI4-Lite slave, ``CTRL``, ``LAMBDA``,          1,500
+                                   status, counters
+Wrappers                           clock gate, reset synchronizers, macros         small
+=================================  ==============================================  ============
+
+The two candidate delay stages of section 2.3 (E1 and E2, 1,280 flops) are
+needed because the neighbour word is read with the beat (section 2.4), and
+they are not in these estimates. The first synthesis gives the measured
+counts.
+
+2.2 Modules
+-----------
+
+The module hierarchy is listed below. Each module is in its own file.
+
+====================  =====  ==================  =================================================
+Module                Count  Parent              Contents
+====================  =====  ==================  =================================================
+``kingcup_obmc``      1      top                 ports, wrappers, both pipelines, cost stage
+``clock_gate``        1      ``kingcup_obmc``    wrapper of the ICG cell (``ICGx1_ASAP7_75t_L``)
+                                                 that makes ``cfg_clk``
+``reset_sync``        2      ``kingcup_obmc``    two-flop reset synchronizer, one per domain
+``axi_lite_regs``     1      ``kingcup_obmc``    AXI4-Lite slave, ``CTRL`` and ``LAMBDA`` on
+                                                 ``cfg_clk``, status bits and counters on
+                                                 ``core_clk``
+``blend_pipeline``    1      ``kingcup_obmc``    E0 to E4, block headers and rate terms
+``cand_input``        1      ``blend_pipeline``  input register, beat count, credits, size-change
+                                                 hold
+``nbr_buffer``        1      ``blend_pipeline``  neighbour port, header queue, word register,
+                                                 left-prediction crossbar
+``nbr_sequencer``     1      ``nbr_buffer``      edge walk, two-entry lane plan queue
+``nbr_pred_ram``      8      ``nbr_buffer``      wrapper of ``fakeregfile_64x64``
+``nbr_motion_ram``    1      ``nbr_buffer``      wrapper of ``fakeram7_256x34``
+``blend_lane``        32     ``blend_pipeline``  above and left blend of one lane
+``satd_pipeline``     1      ``kingcup_obmc``    E5 to E20
+``row_transform``     4      ``satd_pipeline``   residual and row Hadamard of 8 lanes
+``transpose_tile``    4      ``satd_pipeline``   one 8x8 sub-block, written by line, read by
+                                                 column
+``column_transform``  4      ``satd_pipeline``   column Hadamard of one tile
+``satd_reduce``       1      ``satd_pipeline``   absolute values, tile sums, band sum
+``cost_compare``      1      ``kingcup_obmc``    16-entry metadata queue, saturating accumulate,
+                                                 running best
+``result_fifo``       1      ``kingcup_obmc``    16-entry result queue and port register
+====================  =====  ==================  =================================================
+
+Row transform g, column transform g and tile g serve lanes 8g to 8g+7, and
+prediction macros 2g and 2g+1 hold the above predictions of those lanes. One
+such group of units forms a slice of the floorplan (section 5.2).
+
+2.3 Pipeline
+------------
+
+Edges are counted from E0, the edge that accepts a candidate beat. All beats
+take the same path, and nothing behind the input register stalls. The table
+below gives what is registered at each edge.
+
+===========  ========================  =======================================================
+Edge         Module                    Registered at the edge
+===========  ========================  =======================================================
+E0           ``cand_input``            candidate beat, beat index, first and last flags, size
+E1           ``nbr_buffer``            prediction macros sample the read address {slot, beat}
+                                       while the beat waits in a delay stage
+E2           ``nbr_buffer``            word register: above and left prediction of each lane,
+                                       lane mask weights, and the beat in a second delay stage
+E3           ``blend_lane``            above blend
+E4           ``blend_lane``            left blend (output of ``blend_pipeline``)
+E5           ``row_transform``         residual and first Hadamard level
+E6           ``row_transform``         second and third levels (14-bit coefficients)
+E7           ``transpose_tile``        line write
+E8 to E15    ``transpose_tile``,       column t read at E8 + t after the tile's last line, with
+             ``column_transform``      the first Hadamard level
+E16          ``column_transform``      second and third levels (17-bit coefficients)
+E17          ``satd_reduce``           absolute values
+E18          ``satd_reduce``           sum of the 8 values of each tile column
+E19          ``satd_reduce``           tile sum over its 8 columns
+E20          ``satd_reduce``           band sum of the tiles that finished (output of
+                                       ``satd_pipeline``)
+E21          ``cost_compare``          32-bit saturating accumulate, seeded with the rate term
+E22          ``cost_compare``,         compare with the running best, then port register or
+             ``result_fifo``           queue
+E23          port                      earliest result handshake
+===========  ========================  =======================================================
+
+The E1 address comes from the E0 register, so the macros' address pins do not
+depend on ``cand_valid``, which arrives 376 ps into the cycle at the north
+edge, 100 um from the macros. The left-prediction crossbar sits in front of
+the E2 word register and selects, by block width, which left prediction each
+lane takes (Kingcup-OBMC interface, section 3.3). The mask weights come from
+the sequencer's lane plan, which is made from the block's edge entries before
+the block becomes current.
+
+The rate term is computed during a candidate's beats by a pipelined 32 x 16
+multiplier from the block's copy of ``LAMBDA``. It is clamped to 0xFFFFFFFF
+before it seeds the accumulator at E21. All addends are then non-negative, so
+saturating the running sum gives the saturated total. ``LAMBDA``,
+``CTRL.ABOVE_EN`` and ``CTRL.LEFT_EN`` are copied into the core on the first
+accepted beat of each block. The index, tag, rate term and first-of-block flag
+of each candidate reach ``cost_compare`` in candidate order ahead of its first
+band sum.
+
+Only control flops have a reset, and datapath values are qualified by valid
+flags that are reset. The result port register is the one datapath register
+with a reset, because ``res_data`` must read 0 after a core reset.
+
+2.4 Latency budget
+------------------
+
+The worst case is the last band of a candidate, since its eight column reads
+follow its last beat. The budget from the last beat to the result handshake is
+listed below.
+
+=====================================  ===========  ======
+Stage                                  Edges        Cycles
+=====================================  ===========  ======
+Input register, macro read             E0 to E2     2
+Above and left blend                   E3, E4       2
+Residual and row transform             E5, E6       2
+Line write                             E7           1
+Column reads and first column level    E8 to E15    8
+Column transform                       E16          1
+Absolute values and sums               E17 to E20   4
+Accumulate, compare, port register     E21, E22     2
+Result handshake                       E23          1
+Total                                               23
+Limit                                               24
+=====================================  ===========  ======
+
+One cycle is left. The two cycles of the macro read could be saved by reading
+each word one beat ahead, but then the read address would depend on
+``cand_valid`` within the candidate port's 537 ps budget and would have to
+cross 100 um to the south band in the same cycle. The transpose and reduction
+cannot be spread over more stages, and the per-block accumulator (a 32-bit
+saturating add, about 12 gates) closes in one cycle. Any stage added later
+must be taken from this single spare cycle.
+
+2.5 Transpose
+-------------
+
+Each row transform takes one 8-pixel row segment of one 8x8 sub-block per
+beat, and tile g holds one sub-block, with the sub-block's rows as its lines.
+How the four row transform groups write the tiles depends on the block size,
+as listed below.
+
+=======  ==================================================  =============  ==================
+Block    Tile and line written by group g at beat b          Lines a beat   Tile reused after
+=======  ==================================================  =============  ==================
+32x32    tile g, line b mod 8                                1 per tile     8 beats
+16x16    band b / 4 even: tiles 0 and 1, odd: tiles 2 and    2 per tile     8 beats
+         3. Groups 0 and 2 go to the first tile of the pair
+         and groups 1 and 3 to the second, at lines 2k and
+         2k + 1 with k = b mod 4
+8x8      one tile, line 4 (b mod 2) + g. The tile advances   4              8 beats
+         0, 1, 2, 3 with each candidate, on a counter that
+         only the core reset clears
+=======  ==================================================  =============  ==================
+
+A tile is read one column per cycle for 8 cycles, starting in the cycle after
+its last line is written. The array works in place with alternating
+orientation. A fill written as rows is read as columns, and the next fill of
+that tile is written into the columns (line L into column L) and read as rows.
+
+The scheme is safe only if line L of a new fill is written no earlier than the
+cycle that reads column L of the old fill. A read and a write at the same edge
+are safe, because the read takes the old value. For an unchanged block size
+the rule holds with any gaps between beats. With no gaps, the last line of the
+new fill lands on the edge that reads the old fill's last column in all three
+sizes. Gaps between beats only move the new fill later against the old fill's
+reads. A change of size can put an early line of the new pattern onto a column
+that is still unread. The first beat of a block whose size differs from the
+previous block's is therefore accepted no earlier than 8 cycles after the
+previous block's last beat, when all tiles of the old block have been read
+(Kingcup-OBMC interface, section 2.1). ``transpose_tile`` carries an immediate
+assertion of the rule.
+
+All four tiles of a 32x32 band finish together, the two tiles of a 16x16 band
+finish together, and an 8x8 tile finishes alone. Two candidates never finish a
+band in the same cycle, so ``satd_reduce`` gives one band sum a cycle at most.
+
+2.6 Throughput
+--------------
+
+The block accepts one candidate beat per cycle, which is 32 pixels per cycle.
+Between blocks the rate is kept when a block's candidate beats take at least
+as many cycles as the next block's neighbour load and its motion store
+accesses. The motion store has one port. It takes bw / 4 writes on each edge
+of a block, and the sequencer reads only the odd entries, which are the ones
+the edge walk uses, so a block costs 3 bw / 4 accesses. The counts are listed
+below with the candidate counts from which Kingcup-OBMC interface, section
+2.2, guarantees the full rate.
+
+=======  ====================  ===================  ================  ==========================
+Block    Beats per candidate   Neighbour beats      Motion accesses   Full rate guaranteed from
+                               per block            per block
+=======  ====================  ===================  ================  ==========================
+8x8      2                     4                    6                 4 candidates
+16x16    8                     10                   12                2 candidates
+32x32    32                    34                   24                2 candidates
+=======  ====================  ===================  ================  ==========================
+
+Three 8x8 candidates take 6 cycles, which leaves the motion store no spare
+cycle, so the guarantee starts at four. A 16x16 block of two candidates keeps
+the store busy in 12 of its 16 cycles, and motion beats may arrive up to 16
+blocks ahead, which lets the store work ahead on writes.
+
+A candidate takes one of 16 credits at its first accepted beat and returns it
+when its result is transferred. With a latency of 23 cycles a stream of 8x8
+candidates, one every 2 cycles, holds at most 13 credits, so the credits cost
+no throughput while ``res_ready`` stays 1. The result queue holds 16 entries,
+so ``res_ready`` drives no pipeline enable. A change of block size costs up to
+7 cycles (section 2.5).
+
+The neighbour port holds one beat in its holding register. The queues behind
+it are sized for the sender's rules in Kingcup-OBMC interface, section 3.1: 16
+motion slots, a two-entry lane plan queue and a prediction buffer two blocks
+deep. A motion beat waits in the holding register only for the motion store's
+port, never for prediction words, so a full motion queue cannot block a word.
+
+3 Memories
+==========
+
+3.1 Macros
+----------
+
+The nine macros are the ASAP7 kit's fakeram models, each behind a wrapper. The
+kit's behavioural models are not used for simulation, because the fakeram
+model ORs writes and the fakeregfile model has the pins of a single-port
+memory, which do not match the macro's two-port abstract. The project's models
+keep the kit's pin names. The macros are listed below.
+
+==================  =====  ======================  ============  ===========  ==========================
+Wrapper             Count  Macro                   Ports         Size (um)    Use
+==================  =====  ======================  ============  ===========  ==========================
+``nbr_pred_ram``    8      ``fakeregfile_64x64``   1 write,      8.36 x 28.0  one 64-bit group of each
+                                                   1 read                     prediction word
+``nbr_motion_ram``  1      ``fakeram7_256x34``     1 read/write  8.93 x 42.0  edge entries of 16 blocks
+==================  =====  ======================  ============  ===========  ==========================
+
+3.2 Addresses
+-------------
+
+The address fields are listed below.
+
+==================  ============  ======================================================
+Memory              Address bits  Fields, most significant first
+==================  ============  ======================================================
+``nbr_pred_ram``    6             block slot (1), beat (5)
+``nbr_motion_ram``  8             queue slot (4), edge (1, 0 above and 1 left), unit (3)
+==================  ============  ======================================================
+
+Prediction macro m stores group m of each word, which holds the above
+predictions of lanes 4m to 4m+3 and left predictions 2m and 2m+1. All eight
+macros are written and read with one address. A block's words go into the slot
+freed by the block two before it, and a slot is freed when the last beat of
+its block's last candidate has read its word. A write and a read therefore
+never meet on one slot.
+
+The motion macro takes the first bw / 4 entries of each edge of a block, and
+the sequencer reads the odd ones among them. Writes have priority on its
+single port, and the sequencer reads a block's entries only after both of its
+motion beats are written.
+
+3.3 Timing
+----------
+
+The timing of both macros comes from one typical Liberty view, which gives the
+same values at all corners. The values used are listed below, with the 10%
+derate that the macros carry.
+
+=======================  ===========  ===========
+Arc                      Liberty      Derated
+=======================  ===========  ===========
+Clock to output          218 ps       240 ps
+Setup                    50 ps        55 ps
+Hold                     50 ps        55 ps
+=======================  ===========  ===========
+
+The timing figures of paths through a macro are estimates, and so are the
+macro powers of section 6.5. The read path from the macros (E1 to E2) has
+about 475 ps for the crossbar and wire after the derated clock-to-output
+(section 6.1), so the E2 word register is placed in the north band beside the
+blend lanes. The 100 um from the south band is then carried by this stage, and
+the blend stages stay inside the north band.
+
+4 Clocks, resets and modes
+==========================
+
+4.1 Clocks
+----------
+
+The two clocks are listed below. Both come from the ``core_clk`` pin at the
+southwest corner.
+
+=============  ==============================  =========  ==================  =========
+Clock          Source                          Period     Edges of core_clk   Insertion
+=============  ==============================  =========  ==================  =========
+``core_clk``   input pin                       941 ps     all                 350 ps
+``cfg_clk``    output of ``clock_gate``        1,882 ps   1, 2, 5             420 ps
+=============  ==============================  =========  ==================  =========
+
+``cfg_clk`` is ``core_clk`` gated by the ICG in ``clock_gate``. Its enable is
+``cfg_clk_en`` registered once on ``core_clk``, in a flop without reset so
+that it keeps tracking the input through either reset. In the constraints
+``cfg_clk`` is a generated clock at the ICG output with edges 1, 2 and 5 of
+``core_clk``. It rises with one ``core_clk`` edge, falls half a core period
+later and rises again two core periods after the first rise. The phase of
+``cfg_clk`` against the AXI master's clock is fixed by the rule on
+``cfg_clk_en`` in Kingcup-OBMC interface, section 7, under which ``cfg_clk``
+rises together with the master's clock.
+
+Static timing takes paths between the two clocks at one ``core_clk`` period,
+which is their tightest pair of edges. They need no synchronizer and no
+exception. The two reset inputs are the only asynchronous inputs of the block.
+
+4.2 Modes
+---------
+
+The timing modes are listed below.
+
+=========  ================  ===================================  ===========
+Mode       ``core_clk``      ``cfg_clk``                          ``scan_en``
+=========  ================  ===================================  ===========
+``func``   941 ps            1,882 ps, generated                  0
+``shift``  10 ns (100 MHz)   ``core_clk`` through the open gate   1
+                             (divided by 1)
+=========  ================  ===================================  ===========
+
+In scan shift ``scan_en`` drives the SE pin of each ICG, including any clock
+gate that synthesis inserts on an enabled register bank, so both clocks run at
+the shift clock.
+
+4.3 Scan
+--------
+
+All flops are scan flops, and the chains are stitched by location. The
+configuration domain's flops are stitched into a chain of their own. No chain
+then passes between the ``core_clk`` and ``cfg_clk`` trees, so no lockup latch
+is needed. The chain figures are listed below.
+
+=================================  ===============================================
+Item                               Value
+=================================  ===============================================
+Chains                             20 (``scan_in[19:0]``, ``scan_out[19:0]``)
+Longest chain                      650 flops
+Configuration-domain chains        1, about 150 flops (estimate)
+Core-domain chains                 19, holding up to 12,350 flops
+Flops, first estimate              11,500
+Flops added by E1 and E2           1,280
+=================================  ===============================================
+
+With the two delay stages the estimate comes to about 12,800 flops, of which
+about 12,650 are in the core domain. That is above the 12,350 that 19 chains
+of 650 flops hold. The flop count of the first synthesis decides whether the
+chain length holds, and the scan check holds the stitched design to it.
+
+4.4 Resets
+----------
+
+Each reset is asserted asynchronously at its pin and acts synchronously after
+a two-flop ``reset_sync`` clocked by its own domain, because no ASAP7 scan
+flop has an asynchronous reset. The two resets are listed below. What each
+reset does alone, and the rules for the senders, are given in Kingcup-OBMC
+interface, section 8.
+
+===============  ================  =====================================
+Reset            Synchronizer      Registers reset
+===============  ================  =====================================
+``core_rst_n``   ``core_clk``      queues, pipeline control, credits,
+                                   status, counters, running best, tile
+                                   counter, result port register
+``cfg_rst_n``    ``cfg_clk``       ``CTRL``, ``LAMBDA``, AXI4-Lite slave
+===============  ================  =====================================
+
+The minimum low time set in the interface keeps the synchronized reset active
+for at least three edges, allowing one edge for a synchronizer flop that
+resolves late. The ready outputs of each port fall within the synchronizer
+delay, and the senders hold their valid inputs low while the reset is low, so
+no transfer is accepted by logic that is about to be reset. The configuration
+reset acts only while ``cfg_clk`` runs, which is why ``cfg_clk_en`` must keep
+alternating through and after it.
+
+5 Floorplan
+===========
+
+5.1 Outline
+-----------
+
+The outline is a 5:4 rectangle with the long sides north and south, sized for
+a starting utilization of 46%. The estimate is derived below. The first
+synthesis gives the area from which the outline is fixed at RTL freeze.
+
+===========================================  ===============
+Item                                         Value
+===========================================  ===============
+Cells, 50,000 at 0.152 um2 (estimate)        7,600 um2
+Prediction macros, 8 x 8.36 x 28.0 um        1,873 um2
+Motion macro, 8.93 x 42.0 um                 375 um2
+Total                                        9,848 um2
+Core area at 46%                             21,409 um2
+Sides at 5:4, sqrt(21,409 x 5 / 4) wide      163.6 x 130.9 um
+Outline, rounded up (estimate)               165 x 132 um
+===========================================  ===============
+
+The layout keeps the die at 5:4 with the core inset by 2.16 um on each side,
+and solves the die so that the core alone gives 46%. The die therefore comes
+out about 4 um larger than the core in each direction. Heights in the bands
+below are measured from the south edge of the core.
+
+5.2 Slices and bands
+--------------------
+
+The datapath is cut into four vertical slices, 41.25 um wide, that hold lanes
+0 to 7, 8 to 15, 16 to 23 and 24 to 31 from west to east. A slice runs north
+to south in pipeline order. The bands across the slices are sized from the
+unit estimates, grown by 20% for scan, hold and clock buffers, at no more than
+50% local utilization. The transpose tiles hold about 40% of the cells, so the
+centre band is the largest. The derivation is listed below, with 0.152 um2 per
+cell.
+
+=============  ==========  ==========================================  ======  ==========  ==========  =====
+Band           y (um)      Contents                                    Cells   Grown area  Height at   Util.
+                                                                               (um2)       50% (um)
+=============  ==========  ==========================================  ======  ==========  ==========  =====
+North          105 to 132  candidate pins, input register, word        10,500  1,915       23.2        43%
+                           register, blend lanes
+Upper middle   90 to 105   residual, row transform                     6,000   1,094       13.3        44%
+Centre         40 to 90    transpose tiles, column transform           20,000  3,648       44.2        44%
+Lower middle   30 to 40    absolute values and slice sums (3,000),     4,500   821         10.0        50%
+                           sequencer and header queue (1,500)
+South          0 to 30     prediction macros, neighbour pins,          4,500   821         set by the  29%
+                           holding register and write logic                                macros
+=============  ==========  ==========================================  ======  ==========  ==========  =====
+
+The split of the neighbour unit and of the reduction unit between bands is an
+estimate. The utilization of the south band is taken over the area left beside
+the macros. The cost and compare stage, the result queue and the register file
+(4,500 cells, 821 um2 grown) sit at the east end of the lower middle band
+beside the result and register pins, and spread into the margins of the centre
+and south bands there. Over the whole core the grown cells come to 47% of the
+area left beside the macros, so this east stage is where the estimate has the
+least room, and the first placement's density map checks it. The E1 and E2
+delay stages add about 470 um2 to the north band, which brings it near 54%.
+The bands are set again from the first synthesis.
+
+5.3 Macros
+----------
+
+The south band holds, from west to east, the motion macro, a channel and the
+four pairs of prediction macros, one pair for each slice. The pins of these
+macros are on one edge, so the two macros of a pair face each other across a
+shared channel. The west macro is placed FN, with its pins on its east edge,
+and the east macro N, with its pins on its west edge. Neighbouring pairs stand
+back to back, and the east macro of the last pair is flush with the east edge
+of the core, so the five channels are equally wide. Each is a fifth of the
+core width left beside the nine macros (75.81 um), about 17 um (estimate), and
+holds the facing pins and the write registers of its slice. The motion macro
+is 42 um tall, so it stands in a region 45 um tall at the west end and reaches
+through the lower middle band. It is placed FN, with its pins facing east, and
+the sequencer and header queue sit beside it in the lower middle band.
+
+Each macro has a keep-out of 1.08 um. The channels are limited to 55% density
+to leave room for hold buffers at the macro pins. The placements are listed
+below.
+
+==================  ======================  =====  ===========  ===================================
+Instance            Macro                   Slice  Orientation  Place
+==================  ======================  =====  ===========  ===================================
+prediction m, even  ``fakeregfile_64x64``   m / 2  FN           west side of the pair's channel
+prediction m, odd   ``fakeregfile_64x64``   m / 2  N            east side of the pair's channel
+motion              ``fakeram7_256x34``     0      FN           west edge, y 0 to 45 um
+==================  ======================  =====  ===========  ===================================
+
+The macros block M1 to M4, so the neighbour pins and the read wires to the
+north cross them on M5 to M7.
+
+5.4 Pins
+--------
+
+The pins are placed by interface on the sides listed below, the north and
+south pins on M5 and the east and west pins on M4, at a pitch of two tracks or
+more.
+
+==========  =======================================  =====  ================================================
+Side        Ports                                    Pins   Order
+==========  =======================================  =====  ================================================
+North       ``cand_*``                               666    each lane's ``cand_pred`` and ``cand_src`` bits
+                                                            above its own lane, with the handshake,
+                                                            index, rate and block end at the centre
+South       ``nbr_*``                                515    ``nbr_data`` group m (bits 64m to 64m+63) in
+                                                            the channel of its pair, on macro m's side,
+                                                            with ``nbr_valid``, ``nbr_ready`` and
+                                                            ``nbr_motion`` in the channel nearest the
+                                                            centre
+East        ``res_*``, ``s_axi_*``                   172    result pins just above the macros, register
+                                                            pins above them
+West        ``cfg_clk_en``, ``core_rst_n``,          44     above the motion macro's region, the control
+            ``cfg_rst_n``, ``scan_en``,                     pins first, then one ``scan_in`` and
+            ``scan_in``, ``scan_out``                       ``scan_out`` pair for each chain
+Southwest   ``core_clk``                             1      lowest track of the west edge, where the
+                                                            encoder's clock spine ends
+==========  =======================================  =====  ================================================
+
+5.5 Clock tree
+--------------
+
+``core_clk`` enters at the southwest corner and runs on a trunk to the centre
+of the die, on M7 for its vertical runs and M6 for its horizontal ones, with a
+wide-spacing rule. The trunk buffers are SLVT. From the centre a balanced tree
+feeds the four slices. The ICG of ``cfg_clk`` sits at the end of the trunk, so
+its branch to the register file at the east edge starts at the centre. All
+gated clock nets, including those of clock gates that synthesis inserts, are
+given to the tree builder to be balanced with ``core_clk``.
+
+5.6 Power grid
+--------------
+
+The power grid is a mesh of horizontal M8 and vertical M9 straps, joined to
+the cell rails by via stacks. The macros' supply pins are stripes on M4, which
+are reached from the mesh by via stacks through M5 to M7 over each macro. The
+strap pitch is set in the power grid script and confirmed by the IR drop
+check. The macros draw most of their current in the south band, so the drop is
+largest there.
+
+6 Budgets
+=========
+
+6.1 Register to register
+------------------------
+
+The time left for logic and wire in one stage is derived below at the SS
+corner. The flop figures are estimates for an LVT scan flop.
+
+================================================================  ========
+Item                                                              ps
+================================================================  ========
+Period                                                            941
+Setup uncertainty                                                 -28
+Clock to output of the launching flop (estimate)                  -85
+Setup of the capturing flop (estimate)                            -45
+Left after the fixed terms                                        783
+Derate of 5% on clock to output and data (5% of 868)              -43
+Left for logic, wire and skew                                     740
+================================================================  ========
+
+The skew that a path sees depends on where its two registers are, which gives
+the two stage plans listed below.
+
+=========================  ==================================================  ==========
+Path                       Skew allowance                                      Stage plan
+=========================  ==================================================  ==========
+Inside one slice           50 ps (estimate)                                    690 ps
+Leaving its slice          80 ps, and about 30 ps of derate on the diverging   630 ps
+                           clock branches
+=========================  ==================================================  ==========
+
+A path that starts at a macro has 240 - 85 = 155 ps less, which leaves about
+475 ps for the E1 to E2 stage.
+
+6.2 Ports
+---------
+
+Each port budget is the period less the external delay and the 28 ps setup
+uncertainty. A budget holds for both directions of its interface and counts
+from the mean clock arrival at the block's registers, so the skew of a port
+register counts against it. ``cfg_clk_en`` and the scan ports, for which the
+targets give no delay, take the candidate port's budget. The budgets are
+listed below.
+
+=============  ==============  ==========  ==========  =======================================
+Interface      External delay  Period      Budget      Plan
+=============  ==============  ==========  ==========  =======================================
+``cand_*``     376 ps          941 ps      537 ps      input register within 30 um of the pins
+``nbr_*``      470 ps          941 ps      443 ps      holding register beside the south pins
+``res_*``      425 ps          941 ps      488 ps      port register beside the east pins
+``s_axi_*``    1,035 ps        1,882 ps    819 ps      register file at the east edge
+=============  ==============  ==========  ==========  =======================================
+
+6.3 Clock
+---------
+
+The clock targets are 80 ps of skew and an insertion delay of 350 ps for
+``core_clk`` and 420 ps for ``cfg_clk``, measured from the southwest pin. The
+farthest registers, the north-east input registers, are about 165 + 132 = 297
+um of wire from the pin. With LVT buffers that costs 300 to 370 ps (estimate),
+which is at or over the 350 ps limit, so the trunk is buffered with SLVT cells
+on M7 and M6. ``cfg_clk`` has 70 ps more for the ICG and its branch. The
+project's clock script measures both clocks after the clock tree is built.
+
+6.4 Threshold voltage
+---------------------
+
+At most 25% of the cells are SLVT. Flops and leaf clock buffers are LVT. The
+trunk buffers take about 1% of the cells (estimate), and the rest of the
+allowance is kept for paths that fail at the SS corner.
+
+6.5 Static IR drop
+------------------
+
+The drop on each rail is held to 3% of the supply. The block is one level, so
+the whole limit belongs to the block's grid. The figures are listed below. The
+power of the logic comes from the sustained run's activity at sign-off.
+
+===============================  ======================
+Item                             Value
+===============================  ======================
+Supply at the SS corner          0.63 V
+Limit on each rail (3%)          18.9 mV
+Prediction macros                8 x 1.2 mW = 9.6 mW
+Motion macro                     0.6 mW
+Macro power and current          10.2 mW, 16.2 mA at 0.63 V
+===============================  ======================
+
+7 Verification
+==============
+
+7.1 Reference model
+-------------------
+
+The reference model (``model/obmc_model.py``) is written in Python 3 with the
+standard library only. It computes the results as Kingcup-OBMC interface,
+section 5 gives them, including the edge walk, the rate-term clamp, the
+saturation and the best flag. From fixed seeds it writes the vector sets into
+``tests/cases/`` as hex files, which are generated and not edited. The
+testbench reads them and compares each result word bit for bit.
+
+7.2 Testbench runs
+------------------
+
+The self-checking testbench is written from this specification and the
+interface, not by the authors of the RTL. Each run checks all result words
+against the model and asserts that each result is transferred within 24 cycles
+of its candidate's last beat under the condition of Kingcup-OBMC interface,
+section 2.2. In all runs the AXI master runs on a divided clock of its own,
+whose waveform drives ``cfg_clk_en``. The runs are listed below.
+
+================  ============  ===============================================================
+Run               Vector set    Covers
+================  ============  ===============================================================
+``sizes``         sizes         about 40 blocks of all three sizes with 1 to 5 candidates,
+                                random edge entries, ``LAMBDA`` and enables per block
+``edges``         edges         directed edge walks on 32x32 blocks of two candidates: four
+                                8-wide inter neighbours of equal motion above, blended over
+                                columns 0 to 23 (case a), one 16-wide and two 8-wide inter
+                                neighbours on either edge, all blended (case b), four left
+                                neighbours 32 wide and 8 high with the first inter, blended
+                                over rows 0 to 7 (case c), one inter left neighbour 8 wide
+                                and 32 high, blended over all rows (case d), and intra
+                                neighbours and the neighbour limit on 16x16 and 8x8 blocks
+``stalls``        sizes         random gaps on both input ports, random and long
+                                ``res_ready`` stalls, the credit limit, a full result queue
+``sustained``     sustained     64 blocks of 16x16 with two candidates each, no gaps, the
+                                throughput figure and the activity for power
+``saturate``      saturate      the rate-term clamp (``LAMBDA`` 0x02000000 with rate 0x8000
+                                gives a cost of 0xFFFFFFFF), a term just below 2^32 plus SATD,
+                                extreme residuals
+``core_reset``    sizes         a core reset alone in mid-traffic, both senders restarting at
+                                a block boundary, beats offered in the first cycle after the
+                                reset rises, ``CTRL`` and ``LAMBDA`` kept
+``cfg_reset``     sizes         a configuration reset alone in mid-traffic with no AXI
+                                transaction outstanding, the core untouched, an AXI access in
+                                the first cycle after the reset rises
+``registers``     sizes         reset values, byte strobes, writes to read-only registers,
+                                SLVERR, the same-edge cases of interface section 6.1,
+                                ``LAMBDA`` and enable writes in mid-block, counters after
+                                back-to-back 8x8 candidates and after a long result stall
+``errors``        errors        a header of size code 3 scored as 32x32, a wrong
+                                ``cand_block_end``, a word with no block waiting, clearing of
+                                each status bit
+``motion_ahead``  sizes         motion beats sent as far ahead as the sender's rules allow,
+                                16 blocks queued and a 17th withheld, words accepted while
+                                the motion queue is full
+``widths``        widths        a size change at every block boundary, the 8-cycle hold,
+                                runs of 8x8 blocks with 4 to 6 candidates
+================  ============  ===============================================================
+
+7.3 Sustained run
+-----------------
+
+The sustained run prints ``FIGURE pixels_per_cycle N``. N is the number of
+candidate pixels accepted divided by the number of cycles from the edge that
+accepts the first beat to the edge that accepts the last, both counted. It
+must reach 32. The run's activity gives the power for the IR drop analysis.
+
+7.4 Sign-off
+------------
+
+The sign-off command runs the testbench on the RTL and on the synthesized and
+final netlists, and measures coverage of the RTL's lines and branches and the
+share of mutants that the runs catch. It also covers equivalence checking, the
+clock-domain crossings, timing in both modes at the slow and fast corners, the
+port budgets, the layout, the power grid and static IR drop, and DRC and LVS.
+
+7.5 Own checks
+--------------
+
+The checks that the sign-off command does not make are covered by the
+project's scripts, listed below.
+
+=============================  =========================================================  ===================
+Check                          Measures                                                   Run on
+=============================  =========================================================  ===================
+Scan shift simulation          a pattern shifted through each of the 20 chains in the     final netlist
+                               simulator, against the chain's length
+Four-state reset simulation    no control output unknown after either reset               RTL and netlists
+Clock skew and insertion       skew and insertion delay of both clocks                    clock tree, final
+SLVT share                     SLVT cells as a share of all cells                         final netlist
+Floorplan and scan             utilization, keep-outs, pin sides, macro orientation,      placed design, CI
+                               chain count and length, routing layers
+Cell count                     placed cells against the estimate of 50,000                first synthesis
+=============================  =========================================================  ===================
+
+The figures of sections 5 and 6 that are marked as estimates stay so until the
+first synthesis and placement replace them.
