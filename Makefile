@@ -1,0 +1,208 @@
+# ==============================================================================
+# Makefile : synthesis, layout, checks and simulation of the block
+# ==============================================================================
+
+DESIGN       := kingcup_obmc
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+THREADS      := 8
+
+RTL_FILES   := $(sort $(wildcard rtl/*.sv))
+MODEL_FILES := $(sort $(wildcard tb/models/*.sv))
+SDC_FUNC    := constraints/$(DESIGN)_func.sdc
+SDC_SHIFT   := constraints/$(DESIGN)_shift.sdc
+
+LIB_DIR     := build/lib
+SYNTH_DIR   := build/synth
+BUILD_DIR   := build/pnr
+EQUIV_DIR   := build/equiv
+NETLIST     := $(SYNTH_DIR)/$(DESIGN).v
+
+export DESIGN PLATFORM_DIR THREADS RTL_FILES SDC_FUNC SDC_SHIFT
+export LIB_DIR SYNTH_DIR BUILD_DIR NETLIST
+
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+# ==============================================================================
+# Liberty
+# ==============================================================================
+
+# Run-time copies of the kit's views, unpacked. LVT and SLVT at all three
+# corners, and the two macros, which have a typical view only.
+LIB_SOURCE := $(PLATFORM_DIR)/lib/NLDM
+LIB_PACKED := $(wildcard $(LIB_SOURCE)/asap7sc7p5t_*_LVT_*_nldm_*.lib.gz $(LIB_SOURCE)/asap7sc7p5t_*_SLVT_*_nldm_*.lib.gz)
+LIB_PLAIN  := $(wildcard $(LIB_SOURCE)/asap7sc7p5t_SEQ_*LVT_*_nldm_*.lib) \
+              $(LIB_SOURCE)/fakeregfile_64x64.lib $(LIB_SOURCE)/fakeram7_256x34.lib
+LIB_NAMES  := $(sort $(notdir $(LIB_PACKED:.gz=) $(LIB_PLAIN)))
+LIB_FILES  := $(addprefix $(LIB_DIR)/,$(LIB_NAMES))
+
+# Synthesis reads the slow corner: LVT logic and flops, SLVT logic, then macros.
+lib_group = $(filter asap7sc7p5t_$(1)_$(2)_SS_%,$(LIB_NAMES))
+SYNTH_LIBS := $(foreach group,AO INVBUF OA SIMPLE SEQ,$(call lib_group,$(group),LVT)) \
+              $(foreach group,AO INVBUF OA SIMPLE,$(call lib_group,$(group),SLVT)) \
+              fakeregfile_64x64.lib fakeram7_256x34.lib
+export SYNTH_LIBS
+
+$(LIB_DIR)/%.lib: $(LIB_SOURCE)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+$(LIB_DIR)/%.lib: $(LIB_SOURCE)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+libs: $(LIB_FILES)
+
+# ==============================================================================
+# Content stamps
+# ==============================================================================
+
+# A stamp holds the command and the sums of every input, and is rewritten only
+# when one of them changes, so a fresh checkout or a touched file reruns
+# nothing. Each result depends on its stamp alone.
+# $(call stamp,command,inputs)
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(1))'; sha256sum $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+include tools/flow.mk
+
+# ==============================================================================
+# Synthesis
+# ==============================================================================
+
+$(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) $(addprefix $(LIB_DIR)/,$(SYNTH_LIBS)) FORCE
+	$(call stamp,$(SYNTH_CMD) $(THREADS),$(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) $(addprefix $(LIB_DIR)/,$(SYNTH_LIBS)))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
+	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(call LOG_CHECK,$(SYNTH_DIR)/synth.log)
+	@cat $(SYNTH_DIR)/$(DESIGN).cells.rpt
+
+synth: $(NETLIST)
+
+# ==============================================================================
+# Layout
+# ==============================================================================
+
+# Stage scripts read the folders and files exported above. Each stage writes
+# N_name.odb and N_name.def. Placement also writes the database and the
+# scan-stitched netlist of global placement (3_place_gp), where the CI flow
+# ends. Every stage also reads the shared settings, while the kit's views are
+# taken as fixed and are not summed into the stamps.
+FLOW_SHARED := flow/common.tcl
+
+FLOORPLAN_DB := $(BUILD_DIR)/1_floorplan.odb
+PDN_DB       := $(BUILD_DIR)/2_pdn.odb
+PLACE_GP_DB  := $(BUILD_DIR)/3_place_gp.odb
+PLACE_GP_V   := $(BUILD_DIR)/3_place_gp.v
+PLACE_DB     := $(BUILD_DIR)/4_place.odb
+
+# $(call pnr_stage,stage,script,inputs,extra outputs)
+define pnr_stage
+$(BUILD_DIR)/$(1).sha256: $(2) $(3) $(FLOW_SHARED) FORCE | $(LIB_FILES)
+	$$(call stamp,$$(call PNR_CMD,$(2),$(1).log),$(2) $(3) $(FLOW_SHARED))
+
+$(BUILD_DIR)/$(1).odb $(BUILD_DIR)/$(1).def $(4) &: $(BUILD_DIR)/$(1).sha256
+	$$(call PNR_CMD,$(2),$(BUILD_DIR)/$(1).log) || { tail -20 $(BUILD_DIR)/$(1).log; exit 1; }
+endef
+
+$(eval $(call pnr_stage,1_floorplan,flow/floorplan.tcl,$(NETLIST) $(SDC_FUNC) $(SDC_SHIFT)))
+$(eval $(call pnr_stage,2_pdn,flow/pdn.tcl,$(FLOORPLAN_DB)))
+$(eval $(call pnr_stage,4_place,flow/place.tcl,$(PDN_DB) $(SDC_FUNC) $(SDC_SHIFT),$(PLACE_GP_DB) $(PLACE_GP_DB:.odb=.def) $(PLACE_GP_V)))
+
+floorplan: $(FLOORPLAN_DB)
+pdn:       $(PDN_DB)
+place:     $(PLACE_DB)
+
+# ------------------------------------------------------------------------------
+# Reports and pictures
+# ------------------------------------------------------------------------------
+
+report: $(PLACE_DB)
+	STAGE=4_place $(call PNR_CMD,flow/report_timing.tcl,$(BUILD_DIR)/report_timing.log)
+
+picture: $(PLACE_DB)
+	PICTURE_DEF=$(PLACE_DB:.odb=.def) $(call PICTURE_CMD,flow/picture.tcl,$(BUILD_DIR)/picture.log)
+
+# ==============================================================================
+# Flow checks
+# ==============================================================================
+
+# The flow through global placement fails on a constraint that matches
+# nothing, a gap in the constraints of either mode, an illegal macro or an
+# open supply. The checks read the legalized database of the same stage,
+# since cells off their rows cut the rails into pieces.
+FLOW_LOGS := $(SYNTH_DIR)/synth.log $(BUILD_DIR)/1_floorplan.log $(BUILD_DIR)/2_pdn.log $(BUILD_DIR)/4_place.log
+
+ci-flow: $(PLACE_DB)
+	$(call LOG_CHECK,$(FLOW_LOGS))
+	for mode in func shift; do \
+	    STAGE=4_place MODE=$$mode $(call PNR_CMD,flow/checks.tcl,$(BUILD_DIR)/checks_$$mode.log) || \
+	        { tail -30 $(BUILD_DIR)/checks_$$mode.log; exit 1; }; \
+	done
+	$(call LOG_CHECK,$(BUILD_DIR)/checks_func.log $(BUILD_DIR)/checks_shift.log)
+
+# Placed design and flow settings against the floorplan and scan targets
+check-floorplan: $(PLACE_DB)
+	$(call PNR_CMD,flow/check_floorplan.tcl,$(BUILD_DIR)/check_floorplan.log) || \
+	    { grep FAIL $(BUILD_DIR)/check_floorplan.log; exit 1; }
+
+# ==============================================================================
+# Equivalence
+# ==============================================================================
+
+# The last netlist of the flow is proved against the RTL. Until placement
+# exists, that is the synthesized netlist.
+EQUIV_NETLIST := $(if $(wildcard flow/place.tcl),$(PLACE_GP_V),$(NETLIST))
+
+# The synthesized netlist stands in for the hints that synthesis left.
+EQUIV_INPUTS := $(sort $(EQUIV_NETLIST) $(NETLIST)) $(RTL_FILES) tools/flow.mk tools/drop_ports.py
+
+$(EQUIV_DIR)/inputs.sha256: $(EQUIV_INPUTS) FORCE
+	$(call stamp,$(EQUIV_NETLIST),$(EQUIV_INPUTS))
+
+$(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256
+	rm -f $@
+	$(call EQUIV_CMD,$(EQUIV_NETLIST),$(EQUIV_DIR))
+	touch $@
+
+eqcheck: $(EQUIV_DIR)/pass
+
+# ==============================================================================
+# Early sign-off
+# ==============================================================================
+
+EARLY_INPUT := $(if $(wildcard flow/place.tcl),$(PLACE_DB:.odb=.def),$(NETLIST))
+
+early: $(EARLY_INPUT)
+	signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT)
+
+# ==============================================================================
+# Model and simulation
+# ==============================================================================
+
+cases:
+	python3 model/gen_cases.py --check
+
+# The simulation targets, sim among them, come from the testbench's include.
+-include tools/sim.mk
+
+# ==============================================================================
+# Top-level targets
+# ==============================================================================
+
+all: synth place eqcheck
+
+ci: cases sim ci-flow check-floorplan eqcheck early
+
+clean:
+	rm -rf build/*
+
+.PHONY: all ci libs synth floorplan pdn place report picture ci-flow check-floorplan eqcheck early cases clean FORCE

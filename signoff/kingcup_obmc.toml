@@ -1,0 +1,66 @@
+# ============================================================================
+# kingcup_obmc.toml : sign-off configuration of the flat block
+# ============================================================================
+
+include = "signoff/kingcup_obmc.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/kingcup_obmc.v"
+def   = "build/pnr/6_final.def"
+gds   = "build/pnr/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/kingcup_obmc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/kingcup_obmc_shift.sdc"]
+
+# Ports the limits leave to the implementation
+[[timing.port]]
+name     = "cfg_clk_en"
+modes    = ["func"]
+input_ns = [0.0, 0.376]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.376]
+output_ns = [0.0, 0.376]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# Macros with the project's own behavioural models
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.sv"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched into 20 chains after the floorplan"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "cfg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each through a two-flop synchronizer of its own clock"
