@@ -1,0 +1,170 @@
+# =============================================================================
+# report_timing.tcl : placed timing at SS and FF, both modes
+# =============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+set stage 4_place
+if {[info exists ::env(STAGE)]} {
+  set stage $::env(STAGE)
+}
+set corners {ss ff}
+load_design $build_dir/$stage.odb $corners
+
+read_sdc -mode shift $::env(SDC_SHIFT)
+foreach corner $corners {
+  define_scene shift_$corner -mode shift -liberty $liberty_files($corner)
+}
+
+# Clocks stay ideal until the tree is built.
+estimate_parasitics -placement
+
+set report_file $build_dir/reports/timing_$stage.rpt
+set report [open $report_file w]
+
+proc title {text} {
+  set rule [string repeat = 78]
+  puts $::report "\n$rule\n$text\n$rule"
+}
+
+proc ps {value} {
+  return [format %.1f $value]
+}
+
+proc paths {args} {
+  return [find_timing_paths -group_path_count 100000 -endpoint_path_count 1 \
+    -sort_by_slack {*}$args]
+}
+
+proc filter_ports {ports pattern} {
+  set kept {}
+  foreach port $ports {
+    if {[string match $pattern [get_full_name $port]]} {
+      lappend kept $port
+    }
+  }
+  return $kept
+}
+
+proc capture {args} {
+  tee -variable ::captured -quiet $args
+  puts $::report $::captured
+}
+
+# =============================================================================
+# Summary
+# =============================================================================
+
+title "Summary (ps)"
+puts $report [format "%-6s %-6s %-6s %9s %11s %8s" mode corner check WNS TNS failing]
+foreach {mode scene check} {
+  func  ss       max
+  func  ff       min
+  shift shift_ss max
+  shift shift_ff min
+} {
+  set failing [paths -scenes $scene -path_delay $check -slack_max 0]
+  set worst   [expr {[llength $failing] ? [get_property [lindex $failing 0] slack] : 0.0}]
+  set total   0.0
+  foreach path $failing {
+    set total [expr {$total + [get_property $path slack]}]
+  }
+  if {![llength $failing]} {
+    set first [find_timing_paths -scenes $scene -path_delay $check -sort_by_slack]
+    if {[llength $first]} {
+      set worst [get_property [lindex $first 0] slack]
+    }
+  }
+  set corner [string map {shift_ {}} $scene]
+  set kind [expr {$check eq "max" ? "setup" : "hold"}]
+  puts $report [format "%-6s %-6s %-6s %9s %11s %8d" $mode $corner $kind \
+    [ps $worst] [ps $total] [llength $failing]]
+}
+
+# =============================================================================
+# Port groups
+# =============================================================================
+
+title "Port groups, func mode (ps)"
+puts $report [format "%-10s %-6s %10s %10s" ports side "setup ss" "hold ff"]
+foreach pattern {cand_* nbr_* res_* s_axi_* cfg_clk_en} {
+  foreach side {in out} {
+    set ports [expr {$side eq "in" ? [all_inputs] : [all_outputs]}]
+    set ports [filter_ports $ports $pattern]
+    if {![llength $ports]} {
+      continue
+    }
+    set direction [expr {$side eq "in" ? "-from" : "-to"}]
+    set slacks {}
+    foreach {scene check} {ss max ff min} {
+      set path [find_timing_paths $direction $ports -scenes $scene -path_delay $check \
+        -sort_by_slack]
+      lappend slacks [expr {[llength $path] ? [ps [get_property [lindex $path 0] slack]] : "-"}]
+    }
+    puts $report [format "%-10s %-6s %10s %10s" $pattern $side {*}$slacks]
+  }
+}
+
+# =============================================================================
+# Setup by unit
+# =============================================================================
+
+# Endpoints are grouped by the instance path of their register, with
+# generate indexes removed, so a long stage shows as one line.
+proc unit_of {pin} {
+  set name [get_full_name $pin]
+  if {[string first / $name] < 0} {
+    return "port [regsub {\[\d+\]$} $name {}]"
+  }
+  set inst [string range $name 0 [expr {[string last / $name] - 1}]]
+  set dot [string last . $inst]
+  set unit [expr {$dot < 0 ? "(top)" : [string range $inst 0 [expr {$dot - 1}]]}]
+  return [regsub -all {\[\d+\]} $unit {}]
+}
+
+title "Setup at SS by unit, func mode, 2000 worst endpoints (ps)"
+set units {}
+foreach path [paths -scenes ss -path_delay max -group_path_count 2000] {
+  set unit [unit_of [get_property $path endpoint]]
+  set slack [get_property $path slack]
+  if {![dict exists $units $unit]} {
+    dict set units $unit [list $slack 0 0 $path]
+  }
+  lassign [dict get $units $unit] worst count failing first
+  dict set units $unit [list $worst [incr count] [expr {$failing + ($slack < 0)}] $first]
+}
+puts $report [format "%-52s %9s %6s %7s  %s" unit worst paths failing "worst start"]
+set rows {}
+dict for {unit entry} $units {
+  lappend rows [list $unit {*}$entry]
+}
+foreach row [lsort -real -index 1 $rows] {
+  lassign $row unit worst count failing path
+  puts $report [format "%-52s %9s %6d %7d  %s" $unit [ps $worst] $count $failing \
+    [unit_of [get_property $path startpoint]]]
+}
+
+# =============================================================================
+# Worst paths
+# =============================================================================
+
+title "Setup at SS, func mode, 20 worst endpoints by group"
+capture report_checks -scenes ss -path_delay max -group_path_count 20 -format end
+
+title "Hold at FF, func mode, 20 worst endpoints by group"
+capture report_checks -scenes ff -path_delay min -group_path_count 20 -format end
+
+title "Hold at FF, shift mode, 20 worst endpoints by group"
+capture report_checks -scenes shift_ff -path_delay min -group_path_count 20 -format end
+
+title "Setup at SS, func mode, worst path by group"
+capture report_checks -scenes ss -path_delay max -group_path_count 1 \
+  -fields {slew capacitance fanout} -digits 1
+
+title "Hold at FF, func mode, worst path by group"
+capture report_checks -scenes ff -path_delay min -group_path_count 1 \
+  -fields {slew capacitance fanout} -digits 1
+
+close $report
+puts [exec sed -n {1,/Setup at SS by unit/p} $report_file]
+puts "timing report: $report_file"
