@@ -1,0 +1,69 @@
+# ==============================================================================
+# sim.mk : testbench runs in Poppy and Verilator
+# ==============================================================================
+
+RTL_FILES   ?= $(sort $(wildcard rtl/*.sv))
+MODEL_FILES ?= $(sort $(wildcard tb/models/*.sv))
+BENCH_FILES ?= $(sort $(wildcard tb/*.sv))
+BENCH_TOP   ?= kingcup_obmc_tb
+SIM_DIR     ?= build/sim
+SIM_SEED    ?= 1
+SIM_PERIOD  ?= 0.941
+SIM_RUNS    ?= sizes edges stalls sustained saturate core_reset cfg_reset \
+               registers errors motion_ahead widths
+
+SIM_SOURCES := $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
+SIM_BINARY  := $(SIM_DIR)/verilator/V$(BENCH_TOP)
+
+.PHONY: sim sim-verilator
+
+# ==============================================================================
+# Source list
+# ==============================================================================
+
+$(SIM_DIR)/sources.f: $(SIM_SOURCES)
+	@mkdir -p $(@D)
+	printf '%s\n' $(SIM_SOURCES) > $@
+
+# ==============================================================================
+# Runs
+# ==============================================================================
+
+# A run passes when the simulator exits 0 and the last line of the bench is
+# BENCH PASS. Verilator's own closing report lines start with "- ".
+# $(call sim_check,run,log)
+define sim_check
+if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $(2) | tail -n 1)" = "BENCH PASS" ]; then \
+  printf '%-14s pass  %6s ms\n' $(1) $$milliseconds; \
+else \
+  printf '%-14s FAIL  %6s ms  see %s\n' $(1) $$milliseconds $(2); failed=1; \
+fi
+endef
+
+sim: $(SIM_DIR)/sources.f
+	@failed=0; \
+	for run in $(SIM_RUNS); do \
+	  log=$(SIM_DIR)/poppy_$$run.log; \
+	  start=$$(date +%s%N); \
+	  poppy sim -f $(SIM_DIR)/sources.f --top $(BENCH_TOP) --seed $(SIM_SEED) \
+	    --cache $(SIM_DIR)/poppy +test=$$run +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	  status=$$?; milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  $(call sim_check,$$run,$$log); \
+	done; \
+	exit $$failed
+
+$(SIM_BINARY): $(SIM_DIR)/sources.f
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 8 \
+	  --top-module $(BENCH_TOP) -Mdir $(SIM_DIR)/verilator -f $(SIM_DIR)/sources.f \
+	  > $(SIM_DIR)/verilator_build.log 2>&1 || { tail -n 20 $(SIM_DIR)/verilator_build.log; exit 1; }
+
+sim-verilator: $(SIM_BINARY)
+	@failed=0; \
+	for run in $(SIM_RUNS); do \
+	  log=$(SIM_DIR)/verilator_$$run.log; \
+	  start=$$(date +%s%N); \
+	  $(SIM_BINARY) +test=$$run +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	  status=$$?; milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  $(call sim_check,$$run,$$log); \
+	done; \
+	exit $$failed
