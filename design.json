@@ -21,14 +21,36 @@
     "rtl/kingcup_obmc.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "core_clk", "period_ns": 0.941, "target_ns": 0.941}],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "kingcup_obmc_tb",
-    "files": ["tb/kingcup_obmc_tb.sv"],
+    "files": [
+      "tb/axi_lite_monitor.sv",
+      "tb/core_port_monitor.sv",
+      "tb/kingcup_obmc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -47,9 +69,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/obmc_model.py",
-  "macros": ["fakeregfile_64x64", "fakeram7_256x34"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeram7_256x34"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/kingcup_obmc_func.sdc"]},
-  "goal": {"figure": "bench_pixels_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/kingcup_obmc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -124,8 +124,8 @@ module transpose_tile #(
       end
 
       // Line L of a fill may share the edge that reads old column L, never
-      // an earlier one.
-      assert ((line_write & ~read_mask) == 8'h00);
+      // an earlier one. Not judged before the synchronized reset is known.
+      assert (rst !== 1'b0 || (line_write & ~read_mask) == 8'h00);
     end
   end
 
