@@ -125,8 +125,10 @@ run that covers each one.
      - 16 chains of at most 700 flops hold 11,200 flops, and the registers of
        the plan come to 11,100 to 11,600.
      - Medium
-     - 20 chains of at most 650 flops, with the configuration domain's flops
-       on a chain of their own so that no lockup latch is needed.
+     - Chains of at most 650 flops, as many as the flop count needs, with the
+       configuration domain's flops on a chain of their own so that no lockup
+       latch is needed. The first synthesis counted 15,061 flops, so there are
+       25 chains (24 core chains of at most 623 flops).
      - scan check: chain count and length, and the shift simulation
    * - DR-14
      - The 256x34 macro is 42 um tall in a 30 um south band, and beside the

@@ -179,13 +179,13 @@ The ports are listed below by interface.
      - Scan shift enable, 0 in functional mode
    * - ``scan_in``
      - in
-     - 20
+     - 25
      - core_clk
      - W
      - Scan chain inputs
    * - ``scan_out``
      - out
-     - 20
+     - 25
      - core_clk
      - W
      - Scan chain outputs

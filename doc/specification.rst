@@ -418,18 +418,18 @@ is needed. The chain figures are listed below.
 =================================  ===============================================
 Item                               Value
 =================================  ===============================================
-Chains                             20 (``scan_in[19:0]``, ``scan_out[19:0]``)
+Chains                             25 (``scan_in[24:0]``, ``scan_out[24:0]``)
 Longest chain                      650 flops
-Configuration-domain chains        1, about 150 flops (estimate)
-Core-domain chains                 19, holding up to 12,350 flops
-Flops, first estimate              11,500
-Flops added by E1 and E2           1,280
+Configuration-domain chains        1, 126 flops
+Core-domain chains                 24, holding up to 15,600 flops
+Flops of the first synthesis       15,061
 =================================  ===============================================
 
-With the two delay stages the estimate comes to about 12,800 flops, of which
-about 12,650 are in the core domain. That is above the 12,350 that 19 chains
-of 650 flops hold. The flop count of the first synthesis decides whether the
-chain length holds, and the scan check holds the stitched design to it.
+The plan counted about 11,500 flops and 20 chains. The read-with-beat stages
+(E1 and E2), the four reduction stages and the two 16-entry queues brought the
+first synthesis to 15,061 flops, which 20 chains of 650 cannot hold. The chain
+length stays at 650 flops, so the chain count rose to 25, with 24 core chains
+of at most 623 flops.
 
 4.4 Resets
 ----------
@@ -777,7 +777,7 @@ project's scripts, listed below.
 =============================  =========================================================  ===================
 Check                          Measures                                                   Run on
 =============================  =========================================================  ===================
-Scan shift simulation          a pattern shifted through each of the 20 chains in the     final netlist
+Scan shift simulation          a pattern shifted through each of the 25 chains in the     final netlist
                                simulator, against the chain's length
 Four-state reset simulation    no control output unknown after either reset               RTL and netlists
 Clock skew and insertion       skew and insertion delay of both clocks                    clock tree, final

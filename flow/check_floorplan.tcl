@@ -7,7 +7,7 @@ set target_utilization 46.0
 set utilization_margin 1.0
 set target_aspect      1.25
 set aspect_margin      0.005
-set target_chains      20
+set target_chains      25
 set target_chain_flops 650
 set band_height        30.0
 set motion_region      45.0

@@ -30,7 +30,7 @@ set place_density        0.62
 set hold_padding         4
 
 # scan
-set scan_chain_count     20
+set scan_chain_count     25
 set scan_chain_length    650
 
 # =============================================================================

@@ -99,8 +99,10 @@ module cand_input (
     assign block_last  = last_beat & (candidate == block_count_m1);
     assign block_end   = accept & block_last;
 
-    // The next block takes over at the edge that accepts the last beat, so
-    // back-to-back blocks lose no cycle.
+    // The next block takes over at the edge that accepts the last beat of the
+    // current one, which keeps back-to-back blocks free of bubbles. The plan
+    // queue pops a cycle later, which is safe because a block has at least
+    // two beats.
     assign promote          = plan_valid & slot_full[next_slot] & (~block_valid | block_end);
     assign block_valid_next = promote | (block_valid & ~block_end);
 
@@ -163,8 +165,8 @@ module cand_input (
     // Size-change drain
     // ------------------------------------------------------------------------
 
-    // A block of another size waits until 8 cycles after the previous block's
-    // last beat, so that the transpose tiles are read out first.
+    // The first beat of a block of another size waits until 8 cycles after the
+    // previous block's last beat, to let the transpose tiles empty.
     logic       previous_valid;
     logic [1:0] previous_size;
     logic [2:0] gap;
@@ -280,9 +282,8 @@ module cand_input (
         end
     end
 
-    // The configuration copies are read here rather than at E0: the next
-    // block's first beat is at least two beats away, so they still hold this
-    // beat's values.
+    // The configuration copies are read at E1. The next block's first beat is
+    // at least two beats away, and the copies still hold this beat's values.
     always_ff @(posedge clk) begin
         e1_first       <= e0_first;
         e1_last        <= e0_last;
@@ -307,49 +308,48 @@ module cand_input (
     // Rate term
     // ------------------------------------------------------------------------
 
-    logic        m1_valid;
-    logic [6:0]  m1_index;
-    logic [23:0] m1_tag;
-    logic        m1_block_first;
-    logic [39:0] m1_low;
-    logic [39:0] m1_high;
+    logic        meta_e1_valid;
+    logic [6:0]  meta_e1_index;
+    logic [23:0] meta_e1_tag;
+    logic        meta_e1_block_first;
+    logic [39:0] meta_e1_low;
+    logic [39:0] meta_e1_high;
 
-    logic        m2_valid;
-    logic [6:0]  m2_index;
-    logic [23:0] m2_tag;
-    logic        m2_block_first;
-    logic [39:0] m2_sum;
+    logic        meta_e2_valid;
+    logic [6:0]  meta_e2_index;
+    logic [23:0] meta_e2_tag;
+    logic        meta_e2_block_first;
+    logic [39:0] meta_e2_sum;
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            m1_valid   <= 1'b0;
-            m2_valid   <= 1'b0;
-            meta_valid <= 1'b0;
+            meta_e1_valid <= 1'b0;
+            meta_e2_valid <= 1'b0;
+            meta_valid    <= 1'b0;
         end else begin
-            m1_valid   <= e0_valid & e0_first;
-            m2_valid   <= m1_valid;
-            meta_valid <= m2_valid;
+            meta_e1_valid <= e0_valid & e0_first;
+            meta_e2_valid <= meta_e1_valid;
+            meta_valid    <= meta_e2_valid;
         end
     end
 
-    // lambda * rate as two 32x8 products, then the sum and rounding, then the
-    // clamp to 32 bits
+    // Products, rounded sum, clamp
     always_ff @(posedge clk) begin
-        m1_index       <= e0_index;
-        m1_tag         <= e0_tag;
-        m1_block_first <= e0_block_first;
-        m1_low         <= {8'd0, lambda} * {32'd0, e0_rate[7:0]};
-        m1_high        <= {8'd0, lambda} * {32'd0, e0_rate[15:8]};
+        meta_e1_index       <= e0_index;
+        meta_e1_tag         <= e0_tag;
+        meta_e1_block_first <= e0_block_first;
+        meta_e1_low         <= {8'd0, lambda} * {32'd0, e0_rate[7:0]};
+        meta_e1_high        <= {8'd0, lambda} * {32'd0, e0_rate[15:8]};
 
-        m2_index       <= m1_index;
-        m2_tag         <= m1_tag;
-        m2_block_first <= m1_block_first;
-        m2_sum         <= 40'(({8'd0, m1_low} + {m1_high, 8'd0} + 48'd128) >> 8);
+        meta_e2_index       <= meta_e1_index;
+        meta_e2_tag         <= meta_e1_tag;
+        meta_e2_block_first <= meta_e1_block_first;
+        meta_e2_sum         <= 40'(({8'd0, meta_e1_low} + {meta_e1_high, 8'd0} + 48'd128) >> 8);
 
-        meta_index       <= m2_index;
-        meta_tag         <= m2_tag;
-        meta_block_first <= m2_block_first;
-        meta_term        <= (m2_sum[39:32] != 8'd0) ? 32'hFFFF_FFFF : m2_sum[31:0];
+        meta_index       <= meta_e2_index;
+        meta_tag         <= meta_e2_tag;
+        meta_block_first <= meta_e2_block_first;
+        meta_term        <= (meta_e2_sum[39:32] != 8'd0) ? 32'hFFFF_FFFF : meta_e2_sum[31:0];
     end
 
 endmodule

@@ -44,8 +44,8 @@ module kingcup_obmc (
   output logic [1:0]   s_axi_rresp,
 
   input  logic         scan_en,
-  input  logic [19:0]  scan_in,
-  output logic [19:0]  scan_out
+  input  logic [24:0]  scan_in,
+  output logic [24:0]  scan_out
 );
 
   // ==========================================================================
@@ -83,7 +83,7 @@ module kingcup_obmc (
   );
 
   // Scan chains are stitched after placement.
-  assign scan_out = 20'd0;
+  assign scan_out = 25'd0;
 
   // ==========================================================================
   // Registers

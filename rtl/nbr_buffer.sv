@@ -109,7 +109,7 @@ module nbr_buffer (
     // ------------------------------------------------------------------------
 
     logic         motion_left;
-    logic [3:0]   alloc_slot;
+    logic [3:0]   motion_slot;
     logic [4:0]   used_slots;
     logic [3:0]   left_slot;
     logic [1:0]   left_size;
@@ -145,14 +145,14 @@ module nbr_buffer (
     always_ff @(posedge clk) begin
         if (rst) begin
             motion_left  <= 1'b0;
-            alloc_slot   <= 4'd0;
+            motion_slot  <= 4'd0;
             used_slots   <= 5'd0;
             ready_blocks <= 5'd0;
             stage_busy   <= 1'b0;
             err_size     <= 1'b0;
         end else begin
             motion_left  <= motion_left ^ motion_drain;
-            alloc_slot   <= alloc_slot + {3'd0, above_drain};
+            motion_slot  <= motion_slot + {3'd0, above_drain};
             used_slots   <= used_slots + {4'd0, above_drain} - {4'd0, slot_release};
             ready_blocks <= ready_blocks + {4'd0, stage_done & stage_edge} - {4'd0, block_start};
             stage_busy   <= motion_drain | (stage_busy & ~stage_done);
@@ -162,13 +162,13 @@ module nbr_buffer (
 
     always_ff @(posedge clk) begin
         if (above_drain) begin
-            header_queue[alloc_slot] <= {header_tag, header_size, header_count_m1};
-            left_slot                <= alloc_slot;
-            left_size                <= header_size;
+            header_queue[motion_slot] <= {header_tag, header_size, header_count_m1};
+            left_slot                 <= motion_slot;
+            left_size                 <= header_size;
         end
         if (motion_drain) begin
             stage_data <= hold_data[271:0];
-            stage_slot <= motion_left ? left_slot : alloc_slot;
+            stage_slot <= motion_left ? left_slot : motion_slot;
             stage_edge <= motion_left;
             stage_unit <= 3'd0;
             stage_last <= units_m1(motion_left ? left_size : header_size);
@@ -189,7 +189,7 @@ module nbr_buffer (
     logic [7:0]  motion_address;
     logic [33:0] motion_write_data;
 
-    // Staged writes take the port first, and reads use the cycles between.
+    // Writes before reads
     assign read_grant        = read_request & ~stage_busy;
     assign motion_enable     = stage_busy | read_grant;
     assign motion_address    = stage_busy ? {stage_slot, stage_edge, stage_unit} : read_address;
@@ -235,7 +235,7 @@ module nbr_buffer (
     // Word writes
     // ------------------------------------------------------------------------
 
-    // Sizes of the blocks whose motion is in and whose words are not
+    // Sizes of blocks awaiting words
     logic [1:0] word_sizes [16];
     logic [3:0] queue_head;
     logic [3:0] queue_tail;
@@ -297,6 +297,7 @@ module nbr_buffer (
         end
     end
 
+    // Never a write into the slot under read
     always_ff @(posedge clk) begin
         if (!rst) begin
             assert (!(word_write && e0_valid && write_slot == e0_slot));
@@ -359,6 +360,7 @@ module nbr_buffer (
         end
     end
 
+    // Ready only with room
     always_ff @(posedge clk) begin
         if (!rst) begin
             assert (!(nbr_ready && !hold_open));
@@ -369,7 +371,7 @@ module nbr_buffer (
     // Prediction buffer
     // ------------------------------------------------------------------------
 
-    // Macro m holds group m of every word, at {slot, beat}.
+    // Group m in macro m, at {slot, beat}
     logic [511:0] read_word;
 
     for (genvar m = 0; m < 8; m++) begin : g_pred
@@ -401,8 +403,7 @@ module nbr_buffer (
         end
     end
 
-    // Left prediction k goes to the lane of its pixel, and lanes outside the
-    // left half get 0.
+    // Left predictions to their lanes
     always_comb begin
         for (int lane = 0; lane < LANES; lane++) begin
             left_lane[lane] = 10'd0;

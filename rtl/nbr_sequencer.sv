@@ -32,7 +32,7 @@ module nbr_sequencer (
     // Edge walk
     // ------------------------------------------------------------------------
 
-    // Marks the units of one edge from the entries at units 1, 3, 5 and 7.
+    // Units marked on one edge
     function automatic logic [7:0] walk_edge(
         input logic [1:0] size,
         input logic [3:0] inter,
@@ -171,13 +171,17 @@ module nbr_sequencer (
     always_ff @(posedge clk) begin
         capture_edge <= read_edge;
         capture_pair <= read_pair;
-        if (capture_valid) begin
-            if (capture_edge) begin
-                left_inter[capture_pair]            <= read_data[31];
-                left_nb_size[2*capture_pair +: 2]   <= read_data[33:32];
-            end else begin
-                above_inter[capture_pair]           <= read_data[31];
-                above_nb_size[2*capture_pair +: 2]  <= read_data[33:32];
+        // Constant part-selects per pair, because one reader of the RTL drops
+        // a part-select write whose offset is a signal.
+        for (int pair = 0; pair < 4; pair++) begin
+            if (capture_valid && capture_pair == 2'(pair)) begin
+                if (capture_edge) begin
+                    left_inter[pair]            <= read_data[31];
+                    left_nb_size[2*pair +: 2]   <= read_data[33:32];
+                end else begin
+                    above_inter[pair]           <= read_data[31];
+                    above_nb_size[2*pair +: 2]  <= read_data[33:32];
+                end
             end
         end
         if (final_grant) begin
@@ -187,8 +191,7 @@ module nbr_sequencer (
         end
     end
 
-    // The vector and reference fields are kept for the prediction fetch and
-    // play no part in the walk.
+    // Vector and reference fields unused here
     logic unused_entry_fields;
     assign unused_entry_fields = ^read_data[30:0];
 

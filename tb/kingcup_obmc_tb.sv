@@ -150,8 +150,8 @@ module kingcup_obmc_tb;
   logic [1:0]   s_axi_rresp;
 
   logic         scan_en              = 1'b0;
-  logic [19:0]  scan_in              = '0;
-  logic [19:0]  scan_out;
+  logic [24:0]  scan_in              = '0;
+  logic [24:0]  scan_out;
 
   assign #DRIVE_SKEW cfg_clk_en     = drive_cfg_clk_en;
   assign #DRIVE_SKEW core_rst_n     = drive_core_rst_n;
