@@ -154,6 +154,17 @@ check-floorplan: $(PLACE_DB)
 	$(call PNR_CMD,flow/check_floorplan.tcl,$(BUILD_DIR)/check_floorplan.log) || \
 	    { grep FAIL $(BUILD_DIR)/check_floorplan.log; exit 1; }
 
+# The same check must fail on a placed design with one macro turned.
+BAD_DEF := $(BUILD_DIR)/bad/4_place_rotated.def
+
+check-floorplan-bad: $(PLACE_DB)
+	@mkdir -p $(dir $(BAD_DEF))
+	sed -f tests/cases/floorplan_rotated_macro.sed $(PLACE_DB:.odb=.def) > $(BAD_DEF)
+	if PLACED_DEF=$(BAD_DEF) $(call PNR_CMD,flow/check_floorplan.tcl,$(BUILD_DIR)/bad/check_floorplan.log); then \
+	    echo "check_floorplan passed a rotated macro"; exit 1; \
+	fi
+	grep -q 'FAIL  prediction macros' $(BUILD_DIR)/bad/check_floorplan.log
+
 # ==============================================================================
 # Equivalence
 # ==============================================================================
@@ -191,6 +202,14 @@ early: $(EARLY_INPUT)
 cases:
 	python3 model/gen_cases.py --check
 
+model-test:
+	python3 -m unittest model/test_model.py
+
+# Sign-off of the sources alone: design rules, testbench runs, coverage and
+# mutants. The sign-off command judges these; the project only runs it.
+signoff-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
+
 # The simulation targets, sim among them, come from the testbench's include.
 -include tools/sim.mk
 
@@ -200,9 +219,20 @@ cases:
 
 all: synth place eqcheck
 
-ci: cases sim ci-flow check-floorplan eqcheck early
+CI_STEPS := cases model-test sim signoff-function ci-flow check-floorplan check-floorplan-bad eqcheck early
+
+# Every step runs, and the last line counts the steps that passed and failed.
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== make $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else echo "=== FAILED: make $$step"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 clean:
 	rm -rf build/*
 
-.PHONY: all ci libs synth floorplan pdn place report picture ci-flow check-floorplan eqcheck early cases clean FORCE
+.PHONY: all ci libs synth floorplan pdn place report picture ci-flow check-floorplan check-floorplan-bad eqcheck early cases model-test signoff-function clean FORCE
