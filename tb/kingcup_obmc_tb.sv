@@ -15,6 +15,7 @@ module kingcup_obmc_tb;
   localparam int MAX_ORDER     = MAX_NBR + 16;
 
   localparam int LATENCY_LIMIT = 24;
+  localparam int LATENCY_BUILT = 23;
   localparam int READY_HISTORY = 40;
   localparam int FLIGHT_LIMIT  = 16;
   localparam int MOTION_AHEAD  = 16;
@@ -583,6 +584,11 @@ module kingcup_obmc_tb;
           if (latency > LATENCY_LIMIT)
             fail($sformatf("result %0d took %0d cycles from its last beat (limit %0d)",
                            res_next, latency, LATENCY_LIMIT));
+          // An idle result port passes every result on after exactly the
+          // implemented latency, with nothing queued ahead of it.
+          else if (latency != LATENCY_BUILT)
+            fail($sformatf("result %0d took %0d cycles from its last beat (implemented %0d)",
+                           res_next, latency, LATENCY_BUILT));
         end
       end
       res_next        <= res_next + 1;
