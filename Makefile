@@ -212,6 +212,7 @@ signoff-function:
 
 # The simulation targets, sim among them, come from the testbench's include.
 -include tools/sim.mk
+-include tools/checks.mk
 
 # ==============================================================================
 # Top-level targets
@@ -219,7 +220,8 @@ signoff-function:
 
 all: synth place eqcheck
 
-CI_STEPS := cases model-test sim signoff-function ci-flow check-floorplan check-floorplan-bad eqcheck early
+CI_STEPS := cases model-test sim signoff-function ci-flow check-floorplan check-floorplan-bad \
+            scan-sim scan-sim-bad xcheck xcheck-bad vt-share vt-share-bad eqcheck early
 
 # Every step runs, and the last line counts the steps that passed and failed.
 ci:
