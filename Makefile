@@ -122,6 +122,60 @@ pdn:       $(PDN_DB)
 place:     $(PLACE_DB)
 
 # ------------------------------------------------------------------------------
+# Clock tree, routing and final views
+# ------------------------------------------------------------------------------
+
+# The stages after placement time both modes by the procedures of
+# flow/scenes.tcl. Routing is split at the global route, so that the
+# database is kept before the detailed route starts. The last stage also
+# writes the netlist and the extracted parasitics.
+FLOW_SCENES := flow/scenes.tcl
+
+CTS_DB    := $(BUILD_DIR)/5_cts.odb
+GROUTE_DB := $(BUILD_DIR)/6_grt.odb
+ROUTE_DB  := $(BUILD_DIR)/6_route.odb
+FINAL_DB  := $(BUILD_DIR)/6_final.odb
+FINAL_DEF := $(BUILD_DIR)/6_final.def
+FINAL_V   := $(BUILD_DIR)/6_final.v
+FINAL_GDS := $(BUILD_DIR)/6_final.gds
+
+$(eval $(call pnr_stage,5_cts,flow/cts.tcl,$(PLACE_DB) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SCENES)))
+$(eval $(call pnr_stage,6_grt,flow/groute.tcl,$(CTS_DB) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SCENES)))
+$(eval $(call pnr_stage,6_route,flow/route.tcl,$(GROUTE_DB) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SCENES)))
+$(eval $(call pnr_stage,6_final,flow/finish.tcl,$(ROUTE_DB),$(FINAL_V) $(FINAL_DB:.odb=.spef)))
+
+# The layout is streamed by KLayout from the final DEF and the kit's cell
+# layouts. Its .lyt names the LEF files by full path, since the reader takes
+# a relative one from the DEF's folder and drops the LEF's vias, with a
+# warning only, where it finds nothing there. The register files and the
+# motion memory have no layout of their own.
+STREAM_VTS   := L SL
+STREAM_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,$(STREAM_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
+STREAM_GDS   := $(foreach vt,$(STREAM_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+STREAM_EMPTY := fake.*
+STREAM_LYT   := $(BUILD_DIR)/stream.lyt
+
+$(STREAM_LYT): $(PLATFORM_DIR)/KLayout/asap7.lyt Makefile
+	@mkdir -p $(@D)
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(STREAM_LEFS),<lef-files>$(lef)</lef-files>)|' $< > $@
+
+$(FINAL_GDS): $(FINAL_DEF) $(STREAM_LYT) flow/stream.py
+	klayout -zz -rd tech_file=$(STREAM_LYT) -rd def_file=$(FINAL_DEF) -rd top=$(DESIGN) \
+	    -rd gds_files="$(STREAM_GDS)" -rd allow_empty="$(STREAM_EMPTY)" -rd out_file=$@ \
+	    -r flow/stream.py > $(BUILD_DIR)/6_final_gds.log 2>&1 || { tail -20 $(BUILD_DIR)/6_final_gds.log; exit 1; }
+	@grep '^stream:' $(BUILD_DIR)/6_final_gds.log
+
+cts:    $(CTS_DB)
+groute: $(GROUTE_DB)
+route:  $(ROUTE_DB)
+final:  $(FINAL_DB)
+gds:    $(FINAL_GDS)
+
+.PHONY: cts groute route final gds
+
+# ------------------------------------------------------------------------------
 # Reports and pictures
 # ------------------------------------------------------------------------------
 
@@ -130,6 +184,34 @@ report: $(PLACE_DB)
 
 picture: $(PLACE_DB)
 	PICTURE_DEF=$(PLACE_DB:.odb=.def) $(call PICTURE_CMD,flow/picture.tcl,$(BUILD_DIR)/picture.log)
+
+picture-routed:
+	PICTURE_MODE=routed PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE_FILE=doc/figures/kingcup_obmc_routed.png \
+	    $(call PICTURE_CMD,flow/picture.tcl,$(BUILD_DIR)/picture_routed.log)
+
+# Timing of the routed block on its extracted parasitics.
+report-final: $(FINAL_DB)
+	STAGE=6_final $(call PNR_CMD,flow/report_timing.tcl,$(BUILD_DIR)/report_timing_final.log)
+
+# Insertion delay and skew of both clocks at SS, TT and FF. CLOCK_STAGE
+# names an earlier stage with a tree.
+CLOCK_STAGE ?= 6_final
+
+clocks: $(BUILD_DIR)/$(CLOCK_STAGE).odb
+	STAGE=$(CLOCK_STAGE) $(call PNR_CMD,flow/clock_report.tcl,$(BUILD_DIR)/clocks_$(CLOCK_STAGE).log) || \
+	    { sed -n '/^clock tree of/,$$p' $(BUILD_DIR)/clocks_$(CLOCK_STAGE).log; exit 1; }
+	@sed -n '/^clock tree of/,/^PASS/p' $(BUILD_DIR)/clocks_$(CLOCK_STAGE).log
+
+# The same report must fail on the final database with its tree taken out.
+clocks-bad: $(FINAL_DB)
+	@mkdir -p $(BUILD_DIR)/bad
+	if STAGE=6_final CLOCK_EDIT=tests/cases/clock_tree_removed.tcl \
+	    $(call PNR_CMD,flow/clock_report.tcl,$(BUILD_DIR)/bad/clocks.log); then \
+	    echo "clock_report passed a design without a clock tree"; exit 1; \
+	fi
+	grep -q 'FAIL  core_clk reaches .* straight from the port: no tree' $(BUILD_DIR)/bad/clocks.log
+
+.PHONY: report-final clocks clocks-bad
 
 # ==============================================================================
 # Flow checks

@@ -55,6 +55,16 @@ Throughput               32 pixels per cycle sustained, costs bit-exact   testbe
 Size                     about 50,000 placed cells and nine macros        first synthesis, sign-off size
 =======================  ===============================================  ==============================
 
+1.1 RTL freeze
+--------------
+
+The RTL was frozen at commit 8d6b0fb, after the first full pass from
+synthesis to a streamed layout and a whole sign-off run. The outline was
+fixed at the same point at 178.902 x 143.100 um (25,600.9 um2), which gives
+46.0% starting utilization. A later change to the RTL needs a reason from a
+report, a review or a failing test, and is made as an ECO patch on a copy, so
+that the frozen sources still rebuild the frozen database.
+
 2 Architecture and pipeline
 ===========================
 

@@ -10,6 +10,7 @@
 set core_utilization     46.0
 set die_aspect           1.25
 set core_margin          2.16
+set die_outline          {178.902 143.100}
 set macro_halo           1.08
 set motion_region_height 45.0
 set tap_distance         25

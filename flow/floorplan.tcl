@@ -48,19 +48,27 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Die of width 1.25 h and height h, with the core inset by the margin on
-# every side, solved for the core area that gives the target utilization.
-set core_target [expr {($cell_area + $macro_area) / ($core_utilization / 100.0)}]
 set m $core_margin
-set a $die_aspect
-set b [expr {-2.0 * $m * ($a + 1.0)}]
-set c [expr {4.0 * $m * $m - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 
-set core_height [snap [expr {$die_height - 2.0 * $m}] $row_height]
-set die_height  [expr {$core_height + 2.0 * $m}]
-set core_width  [snap [expr {$a * $die_height - 2.0 * $m}] $site_width]
-set die_width   [expr {$core_width + 2.0 * $m}]
+# The outline was fixed at RTL freeze. Without a frozen outline the die is
+# solved for the target utilization: width 1.25 h and height h, with the core
+# inset by the margin on every side.
+if {[info exists die_outline]} {
+  lassign $die_outline die_width die_height
+  set core_width  [expr {$die_width - 2.0 * $m}]
+  set core_height [expr {$die_height - 2.0 * $m}]
+} else {
+  set core_target [expr {($cell_area + $macro_area) / ($core_utilization / 100.0)}]
+  set a $die_aspect
+  set b [expr {-2.0 * $m * ($a + 1.0)}]
+  set c [expr {4.0 * $m * $m - $core_target}]
+  set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+
+  set core_height [snap [expr {$die_height - 2.0 * $m}] $row_height]
+  set die_height  [expr {$core_height + 2.0 * $m}]
+  set core_width  [snap [expr {$a * $die_height - 2.0 * $m}] $site_width]
+  set die_width   [expr {$core_width + 2.0 * $m}]
+}
 
 set core_x0 $m
 set core_y0 $m
@@ -144,6 +152,11 @@ proc put_macro {inst x orientation {mode ceil}} {
   return [microns [[$inst getBBox] xMax]]
 }
 
+# The register files' obstructions cover M1 to M3 up to their edges. Macros
+# back to back are kept that metal's spacing apart, a site more than the 10 nm
+# that snapping alone leaves.
+set obstruction_spacing 0.018
+
 set x [expr {[put_macro $motion_ram $core_x0 MY] + $channel}]
 set channels {}
 for {set slice 0} {$slice < 4} {incr slice} {
@@ -157,7 +170,7 @@ for {set slice 0} {$slice < 4} {incr slice} {
   set inst [lindex $pred_rams [expr {2 * $slice + 1}]]
   set right [put_macro $inst $east R0 $mode]
   lappend channels [list $x [microns [[$inst getBBox] xMin]]]
-  set x $right
+  set x [expr {$right + $obstruction_spacing}]
 }
 set motion_edge [microns [[$motion_ram getBBox] xMax]]
 set channels [linsert $channels 0 [list $motion_edge \

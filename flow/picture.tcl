@@ -26,6 +26,10 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-gui::set_heatmap Placement rebuild
 file mkdir [file dirname $image_file]
-save_image -resolution 0.2 -display_option {{Heat Maps/Placement Density} true} $image_file
+if {[info exists ::env(PICTURE_MODE)] && $::env(PICTURE_MODE) eq "routed"} {
+  save_image -resolution 0.2 $image_file
+} else {
+  gui::set_heatmap Placement rebuild
+  save_image -resolution 0.2 -display_option {{Heat Maps/Placement Density} true} $image_file
+}

@@ -1,23 +1,40 @@
 # =============================================================================
-# report_timing.tcl : placed timing at SS and FF, both modes
+# report_timing.tcl : timing of a stage at SS and FF, both modes
 # =============================================================================
 
-source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scenes.tcl]
 
 set stage 4_place
 if {[info exists ::env(STAGE)]} {
   set stage $::env(STAGE)
 }
 set corners {ss ff}
-load_design $build_dir/$stage.odb $corners
+load_modes $build_dir/$stage.odb $corners
 
-read_sdc -mode shift $::env(SDC_SHIFT)
-foreach corner $corners {
-  define_scene shift_$corner -mode shift -liberty $liberty_files($corner)
+# Extracted parasitics where the stage has them, else the global routes or
+# the placement.
+set spef_file $build_dir/$stage.spef
+if {[file exists $spef_file]} {
+  read_routed_parasitics $spef_file $corners
+  set parasitics "extracted ($stage.spef)"
+} elseif {![catch {estimate_parasitics -global_routing}]} {
+  set parasitics "estimated from the global routes"
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from the placement"
 }
 
-# Clocks stay ideal until the tree is built.
-estimate_parasitics -placement
+# Clocks stay ideal until the tree is built. Once it stands, they are
+# propagated and the port budgets count from its mean arrival.
+set tree_built 1
+foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports core_clk]]] {
+  if {[get_property $pin is_register_clock]} {
+    set tree_built 0
+  }
+}
+if {$tree_built} {
+  time_built_tree
+}
 
 set report_file $build_dir/reports/timing_$stage.rpt
 set report [open $report_file w]
@@ -56,12 +73,15 @@ proc capture {args} {
 # =============================================================================
 
 title "Summary (ps)"
+puts $report "stage $stage, parasitics $parasitics, clocks [expr {$tree_built ? "propagated" : "ideal"}]\n"
 puts $report [format "%-6s %-6s %-6s %9s %11s %8s" mode corner check WNS TNS failing]
 foreach {mode scene check} {
   func  ss       max
   func  ff       min
+  func  ss       min
   shift shift_ss max
   shift shift_ff min
+  shift shift_ss min
 } {
   set failing [paths -scenes $scene -path_delay $check -slack_max 0]
   set worst   [expr {[llength $failing] ? [get_property [lindex $failing 0] slack] : 0.0}]
