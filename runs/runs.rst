@@ -26,11 +26,12 @@ route-3      (b)       GDS          +48.7   0      +5.6    1 / 0     0      8,89
 
 (a) A trial global route, not a stage of the flow.
 
-(b) Layout scripts not yet committed, on top of 9dcaf1e. Runs cts-1 to
-route-2 start from the placement of place-3. Route-3 places anew after the
-floorplan change and is timed by sign-off, the others on the flow's own
-estimates (cts) or extraction (route). Overflow is given for the first
-global route and the route after repair.
+(b) Layout scripts as committed in 1091f0a, on the RTL of 8d6b0fb. Runs
+cts-1 to route-2 used earlier drafts of those scripts on the placement of
+place-3. Route-3 places anew after the floorplan change and is timed by
+sign-off, the others on the flow's own estimates (cts) or extraction
+(route). Overflow is given for the first global route and the route after
+repair.
 
 The records are synth-1, place-1-2, mutants-1, place-3, mutants-2,
 cts-1-3, route-1-2 and route-3 in this folder.
