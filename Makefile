@@ -300,10 +300,16 @@ signoff-function:
 # Top-level targets
 # ==============================================================================
 
-all: synth place eqcheck
+all: synth gds eqcheck
 
 CI_STEPS := cases model-test sim signoff-function ci-flow check-floorplan check-floorplan-bad \
             scan-sim scan-sim-bad xcheck xcheck-bad vt-share vt-share-bad eqcheck early
+
+# Whole sign-off from a clean checkout: the layout to GDS, the project's own
+# checks on the final netlist and layout, then the sign-off command.
+signoff: $(FINAL_GDS)
+	$(MAKE) --no-print-directory check-floorplan scan-sim xcheck vt-share clocks
+	signoff run signoff/$(DESIGN).toml -j $(THREADS)
 
 # Every step runs, and the last line counts the steps that passed and failed.
 ci:
@@ -319,4 +325,4 @@ ci:
 clean:
 	rm -rf build/*
 
-.PHONY: all ci libs synth floorplan pdn place report picture ci-flow check-floorplan check-floorplan-bad eqcheck early cases model-test signoff-function clean FORCE
+.PHONY: signoff all ci libs synth floorplan pdn place report picture ci-flow check-floorplan check-floorplan-bad eqcheck early cases model-test signoff-function clean FORCE
