@@ -266,7 +266,7 @@ $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256
 	$(call EQUIV_CMD,$(EQUIV_NETLIST),$(EQUIV_DIR))
 	touch $@
 
-eqcheck: $(EQUIV_DIR)/pass
+equiv: $(EQUIV_DIR)/pass
 
 # ==============================================================================
 # Early sign-off
@@ -300,10 +300,10 @@ signoff-function:
 # Top-level targets
 # ==============================================================================
 
-all: synth gds eqcheck
+all: synth gds equiv
 
 CI_STEPS := cases model-test sim signoff-function ci-flow check-floorplan check-floorplan-bad \
-            scan-sim scan-sim-bad xcheck xcheck-bad vt-share vt-share-bad eqcheck early
+            scan-sim scan-sim-bad xcheck xcheck-bad vt-share vt-share-bad equiv early
 
 # Whole sign-off from a clean checkout: the layout to GDS, the project's own
 # checks on the final netlist and layout, then the sign-off command.
@@ -325,4 +325,4 @@ ci:
 clean:
 	rm -rf build/*
 
-.PHONY: signoff all ci libs synth floorplan pdn place report picture ci-flow check-floorplan check-floorplan-bad eqcheck early cases model-test signoff-function clean FORCE
+.PHONY: signoff all ci libs synth floorplan pdn place report picture ci-flow check-floorplan check-floorplan-bad equiv early cases model-test signoff-function clean FORCE

@@ -1040,7 +1040,7 @@ module kingcup_obmc_tb;
   end
 
   // ==========================================================================
-  // Sequencing helpers
+  // Sequencing tasks
   // ==========================================================================
   task automatic core_cycles(input int count);
     repeat (count)
