@@ -185,6 +185,10 @@ report: $(PLACE_DB)
 picture: $(PLACE_DB)
 	PICTURE_DEF=$(PLACE_DB:.odb=.def) $(call PICTURE_CMD,flow/picture.tcl,$(BUILD_DIR)/picture.log)
 
+# Cell utilization of the floorplan bands of the placed design
+bands: $(PLACE_DB)
+	$(call PICTURE_CMD,flow/band_report.tcl,$(BUILD_DIR)/bands.log)
+
 picture-routed:
 	PICTURE_MODE=routed PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE_FILE=doc/figures/kingcup_obmc_routed.png \
 	    $(call PICTURE_CMD,flow/picture.tcl,$(BUILD_DIR)/picture_routed.log)
@@ -325,4 +329,4 @@ ci:
 clean:
 	rm -rf build/*
 
-.PHONY: signoff all ci libs synth floorplan pdn place report picture ci-flow check-floorplan check-floorplan-bad equiv early cases model-test signoff-function clean FORCE
+.PHONY: bands signoff all ci libs synth floorplan pdn place report picture ci-flow check-floorplan check-floorplan-bad equiv early cases model-test signoff-function clean FORCE

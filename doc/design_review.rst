@@ -104,7 +104,8 @@ run that covers each one.
      - High
      - Bands sized from unit area at no more than 50%, which makes the centre
        band 50 um tall (40 to 90 um).
-     - first placement: density map and centre-band utilization
+     - placement: density map and band utilization (``make bands``, run
+       route-3)
    * - DR-11
      - 941 - 28 - 85 - 45 = 783 ps per stage left nothing for the 5% derate
        (about 43 ps) or for skew of up to 80 ps.

@@ -121,3 +121,25 @@ the workload's power.
 
 Hold at FF keeps about 5 ps. A later change that moves the tree should add a
 round of hold repair on the extracted parasitics.
+
+4 Floorplan bands
+=================
+
+``make bands`` measured the standard-cell utilization of the
+specification's bands on the placement of this run. Band areas include the
+macros, so the south band reads low.
+
+::
+
+  south      0.0 to   30.0 um  cells    718.8 um2  band   5237.5 um2   13.7 %
+  lower     30.0 to   40.0 um  cells    784.5 um2  band   1745.8 um2   44.9 %
+  centre    40.0 to   90.0 um  cells   4413.1 um2  band   8729.1 um2   50.6 %
+  upper     90.0 to  105.0 um  cells   1473.8 um2  band   2618.7 um2   56.3 %
+  north    105.0 to  143.1 um  cells   2902.0 um2  band   6651.6 um2   43.6 %
+  transpose tile flops   1322.3 um2,  30.0 % in the centre band
+
+No band exceeds 57%, so the overfull centre band of review finding DR-10
+did not occur. The placer did not keep the transpose tiles in the centre
+band, though: only 30% of their flops sit there, the rest spread north and
+south along their slices. With timing met and no overflow, no region
+constraint was added.
