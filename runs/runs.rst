@@ -23,6 +23,7 @@ route-1      (b)       routing      +32.5   0      -8.6    1 / 0     9      8,89
 route-2      (b)       routing      +18.9   0      +5.5    0 / 0     9      8,899.9
 route-3      (b)       GDS          +48.7   0      +5.6    1 / 0     0      8,899.9
 signoff-1    (b)       sign-off     +48.7   0      +5.6    --        0      8,899.9
+signoff-2    c0f852d   sign-off     +48.7   0      +5.6    --        0      8,899.9
 ===========  ========  ===========  ======  =====  ======  ========  =====  ==========
 
 (a) A trial global route, not a stage of the flow.
@@ -35,4 +36,4 @@ sign-off, the others on the flow's own estimates (cts) or extraction
 repair.
 
 The records are synth-1, place-1-2, mutants-1, place-3, mutants-2,
-cts-1-3, route-1-2, route-3 and signoff-1 in this folder.
+cts-1-3, route-1-2, route-3, signoff-1 and signoff-2 in this folder.

@@ -62,3 +62,18 @@ all 25 chains of the routed netlist, the four-state reset check on the RTL
 and the routed netlist, the SLVT share (8.6%), the clock report (core_clk
 skew 28.0 ps and insertion 240.1 ps at SS, cfg_clk 5.6 ps and 229.9 ps) and
 the floorplan check (33 items).
+
+3 Run signoff-2
+===============
+
+``make signoff`` ran from a clean checkout of commit c0f852d: it built the
+layout to GDS, passed the floorplan, scan shift, reset X, SLVT share and
+clock checks on it, and then the whole sign-off command gave::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS kingcup_obmc: 28 passed; not applicable: lock, frozen,
+  antenna, rebuilt, levels, faults
+
+The recorded figures of signoff-1 held within 2%. The lock check had no
+locked copy beside that checkout, so it was not applicable there; it passed
+in signoff-1. Setup slack at SS was +48.7 ps and hold slack at FF +5.6 ps.
