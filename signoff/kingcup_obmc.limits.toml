@@ -67,6 +67,13 @@ modes     = ["func"]
 input_ns  = [0.0, 1.035]
 output_ns = [0.0, 1.035]
 
+# Outline, fixed at RTL freeze: 178.902 x 143.100 um, a 5:4 rectangle sized
+# for 46% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+min    = 25600
+max    = 25601
+
 # Sustained throughput, from the testbench's line 'FIGURE pixels_per_cycle N'
 # in the sustained workload run.
 [[goal]]
