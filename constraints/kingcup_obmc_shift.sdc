@@ -24,14 +24,6 @@ set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
 # ==============================================================================
-# Mode
-# ==============================================================================
-
-# Shift mode selects the scan input of every flop and forces every clock gate
-# on through its SE pin.
-set_case_analysis 1 [get_ports scan_en]
-
-# ==============================================================================
 # Derates
 # ==============================================================================
 
@@ -75,6 +67,15 @@ set_input_delay  {*}$core_outside -max $port_budget $scan_inputs
 set_input_delay  {*}$core_outside -min 0            $scan_inputs
 set_output_delay {*}$core_outside -max $port_budget $scan_outputs
 set_output_delay {*}$core_outside -min 0            $scan_outputs
+
+# scan_en selects the scan input of every flop and opens every clock gate
+# through its SE pin. It is timed here with a budget, not held by case
+# analysis, so that its tree to the SE pins has a setup and hold check. The
+# functional paths it then leaves timed have the whole shift period.
+set scan_enable [get_ports scan_en]
+
+set_input_delay  {*}$core_outside -max $port_budget $scan_enable
+set_input_delay  {*}$core_outside -min 0            $scan_enable
 
 # ------------------------------------------------------------------------------
 # Functional ports

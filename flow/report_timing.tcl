@@ -177,6 +177,12 @@ capture report_checks -scenes ff -path_delay min -group_path_count 20 -format en
 title "Hold at FF, shift mode, 20 worst endpoints by group"
 capture report_checks -scenes shift_ff -path_delay min -group_path_count 20 -format end
 
+title "scan_en, shift mode, worst setup at SS and hold at FF"
+capture report_checks -scenes shift_ss -path_delay max -from [get_ports scan_en] \
+  -fields {slew capacitance fanout} -digits 1
+capture report_checks -scenes shift_ff -path_delay min -from [get_ports scan_en] \
+  -fields {slew capacitance fanout} -digits 1
+
 title "Setup at SS, func mode, worst path by group"
 capture report_checks -scenes ss -path_delay max -group_path_count 1 \
   -fields {slew capacitance fanout} -digits 1
