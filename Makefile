@@ -127,13 +127,15 @@ place:     $(PLACE_DB)
 
 # The stages after placement time both modes by the procedures of
 # flow/scenes.tcl. Routing is split at the global route, so that the
-# database is kept before the detailed route starts. The last stage also
-# writes the netlist and the extracted parasitics.
+# database is kept before the detailed route starts. The ECO stage repairs
+# the routed block on its extracted parasitics, and the last stage writes
+# the netlist and the parasitics of the final layout.
 FLOW_SCENES := flow/scenes.tcl
 
 CTS_DB    := $(BUILD_DIR)/5_cts.odb
 GROUTE_DB := $(BUILD_DIR)/6_grt.odb
 ROUTE_DB  := $(BUILD_DIR)/6_route.odb
+ECO_DB    := $(BUILD_DIR)/6_eco.odb
 FINAL_DB  := $(BUILD_DIR)/6_final.odb
 FINAL_DEF := $(BUILD_DIR)/6_final.def
 FINAL_V   := $(BUILD_DIR)/6_final.v
@@ -142,7 +144,8 @@ FINAL_GDS := $(BUILD_DIR)/6_final.gds
 $(eval $(call pnr_stage,5_cts,flow/cts.tcl,$(PLACE_DB) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SCENES)))
 $(eval $(call pnr_stage,6_grt,flow/groute.tcl,$(CTS_DB) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SCENES)))
 $(eval $(call pnr_stage,6_route,flow/route.tcl,$(GROUTE_DB) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SCENES)))
-$(eval $(call pnr_stage,6_final,flow/finish.tcl,$(ROUTE_DB),$(FINAL_V) $(FINAL_DB:.odb=.spef)))
+$(eval $(call pnr_stage,6_eco,flow/eco.tcl,$(ROUTE_DB) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SCENES),$(ECO_DB:.odb=.spef) $(ROUTE_DB:.odb=.spef)))
+$(eval $(call pnr_stage,6_final,flow/finish.tcl,$(ECO_DB),$(FINAL_V) $(FINAL_DB:.odb=.spef)))
 
 # The layout is streamed by KLayout from the final DEF and the kit's cell
 # layouts. Its .lyt names the LEF files by full path, since the reader takes
@@ -170,10 +173,11 @@ $(FINAL_GDS): $(FINAL_DEF) $(STREAM_LYT) flow/stream.py
 cts:    $(CTS_DB)
 groute: $(GROUTE_DB)
 route:  $(ROUTE_DB)
+eco:    $(ECO_DB)
 final:  $(FINAL_DB)
 gds:    $(FINAL_GDS)
 
-.PHONY: cts groute route final gds
+.PHONY: cts groute route eco final gds
 
 # ------------------------------------------------------------------------------
 # Reports and pictures
@@ -192,6 +196,13 @@ bands: $(PLACE_DB)
 picture-routed:
 	PICTURE_MODE=routed PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE_FILE=doc/figures/kingcup_obmc_routed.png \
 	    $(call PICTURE_CMD,flow/picture.tcl,$(BUILD_DIR)/picture_routed.log)
+
+# Hold repair cells of a stage by the kind of path they serve
+CENSUS_STAGE ?= 6_final
+
+hold-census: $(BUILD_DIR)/$(CENSUS_STAGE).odb
+	CENSUS_DB=$< $(call PNR_CMD,flow/hold_census.tcl,$(BUILD_DIR)/hold_census_$(CENSUS_STAGE).log)
+	@sed -n '/^path (start/,$$p' $(BUILD_DIR)/hold_census_$(CENSUS_STAGE).log
 
 # Timing of the routed block on its extracted parasitics.
 report-final: $(FINAL_DB)
@@ -215,7 +226,7 @@ clocks-bad: $(FINAL_DB)
 	fi
 	grep -q 'FAIL  core_clk reaches .* straight from the port: no tree' $(BUILD_DIR)/bad/clocks.log
 
-.PHONY: report-final clocks clocks-bad
+.PHONY: hold-census report-final clocks clocks-bad
 
 # ==============================================================================
 # Flow checks

@@ -20,7 +20,7 @@ set trunk_vt      SL
 set tree_skew     40
 set trunk_layers  M6-M7
 set setup_margin  5
-set hold_margin   5
+set hold_margin   12
 set hold_cells    HB*xp67_ASAP7_75t_L
 
 # The platform prices clock wires at 51 ohm/um, three times what the tree's
@@ -31,8 +31,8 @@ set_wire_rc -clock -layer M5
 # Port buffers
 # =============================================================================
 
-# Every switching port meets a buffer and nothing else. The clock input and
-# scan_en, which case analysis holds in both modes, are left out.
+# Every switching port meets a buffer and nothing else. The clock input is
+# left out, and so is scan_en, which drives its own tree from placement.
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_$vt
 detailed_placement
 

@@ -3,7 +3,7 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
-load_design $build_dir/6_route.odb
+load_design $build_dir/6_eco.odb
 
 # =============================================================================
 # Database and netlist

@@ -173,8 +173,43 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Chains of one clock tree each: the core flops in horizontal bands, each band
-# walked east and back west in four strips so both ends face the west pins.
+# The branch of the clock tree that a flop hangs from: its clock gate, or the
+# free tree.
+proc clock_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
+# A branch's flops in a band, walked east and back west in four strips, so
+# that each link joins near neighbours, which the tree puts on one leaf net
+proc strip_walk {items low high} {
+  set walk {}
+  for {set strip 0} {$strip < 4} {incr strip} {
+    set bottom [expr {$low + $strip * ($high - $low) / 4.0}]
+    set top [expr {$low + ($strip + 1) * ($high - $low) / 4.0}]
+    set strip_items {}
+    foreach item $items {
+      set y [lindex $item 1]
+      if {$y >= $bottom && ($y < $top || ($strip == 3 && $y <= $high))} {
+        lappend strip_items $item
+      }
+    }
+    set order [expr {$strip % 2 ? "-decreasing" : "-increasing"}]
+    lappend walk {*}[lsort -integer -index 0 $order $strip_items]
+  }
+  return $walk
+}
+
+# Chains of one clock tree each: the core flops in horizontal bands. A shift
+# link between two gated branches takes hold buffers for their skew, so the
+# flops of one branch follow each other. The branches of a band are ranked by
+# mean position, taken east on even ranks and back west on odd ones, so that
+# both ends face the west pins.
 proc band_chains {flops count} {
   set items {}
   foreach inst $flops {
@@ -186,13 +221,36 @@ proc band_chains {flops count} {
   for {set band 0} {$band < $count} {incr band} {
     set band_items [lrange $items [expr {$band * $total / $count}] \
       [expr {($band + 1) * $total / $count - 1}]]
+    set branches {}
+    foreach item $band_items {
+      dict lappend branches [clock_branch [lindex $item 2]] $item
+    }
+    set ranked {}
+    dict for {branch branch_items} $branches {
+      set sum 0
+      foreach item $branch_items {
+        incr sum [lindex $item 0]
+      }
+      lappend ranked [list [expr {$sum / [llength $branch_items]}] $branch $branch_items]
+    }
+    set ranked [lsort -integer -index 0 $ranked]
+    set low [lindex $band_items 0 1]
+    set high [lindex $band_items end 1]
+    set east {}
+    set west {}
+    set rank 0
+    foreach entry $ranked {
+      set walk [strip_walk [lindex $entry 2] $low $high]
+      if {$rank % 2} {
+        set west [linsert $west 0 [lreverse $walk]]
+      } else {
+        lappend east $walk
+      }
+      incr rank
+    }
     set chain {}
-    set size [llength $band_items]
-    for {set strip 0} {$strip < 4} {incr strip} {
-      set strip_items [lrange $band_items [expr {$strip * $size / 4}] \
-        [expr {($strip + 1) * $size / 4 - 1}]]
-      set order [expr {$strip % 2 ? "-decreasing" : "-increasing"}]
-      foreach item [lsort -integer -index 0 $order $strip_items] {
+    foreach branch_items [concat $east $west] {
+      foreach item $branch_items {
         lappend chain [lindex $item 2]
       }
     }

@@ -19,15 +19,6 @@ time_built_tree
 set drc_file $build_dir/reports/drc_6_route.rpt
 detailed_route -output_drc $drc_file -verbose 1
 
-proc marker_count {file} {
-  if {![file exists $file]} {
-    return 0
-  }
-  set channel [open $file]
-  set count [regexp -all -line {^violation type:} [read $channel]]
-  close $channel
-  return $count
-}
 set markers [marker_count $drc_file]
 puts "route: $markers markers left after detailed route"
 

@@ -86,3 +86,13 @@ proc report_stage_timing {} {
   report_tns -max
   report_tns -min
 }
+
+proc marker_count {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set channel [open $file]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
+}
