@@ -10,6 +10,10 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_TOOL   := gatesyn
 SYNTH_CMD     = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 
+# The views check's wrapper, with the block as a black box from its view
+SYNTH_WRAPPER_SCRIPT := tools/synth_wrapper.tcl
+SYNTH_WRAPPER_CMD     = $(SYNTH_TOOL) $(SYNTH_WRAPPER_SCRIPT)
+
 # ==============================================================================
 # Layout
 # ==============================================================================
