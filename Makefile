@@ -228,6 +228,103 @@ clocks-bad: $(FINAL_DB)
 
 .PHONY: hold-census report-final clocks clocks-bad
 
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# The block as a top takes it, from the final stage: the GDS and netlist, an
+# abstract LEF, a Liberty view at each corner, each written in a session with
+# that corner alone, the parasitics of each corner and the constraints of
+# both modes as the timer read them. The kit has one set of extraction
+# rules, so the final stage's one extraction serves all three corners, each
+# copy under its own name. make views copies the LEF and the Liberty views
+# into views/, where they are committed.
+HANDOFF_DIR     := build/handoff
+HANDOFF_CORNERS := ss tt ff
+FINAL_SPEF      := $(FINAL_DB:.odb=.spef)
+HANDOFF_LEF     := $(HANDOFF_DIR)/$(DESIGN).lef
+HANDOFF_LIBS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
+HANDOFF_SPEFS   := $(HANDOFF_LIBS:.lib=.spef)
+HANDOFF_SDCS    := $(foreach mode,func shift,$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
+HANDOFF_FILES   := $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_LEF) \
+                   $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
+HANDOFF_LOGS    := $(HANDOFF_DIR)/logs
+HANDOFF_VARS     = HANDOFF_DIR=$(HANDOFF_DIR)
+
+# $(call pnr_job,script,log,variables)
+define pnr_job
+	@mkdir -p $(dir $(2))
+	$(strip $(3)) $(call PNR_CMD,$(1),$(2)) || { tail -20 $(2); exit 1; }
+endef
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN).v: $(FINAL_V)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(FINAL_SPEF)
+	@mkdir -p $(@D)
+	{ echo '// $(@F) : parasitics of $(DESIGN), written by make handoff'; \
+	  echo '// The kit has one set of extraction rules, so every corner takes this one extraction.'; \
+	  cat $<; } > $@
+
+$(HANDOFF_LEF): $(FINAL_DB) flow/handoff_lef.tcl $(FLOW_SHARED)
+	$(call pnr_job,flow/handoff_lef.tcl,$(HANDOFF_LOGS)/lef.log,$(HANDOFF_VARS))
+
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(FINAL_DB) $(FINAL_SPEF) $(SDC_FUNC) flow/handoff_lib.tcl $(FLOW_SHARED) $(FLOW_SCENES)
+	$(call pnr_job,flow/handoff_lib.tcl,$(HANDOFF_LOGS)/lib_$*.log,$(HANDOFF_VARS) CORNER=$*)
+
+$(HANDOFF_SDCS) &: $(FINAL_DB) $(FINAL_SPEF) $(SDC_FUNC) $(SDC_SHIFT) flow/handoff_sdc.tcl $(FLOW_SHARED) $(FLOW_SCENES)
+	$(call pnr_job,flow/handoff_sdc.tcl,$(HANDOFF_LOGS)/sdc.log,$(HANDOFF_VARS))
+
+handoff: $(HANDOFF_FILES)
+	@grep -h '^supply pin\|^signal pins\|^view .*insertion' $(HANDOFF_LOGS)/lef.log \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/lib_$(corner).log)
+
+views: $(HANDOFF_LEF) $(HANDOFF_LIBS)
+	@mkdir -p views
+	cp $^ views/
+
+# The views in use: a wrapper with a register at each port of the block,
+# synthesized with the block as a black box from its SS view, placed round
+# its abstract with a tree from the tree builder, and timed at SS and FF,
+# each in a session with that corner alone. Each corner's port figures are
+# compared with the routed block's own under the same slews and loads.
+VIEWS_CHECK_DIR     := build/views-check
+VIEWS_CHECK_CORNERS := ss ff
+VIEWS_WRAPPER       := tests/cases/$(DESIGN)_wrapper.sv
+VIEWS_SDC           := constraints/$(DESIGN)_wrapper.sdc
+WRAPPER_NETLIST     := $(VIEWS_CHECK_DIR)/$(DESIGN)_wrapper.v
+WRAPPER_DB          := $(VIEWS_CHECK_DIR)/$(DESIGN)_wrapper.odb
+VIEWS_CHECK_LOGS    := $(VIEWS_CHECK_DIR)/logs
+VIEWS_CHECK_VARS     = $(HANDOFF_VARS) VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) VIEWS_SDC=$(VIEWS_SDC)
+
+$(WRAPPER_NETLIST): $(VIEWS_WRAPPER) $(VIEWS_SDC) $(HANDOFF_DIR)/$(DESIGN)_ss.lib $(SYNTH_WRAPPER_SCRIPT) | $(LIB_FILES)
+	@mkdir -p $(VIEWS_CHECK_LOGS)
+	$(VIEWS_CHECK_VARS) VIEWS_WRAPPER=$(VIEWS_WRAPPER) VIEWS_LIB=$(HANDOFF_DIR)/$(DESIGN)_ss.lib \
+	    $(SYNTH_WRAPPER_CMD) > $(VIEWS_CHECK_LOGS)/synth.log 2>&1 || { tail -20 $(VIEWS_CHECK_LOGS)/synth.log; exit 1; }
+
+$(WRAPPER_DB): $(WRAPPER_NETLIST) $(HANDOFF_LEF) flow/wrapper_place.tcl flow/wrapper_common.tcl $(FLOW_SHARED)
+	$(call pnr_job,flow/wrapper_place.tcl,$(VIEWS_CHECK_LOGS)/place.log,$(VIEWS_CHECK_VARS))
+
+$(VIEWS_CHECK_DIR)/compare_%.txt: $(WRAPPER_DB) $(HANDOFF_DIR)/$(DESIGN)_%.lib $(FINAL_DB) $(FINAL_SPEF) \
+                                  flow/wrapper_timing.tcl flow/wrapper_block.tcl flow/wrapper_common.tcl \
+                                  scripts/views_compare.py
+	$(call pnr_job,flow/wrapper_timing.tcl,$(VIEWS_CHECK_LOGS)/timing_$*.log,$(VIEWS_CHECK_VARS) CORNER=$*)
+	$(call pnr_job,flow/wrapper_block.tcl,$(VIEWS_CHECK_LOGS)/block_$*.log,$(VIEWS_CHECK_VARS) CORNER=$* \
+	    VIEWS_BLOCK_SDC=$(HANDOFF_DIR)/work/$(DESIGN)_views_$*.sdc)
+	python3 scripts/views_compare.py --views $(VIEWS_CHECK_DIR)/views_$*.tsv \
+	    --block $(VIEWS_CHECK_DIR)/block_$*.tsv --corner $* > $@
+
+views-check: $(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_CHECK_DIR)/compare_$(corner).txt)
+	@grep -h '^wrapper\|^tns\|^worst' $(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_CHECK_LOGS)/timing_$(corner).log)
+	@cat $^
+
+.PHONY: handoff views views-check
+
 # ==============================================================================
 # Flow checks
 # ==============================================================================
@@ -321,10 +418,14 @@ CI_STEPS := cases model-test sim signoff-function ci-flow check-floorplan check-
             scan-sim scan-sim-bad xcheck xcheck-bad vt-share vt-share-bad equiv early
 
 # Whole sign-off from a clean checkout: the layout to GDS, the project's own
-# checks on the final netlist and layout, then the sign-off command.
+# checks on the final netlist and layout, the hand-off views, then the
+# sign-off command.
+# SIGNOFF_FLAGS passes --release or --record to the sign-off command.
+SIGNOFF_FLAGS ?=
+
 signoff: $(FINAL_GDS)
-	$(MAKE) --no-print-directory check-floorplan scan-sim xcheck vt-share clocks
-	signoff run signoff/$(DESIGN).toml -j $(THREADS)
+	$(MAKE) --no-print-directory check-floorplan scan-sim xcheck vt-share clocks handoff
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Every step runs, and the last line counts the steps that passed and failed.
 ci:

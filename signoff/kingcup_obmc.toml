@@ -19,6 +19,10 @@ sdc  = ["constraints/kingcup_obmc_func.sdc"]
 name = "shift"
 sdc  = ["constraints/kingcup_obmc_shift.sdc"]
 
+# Power and static drop at the sustained workload
+[power]
+workload = "test=sustained"
+
 # Ports the limits leave to the implementation
 [[timing.port]]
 name     = "cfg_clk_en"
@@ -56,7 +60,7 @@ model = ["tb/models/fakeram7_256x34.sv"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped and stitched into 20 chains after the floorplan"
+reason = "scan flops are swapped and stitched into 25 chains after the floorplan"
 
 # Resets
 [[crossing]]
@@ -64,3 +68,20 @@ scheme = "reset"
 from   = ["core_rst_n", "cfg_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each through a two-flop synchronizer of its own clock"
+
+# Hand-off views, built by make handoff and committed by make views
+[[rebuilt]]
+committed = "views/kingcup_obmc.lef"
+built     = "build/handoff/kingcup_obmc.lef"
+
+[[rebuilt]]
+committed = "views/kingcup_obmc_ss.lib"
+built     = "build/handoff/kingcup_obmc_ss.lib"
+
+[[rebuilt]]
+committed = "views/kingcup_obmc_tt.lib"
+built     = "build/handoff/kingcup_obmc_tt.lib"
+
+[[rebuilt]]
+committed = "views/kingcup_obmc_ff.lib"
+built     = "build/handoff/kingcup_obmc_ff.lib"
