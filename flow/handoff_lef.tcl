@@ -27,8 +27,10 @@ proc microns {value} {
 set raw_file $work_dir/${top}_raw.lef
 write_abstract_lef -bloat_occupied_layers $raw_file
 
+# The writer's own stamp line is dropped, so the view names only the make
+# target that writes it.
 set in [open $raw_file]
-set raw [split [read $in] \n]
+set raw [lsearch -all -inline -not [split [read $in] \n] {*generated-by:*}]
 close $in
 
 set obs_at [lsearch -exact $raw "  OBS"]

@@ -61,8 +61,10 @@ report_tns -min
 set raw_file $work_dir/${top}_${corner}_raw.lib
 write_timing_model -library_name ${top}_$corner -cell_name $top $raw_file
 
+# The writer's own stamp line is dropped, so the view names only the make
+# target that writes it.
 set in [open $raw_file]
-set text [read $in]
+set text [join [lsearch -all -inline -not [split [read $in] \n] {*generated-by:*}] \n]
 close $in
 if {[regexp -nocase {\m(date|\d\d:\d\d:\d\d)\M} $text]} {
   error "$raw_file holds a date"

@@ -38,7 +38,7 @@ foreach mode {func shift} {
   set lines {}
   set seen {}
   foreach line [split [read $in] \n] {
-    if {[string match "# libraries:*" $line]} {
+    if {[string match "# libraries:*" $line] || [string match "*generated-by:*" $line]} {
       continue
     }
     if {[string match set_timing_derate* $line]} {
