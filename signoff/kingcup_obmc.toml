@@ -69,6 +69,14 @@ from   = ["core_rst_n", "cfg_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each through a two-flop synchronizer of its own clock"
 
+# In shift mode cfg_clk follows core_clk, and both synchronizers take their
+# reset on that one clock.
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "cfg_rst_n"]
+modes  = ["shift"]
+reason = "in shift mode each reset pin still enters its two-flop synchronizer, clocked by core_clk through the open clock gates"
+
 # Hand-off views, built by make handoff and committed by make views
 [[rebuilt]]
 committed = "views/kingcup_obmc.lef"
