@@ -1,30 +1,38 @@
-================
+=================
 Kingcup-OBMC runs
-================
+=================
 
 Each run that decided something is listed below with the stage it reached
 and its main figures. Slacks are in ps at the SS corner (setup) and the FF
 corner (hold), before the clock tree with ideal clocks unless the stage is
-later. Area is the standard-cell area of the synthesized netlist.
+later. Area and utilization are those of the run's own stage. Area is the
+standard-cell area, without the nine macros (2,247.7 um2) and the tap and end
+cells. Utilization is as the stage reports it, which is the standard cells,
+macros and tap cells over the core area. Synthesis has no core, and the mutant
+runs place nothing.
 
-===========  ========  ===========  ======  =====  ======  ========  =====  ==========
-Run          Commit    Stage        WNS     TNS    Hold    Overflow  DRC    Area (um2)
-===========  ========  ===========  ======  =====  ======  ========  =====  ==========
-synth-1      dd71159   synthesis    0       --     --      --        --     8,788.6
-place-1      dd71159   placement    +18.3   0      -14.6   --        --     8,788.6
-place-2      dd71159   placement    +13.2   0      -14.3   0 (a)     --     8,788.6
-mutants-1    dd71159   sign-off     --      --     --      --        --     --
-place-3      8d6b0fb   placement    +17.2   0      -14.2   --        --     8,899.9
-mutants-2    8d6b0fb   sign-off     --      --     --      --        --     --
-cts-1        (b)       clock tree   +20.6   0      +10.0   --        --     8,899.9
-cts-2        (b)       clock tree   +20.8   0      +5.3    --        --     8,899.9
-cts-3        (b)       clock tree   +21.2   0      +5.6    --        --     8,899.9
-route-1      (b)       routing      +32.5   0      -8.6    1 / 0     9      8,899.9
-route-2      (b)       routing      +18.9   0      +5.5    0 / 0     9      8,899.9
-route-3      (b)       GDS          +48.7   0      +5.6    1 / 0     0      8,899.9
-signoff-1    (b)       sign-off     +48.7   0      +5.6    --        0      8,899.9
-signoff-2    c0f852d   sign-off     +48.7   0      +5.6    --        0      8,899.9
-===========  ========  ===========  ======  =====  ======  ========  =====  ==========
+===========  ========  ===========  ======  =====  ======  ========  =====  ==========  ======
+Run          Commit    Stage        WNS     TNS    Hold    Overflow  DRC    Area (um2)  Util.
+===========  ========  ===========  ======  =====  ======  ========  =====  ==========  ======
+synth-1      dd71159   synthesis    0       --     --      --        --     8,788.6     --
+place-1      dd71159   placement    +18.3   0      -14.6   --        --     -- (c)      -- (c)
+place-2      dd71159   placement    +13.2   0      -14.3   0 (a)     --     -- (c)      -- (c)
+mutants-1    dd71159   sign-off     --      --     --      --        --     --          --
+place-3      8d6b0fb   placement    +17.2   0      -14.2   --        --     -- (c)      52.1%
+mutants-2    8d6b0fb   sign-off     --      --     --      --        --     --          --
+cts-1        (b)       clock tree   +20.6   0      +10.0   --        --     -- (c)      -- (c)
+cts-2        (b)       clock tree   +20.8   0      +5.3    --        --     -- (c)      -- (c)
+cts-3        (b)       clock tree   +21.2   0      +5.6    --        --     -- (c)      54%
+route-1      (b)       routing      +32.5   0      -8.6    1 / 0     9      -- (c)      -- (c)
+route-2      (b)       routing      +18.9   0      +5.5    0 / 0     9      -- (c)      -- (c)
+route-3      (b)       GDS          +48.7   0      +5.6    1 / 0     0      10,905.3    54.7%
+signoff-1    (b)       sign-off     +48.7   0      +5.6    --        0      10,905.3    54.7%
+signoff-2    c0f852d   sign-off     +48.7   0      +5.6    --        0      -- (d)      -- (d)
+route-4      (e)       GDS          +34.4   0      +13.3   1 / 0     0      10,988.3    55%
+route-5      (e)       GDS          +34.5   0      +14.0   1 / 0     0      11,122.3    56%
+route-6      ba1466b   GDS          +33.4   0      +13.2   1 / 0     0      11,006.3    55%
+views-1      (f)       hand-off     --      --     --      --        --     --          --
+===========  ========  ===========  ======  =====  ======  ========  =====  ==========  ======
 
 (a) A trial global route, not a stage of the flow.
 
@@ -35,5 +43,32 @@ sign-off, the others on the flow's own estimates (cts) or extraction
 (route). Overflow is given for the first global route and the route after
 repair.
 
+(c) Not recorded. The record gives no area or utilization after the stage's
+repair, and the stage's log was not kept. The area that place-3 gives, 8,899.9
+um2, is that of its synthesized netlist.
+
+(d) Sign-off recorded no figure of its own for signoff-2. Its record says only
+that the recorded figures of signoff-1, the cell area among them, held within
+2%.
+
+(e) Drafts of the scan order and margins of ba1466b, described in the record
+route-4-6. Slacks of route-4 to route-6 are on the extracted parasitics after
+the ECO stage, area and utilization those of the ECO stage.
+
+(f) The hand-off views of route-6, read back in a wrapper at SS and FF.
+
+The area of route-3 grew over its stages as listed below, from the stage logs.
+The design area is the one each stage reports, with the macros and the 3,119
+tap and end cells (91.0 um2). Routing and fill add only fillers.
+
+=============  =================  ==========  ===========
+Stage          Design area (um2)  Area (um2)  Utilization
+=============  =================  ==========  ===========
+Placement      12,659             10,320.5    52.3%
+Clock tree     13,168             10,829.5    54.4%
+Global route   13,244             10,905.3    54.7%
+=============  =================  ==========  ===========
+
 The records are synth-1, place-1-2, mutants-1, place-3, mutants-2,
-cts-1-3, route-1-2, route-3, signoff-1 and signoff-2 in this folder.
+cts-1-3, route-1-2, route-3, signoff-1 (with signoff-2), route-4-6 and
+views-1 in this folder.
