@@ -9,8 +9,12 @@ faults that a failing case shows (DR-1 to DR-14). A second review of the plan
 found five more cases (SR-1 to SR-5). The fixes are part of the Kingcup-OBMC
 specification and the Kingcup-OBMC interface.
 
+1 Plan review
+=============
+
 The findings are listed below with their severity, the fix and the test or
-run that covers each one.
+run that covers each one. A later review of the implementation, after the
+first sign-off, is in section 2.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +191,69 @@ run that covers each one.
      - Medium
      - ``LANES`` is fixed at 32, and the cell count is met within the units.
      - first synthesis: cell count
+
+2 Implementation review
+=======================
+
+The layout that first passed sign-off (runs route-3 and signoff-1) was read
+against the specification and the constraints, and six findings came out of
+it. They are listed below in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - ``scan_en`` was held at 0 in functional mode and at 1 in shift mode by
+       case analysis, so its tree to 15,203 SE pins and the clock gates' test
+       enables had no delay check in any mode.
+     - High
+     - Shift mode times ``scan_en`` as an input with 30% of the 10 ns period
+       outside the block and no case analysis. The functional paths that this
+       leaves timed in shift mode have the whole period.
+     - route-6: worst ``scan_en`` setup +6,433 ps at SS (clock gate enable),
+       hold about +115 ps at FF
+   * - R-2
+     - The specification and the README still planned about 50,000 placed
+       cells, while synthesis gives 56,051 and the layout about 66,000.
+     - Low
+     - Specification sections 1 and 5.1 give the synthesized and placed
+       counts with their breakdown, and the README the corrected plan.
+     - synthesis, sign-off size
+   * - R-3
+     - Specification section 5.2 gave band heights from a core estimate of
+       132 um and units by band, but the placement follows neither (30% of
+       the transpose tile flops in the centre band).
+     - Low
+     - Section 5.2 now gives the placement as built: band utilization and
+       the position of each unit, measured on the final layout, and what the
+       floorplan does fix.
+     - ``make bands`` on route-6
+   * - R-4
+     - The reason of the scan entry in the sign-off configuration named 20
+       chains, while the layout has 25.
+     - Low
+     - The reason names 25 chains.
+     - sign-off configuration
+   * - R-5
+     - Hold at FF kept 5.6 ps. The hold of a block inside a chip can read
+       4 to 6 ps worse in flat timing, and any later change to the tree
+       reopens it.
+     - High
+     - Scan chains keep the flops of one clock gate together, which cut the
+       shift links between gated branches from 2,749 to 523. Hold is repaired
+       to 12 ps at the tree and the global route, and a scripted ECO stage
+       repairs it again on the extracted parasitics of the routed block.
+     - route-6 and signoff-3: hold +13.2 ps at FF in both modes
+   * - R-6
+     - The run table gave the synthesized cell area for every run, the
+       routed ones too.
+     - Low
+     - Each run gives the cell area and utilization of its own stage, or
+       says that the figure was not recorded.
+     - run table

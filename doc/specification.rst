@@ -20,8 +20,9 @@ document covers the implementation behind them.
 The datapath has 32 pixel lanes. ``LANES`` is fixed at 32 because the column
 reads of the transpose set the latency (section 2.4). One 32-pixel candidate
 beat is accepted per cycle, so a 16x16 candidate is taken every 8 cycles. The
-block is hardened on ASAP7 as one flat level with nine SRAM macros and about
-50,000 placed cells (estimate).
+block is hardened on ASAP7 as one flat level with nine SRAM macros. It
+synthesizes to about 56,000 standard cells, and layout brings the placed count
+to about 68,000 (section 5.1).
 
 The targets are listed below with the check that measures each one.
 
@@ -52,7 +53,8 @@ Static IR drop           3% of the supply on each rail, with 1.2 mW per   sign-o
 Latency                  result within 24 cycles of the candidate's       testbench, all runs
                          last beat while the result port is not stalled
 Throughput               32 pixels per cycle sustained, costs bit-exact   testbench, sustained run
-Size                     about 50,000 placed cells and nine macros        first synthesis, sign-off size
+Size                     about 56,000 cells from synthesis, about 68,000  synthesis, sign-off size
+                         placed, and nine macros
 =======================  ===============================================  ==============================
 
 1.1 RTL freeze
@@ -94,7 +96,7 @@ Wrappers                           clock gate, reset synchronizers, macros      
 
 The two candidate delay stages of section 2.3 (E1 and E2, 1,280 flops) are
 needed because the neighbour word is read with the beat (section 2.4), and
-they are not in these estimates. The first synthesis gives the measured
+they are not in these estimates. Section 5.1 gives the measured cell and flop
 counts.
 
 2.2 Modules
@@ -409,19 +411,26 @@ The timing modes are listed below.
 Mode       ``core_clk``      ``cfg_clk``                          ``scan_en``
 =========  ================  ===================================  ===========
 ``func``   941 ps            1,882 ps, generated                  0
-``shift``  10 ns (100 MHz)   ``core_clk`` through the open gate   1
+``shift``  10 ns (100 MHz)   ``core_clk`` through the open gate   timed
                              (divided by 1)
 =========  ================  ===================================  ===========
 
 In scan shift ``scan_en`` drives the SE pin of each ICG, including any clock
 gate that synthesis inserts on an enabled register bank, so both clocks run at
-the shift clock.
+the shift clock. The functional mode holds ``scan_en`` at 0 by case analysis.
+The shift mode times it as an input with 30% of the period outside the
+block, like the other ports, so that its buffer tree to the SE pins has a
+setup and hold check. The functional paths that this leaves timed in shift
+mode have the whole 10 ns period.
 
 4.3 Scan
 --------
 
-All flops are scan flops, and the chains are stitched by location. The
-configuration domain's flops are stitched into a chain of their own. No chain
+All flops are scan flops, and the chains are stitched by location after
+global placement. Each core chain takes one horizontal band of flops and walks
+the flops of one clock gate in turn, so that a shift link seldom joins two
+gated branches, whose skew would need hold cells. The configuration domain's
+flops are stitched into a chain of their own. No chain
 then passes between the ``core_clk`` and ``cfg_clk`` trees, so no lockup latch
 is needed. The chain figures are listed below.
 
@@ -435,9 +444,8 @@ Core-domain chains                 24, holding up to 15,600 flops
 Flops of the first synthesis       15,061
 =================================  ===============================================
 
-The plan counted about 11,500 flops and 20 chains. The read-with-beat stages
-(E1 and E2), the four reduction stages and the two 16-entry queues brought the
-first synthesis to 15,061 flops, which 20 chains of 650 cannot hold. The chain
+The plan counted about 11,500 flops and 20 chains. Synthesis gives more flops
+than 20 chains of 650 can hold, for the reasons in section 5.1. The chain
 length stays at 650 flops, so the chain count rose to 25, with 24 core chains
 of at most 623 flops.
 
@@ -470,65 +478,148 @@ alternating through and after it.
 5 Floorplan
 ===========
 
-5.1 Outline
------------
+5.1 Size and outline
+--------------------
+
+The size is set by the synthesis of the frozen RTL with ``LANES`` at 32, and
+layout adds hold, port, clock and repair cells to it. The cells of both are
+listed below, those of layout from run route-6, which sign-off judged as run
+signoff-3. Areas are those of the cell outlines in the kit's LEF.
+
+=============================================  =======  ==========
+Cells                                          Count    Area (um2)
+=============================================  =======  ==========
+Flops                                          15,061   4,392.4
+Inverters and buffers                          15,207   679.5
+Logic                                          25,639   3,790.7
+Clock gates and tie cells                      144      37.4
+Standard cells of synthesis                    56,051   8,899.9
+Macros                                         9        2,247.7
+Hold cells                                     6,841    463.5
+Port buffers, 1,245 inputs and 133 outputs     1,378    93.6
+Clock tree buffers                             735      150.2
+Repair buffers                                 1,891    190.3
+Scan enable and scan output buffers            554      56.0
+Tie cells split to one per load                646      28.3
+Scan flops in place of the synthesized flops   --       1,119.2
+Synthesized cells removed, rebuilt or resized  -164     5.3
+Placed cells of route-6                        67,932   11,006.2
+Tap and end cells                              3,119    91.0
+Fillers                                        368,677  10,456.7
+=============================================  =======  ==========
+
+The placed count is the one that sign-off reports. It leaves out the macros,
+the tap and end cells and the fillers. Nearly all hold cells are HB delay
+cells. The scan flops that replace the synthesized flops at placement are a
+quarter larger.
+
+The plan counted about 50,000 cells and 11,500 flops. Synthesis gives 12% more
+cells, with 15,061 flops, and most flops bring an inverter. Synthesis keeps
+each register's polarity on a DFFHQN flop, which has an inverted output only,
+like the SDFH scan flop that replaces it, and 9,717 of the 15,145 inverters
+take a flop's output. The flops are listed below by unit, from the register
+names of the synthesized netlist.
+
+==================================  ======  ==================================================
+Unit                                Flops   Largest registers
+==================================  ======  ==================================================
+Candidate input                     2,389   beat at E0, E1 and E2 (1,920), rate term
+Neighbour buffer and sequencer      2,574   word register (960), header queue (528), holding
+                                            register (512), motion beat stage (272)
+32-lane blend                       1,776   E3 and E4 registers of the lanes
+Row transforms                      896     E5 and E6 coefficients
+Transpose tiles                     3,624   4 x 64 entries of 14 bits (3,584)
+Column transforms                   1,072   column reads and E16 coefficients
+SATD reduction                      261     column, tile and band sums
+Cost and compare                    1,168   16-entry metadata queue (1,024)
+Result queue                        1,102   16 entries of 64 bits (1,024), port register
+Control and resets                  199     AXI4-Lite slave, ``CTRL``, ``LAMBDA``, counters
+Total                               15,061
+==================================  ======  ==================================================
+
+Beyond the 11,500 of the plan, the E1 and E2 delay stages hold 1,280 flops,
+the two 16-entry queues 2,048 and the four reduction stages 261. Together they
+come to 3,589, against an excess of 3,561. No logic was added or removed to
+reach a size.
 
 The outline is a 5:4 rectangle with the long sides north and south, sized for
-a starting utilization of 46%. The estimate is derived below. The first
-synthesis gives the area from which the outline is fixed at RTL freeze.
+a starting utilization of 46% from the synthesized cells and the macros. The
+derivation is listed below. The outline was fixed at RTL freeze.
 
-===========================================  ===============
+===========================================  ==============================
 Item                                         Value
-===========================================  ===============
-Cells, 50,000 at 0.152 um2 (estimate)        7,600 um2
-Prediction macros, 8 x 8.36 x 28.0 um        1,873 um2
-Motion macro, 8.93 x 42.0 um                 375 um2
-Total                                        9,848 um2
-Core area at 46%                             21,409 um2
-Sides at 5:4, sqrt(21,409 x 5 / 4) wide      163.6 x 130.9 um
-Outline, rounded up (estimate)               165 x 132 um
-===========================================  ===============
+===========================================  ==============================
+Standard cells of synthesis                  8,899.9 um2
+Prediction macros, 8 x 8.36 x 28.0 um        1,872.6 um2
+Motion macro, 8.93 x 42.0 um                 375.1 um2
+Total                                        11,147.6 um2
+Core area at 46%                             24,233.9 um2
+Core, whole rows and sites                   174.582 x 138.780 um, 46.01%
+Die                                          178.902 x 143.100 um
+===========================================  ==============================
 
 The layout keeps the die at 5:4 with the core inset by 2.16 um on each side,
 and solves the die so that the core alone gives 46%. The die therefore comes
 out about 4 um larger than the core in each direction. Heights in the bands
 below are measured from the south edge of the core.
 
-5.2 Slices and bands
---------------------
+5.2 Slices and placement
+------------------------
 
-The datapath is cut into four vertical slices, 41.25 um wide, that hold lanes
-0 to 7, 8 to 15, 16 to 23 and 24 to 31 from west to east. A slice runs north
-to south in pipeline order. The bands across the slices are sized from the
-unit estimates, grown by 20% for scan, hold and clock buffers, at no more than
-50% local utilization. The transpose tiles hold about 40% of the cells, so the
-centre band is the largest. The derivation is listed below, with 0.152 um2 per
-cell.
+The datapath is cut into four slices that hold lanes 0 to 7, 8 to 15, 16 to
+23 and 24 to 31 from west to east. The floorplan fixes what belongs to a
+slice at the die's edges: the candidate pins of its lanes on the north edge,
+its pair of prediction macros and their channel on the south edge, and the
+``nbr_data`` pins of that pair in the channel (sections 5.3 and 5.4). Between
+the edges the cells are placed by timing-driven global placement at a target
+density of 62%, with no region or band constraint. Only the motion macro's
+region, the macro keep-outs and the 55% density limit of the channels are
+fixed.
 
-=============  ==========  ==========================================  ======  ==========  ==========  =====
-Band           y (um)      Contents                                    Cells   Grown area  Height at   Util.
-                                                                               (um2)       50% (um)
-=============  ==========  ==========================================  ======  ==========  ==========  =====
-North          105 to 132  candidate pins, input register, word        10,500  1,915       23.2        43%
-                           register, blend lanes
-Upper middle   90 to 105   residual, row transform                     6,000   1,094       13.3        44%
-Centre         40 to 90    transpose tiles, column transform           20,000  3,648       44.2        44%
-Lower middle   30 to 40    absolute values and slice sums (3,000),     4,500   821         10.0        50%
-                           sequencer and header queue (1,500)
-South          0 to 30     prediction macros, neighbour pins,          4,500   821         set by the  29%
-                           holding register and write logic                                macros
-=============  ==========  ==========================================  ======  ==========  ==========  =====
+The bands of the first plan (south 0 to 30 um, lower middle 30 to 40 um,
+centre 40 to 90 um, upper middle 90 to 105 um and north 105 um to the top
+edge) are kept as a measure of the placement. Their cell utilization in the
+final layout of run route-6 is listed below, with the macros counted as
+part of the band area.
 
-The split of the neighbour unit and of the reduction unit between bands is an
-estimate. The utilization of the south band is taken over the area left beside
+=============  ==========  ===========  ==========  =====
+Band           y (um)      Cells (um2)  Band (um2)  Util.
+=============  ==========  ===========  ==========  =====
+South          0 to 30     940.6        5,237.5     18.0%
+Lower middle   30 to 40    840.4        1,745.8     48.1%
+Centre         40 to 90    4,611.8      8,729.1     52.8%
+Upper middle   90 to 105   1,507.3      2,618.7     57.6%
+North          105 to 143  3,077.8      6,651.6     46.3%
+=============  ==========  ===========  ==========  =====
+
+The placement does not follow the bands of the plan. The share of each unit's
+flop area in each band, and the span in x that holds 80% of its flops, are
+listed below for the same layout.
+
+==================  =====  ======  ======  ======  ======  ========
+Unit                South  Lower   Centre  Upper   North   x (um)
+==================  =====  ======  ======  ======  ======  ========
+Candidate input     0%     9%      45%     6%      40%     24-160
+Neighbour buffer    52%    23%     15%     5%      4%      46-150
+Blend lanes         0%     8%      54%     9%      29%     25-148
+Row transforms      0%     0%      59%     16%     26%     28-134
+Transpose tiles     0%     0%      30%     24%     46%     28-95
+Column transforms   0%     0%      26%     25%     50%     14-111
+Reduction           0%     0%      51%     15%     34%     12-126
+Cost and compare    2%     18%     78%     2%      0%      139-153
+Result queue        13%    19%     68%     0%      0%      157-169
+Register file       0%     0%      100%    0%      0%      169-176
+==================  =====  ======  ======  ======  ======  ========
+
+The candidate input and the blend lanes spread over the whole width under
+their pins. The transpose tiles, with the row and column transforms around
+them, gather in the western half of the north and centre bands rather than in
+four slices of the centre band. The neighbour buffer stays in the south band with
 the macros. The cost and compare stage, the result queue and the register file
-(4,500 cells, 821 um2 grown) sit at the east end of the lower middle band
-beside the result and register pins, and spread into the margins of the centre
-and south bands there. Over the whole core the grown cells come to 47% of the
-area left beside the macros, so this east stage is where the estimate has the
-least room, and the first placement's density map checks it. The E1 and E2
-delay stages add about 470 um2 to the north band, which brings it near 54%.
-The bands are set again from the first synthesis.
+sit at the east edge between 40 and 90 um, beside the result and register
+pins. No band exceeds 58%, timing is met and the routing is clean (run
+route-6), so no band is imposed on the placer. ``make bands`` prints both
+tables for the placed design, and for another layout with ``BAND_DEF``.
 
 5.3 Macros
 ----------
@@ -581,7 +672,7 @@ South       ``nbr_*``                                515    ``nbr_data`` group m
                                                             centre
 East        ``res_*``, ``s_axi_*``                   172    result pins just above the macros, register
                                                             pins above them
-West        ``cfg_clk_en``, ``core_rst_n``,          44     above the motion macro's region, the control
+West        ``cfg_clk_en``, ``core_rst_n``,          54     above the motion macro's region, the control
             ``cfg_rst_n``, ``scan_en``,                     pins first, then one ``scan_in`` and
             ``scan_in``, ``scan_out``                       ``scan_out`` pair for each chain
 Southwest   ``core_clk``                             1      lowest track of the west edge, where the
@@ -673,6 +764,13 @@ um of wire from the pin. With LVT buffers that costs 300 to 370 ps (estimate),
 which is at or over the 350 ps limit, so the trunk is buffered with SLVT cells
 on M7 and M6. ``cfg_clk`` has 70 ps more for the ICG and its branch. The
 project's clock script measures both clocks after the clock tree is built.
+
+Hold is repaired to 12 ps of slack at FF, beyond the 8 ps uncertainty, at the
+clock tree, at the global route and again on the extracted parasitics of the
+routed block in the ECO stage, so that sign-off finds at least 10 ps in both
+modes. A block inside a chip has read its internal hold 4 to 6 ps worse in
+flat timing than alone, and the margin covers that. Sign-off found +12.8 ps on
+the final layout (run signoff-3).
 
 6.4 Threshold voltage
 ---------------------
@@ -794,7 +892,7 @@ Clock skew and insertion       skew and insertion delay of both clocks          
 SLVT share                     SLVT cells as a share of all cells                         final netlist
 Floorplan and scan             utilization, keep-outs, pin sides, macro orientation,      placed design, CI
                                chain count and length, routing layers
-Cell count                     placed cells against the estimate of 50,000                first synthesis
+Cell count                     synthesized and placed cells against section 5.1           synthesis, layout
 =============================  =========================================================  ===================
 
 The figures of sections 5 and 6 that are marked as estimates stay so until the
