@@ -217,7 +217,7 @@ it. They are listed below in the same form.
        outside the block and no case analysis. The functional paths that this
        leaves timed in shift mode have the whole period.
      - route-6: worst ``scan_en`` setup +6,433 ps at SS (clock gate enable),
-       hold about +115 ps at FF
+       hold +96.1 ps at FF
    * - R-2
      - The specification and the README still planned about 50,000 placed
        cells, while synthesis gives 56,051 and the layout about 66,000.

@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Runs route-4 to route-6: hold margin and the ECO stage
-=====================================================
+======================================================
 
 Run route-3 passed sign-off with +5.6 ps of hold slack at FF. The block needs
 at least +10 ps beyond the 8 ps uncertainty, in both modes, because its hold
@@ -128,7 +128,7 @@ listed below.
 
 The worst ``scan_en`` paths in shift mode go through the three-level
 ``scan_en`` tree to the SE pin of the configuration clock gate (setup at SS)
-and to a register file flop (hold at FF).
+and to a blend lane flop (hold at FF).
 
 ::
 
@@ -140,11 +140,10 @@ and to a register file flop (hold at FF).
                               6433.3   slack (MET)
 
   Startpoint: scan_en (input port clocked by core_clk)
-  Endpoint: u_regs.read_word[1]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by cfg_clk)
+  Endpoint: u_blend.g_lane[8].u_lane.above_mix[8]$_DFF_P_ (rising edge-triggered flip-flop clocked by core_clk)
                           0.0  130.5 v input external delay
-                  31.2    0.6  280.2 v u_regs.read_word[1]$_DFFE_PP_/SE (SDFHx1_ASAP7_75t_L)
-                               165.1   data required time
-                               115.1   slack (MET)
+                  47.5    3.2  261.7 v u_blend.g_lane[8].u_lane.above_mix[8]$_DFF_P_/SE (SDFHx3_ASAP7_75t_L)
+                                96.1   slack (MET)
 
 4 Not checked
 =============

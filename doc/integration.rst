@@ -1,0 +1,390 @@
+========================
+Kingcup-OBMC integration
+========================
+
+Kingcup-OBMC is the overlapped-block motion compensation cost unit of the
+AV1 encoder, and the chip holds eight instances of it, one in each encoder
+pipeline. The block is hardened on ASAP7 as one flat level of 178.902 x
+143.100 um with nine SRAM macros, and it runs ``core_clk`` at 941 ps at the
+SS corner. It is handed to the chip as a hard macro. The ports, words,
+registers and ordering rules are given in Kingcup-OBMC interface, and the
+implementation in Kingcup-OBMC specification. This document gives what the
+chip needs to place, clock, time, power and test the block.
+
+1 Hand-off views
+================
+
+The views are written from the routed block by ``make handoff`` into
+``build/handoff/``, and ``make views`` copies the abstract and the Liberty
+views into ``views/``, where they are committed. The views are listed
+below.
+
+=============  ============================  ==============================================
+View           File                          Content
+=============  ============================  ==============================================
+Layout         ``kingcup_obmc.gds``          the routed block with the cell layouts
+                                             merged and the nine macros as empty cells
+Abstract       ``kingcup_obmc.lef``          CLASS BLOCK of the die size, signal pins on
+                                             M4 (east and west) and M5 (north and south),
+                                             obstructions over the whole die on M1 to M8,
+                                             VDD and VSS pins on the M9 straps
+Timing         ``kingcup_obmc_ss.lib``,      functional mode, one corner each, from the
+               ``kingcup_obmc_tt.lib``,      routed block with its extracted parasitics
+               ``kingcup_obmc_ff.lib``       and the clocks propagated through the tree
+Netlist        ``kingcup_obmc.v``            final netlist of the routed block
+Parasitics     ``kingcup_obmc_ss.spef``,     one extraction, under the name of each corner
+               ``kingcup_obmc_tt.spef``,
+               ``kingcup_obmc_ff.spef``
+Constraints    ``kingcup_obmc_func.sdc``,    both modes as the timer read them on the
+               ``kingcup_obmc_shift.sdc``    routed block
+=============  ============================  ==============================================
+
+Each Liberty view is written in a timing session that holds its corner
+alone. With several corners loaded, each view would take the slow
+clock-to-output delays. The constraints used for the views leave out the
+driving cell of the inputs, because a timing model would count the driver of
+each port, the clock pin's included, into its arcs. The chip is timed
+against these views, so its timing covers the paths up to the block's pins,
+and the block's sign-off covers the paths inside it.
+
+The setup and hold constraints of the views contain the block's derates,
+but the clock-to-output arcs do not, and the views leave clock uncertainty
+out. The chip must therefore apply its own derates and uncertainty to the
+block's arcs as it does to those of any cell.
+
+Each view carries the insertion delay of ``core_clk`` as the clock tree path
+of its clock pin. The paths of the views of run route-6 are listed below in
+ps, for the rising edge at the smallest clock slew of the tables (0 ps).
+
+======  =====  =====
+Corner  Min    Max
+======  =====  =====
+SS      189.8  232.2
+TT      146.1  178.0
+FF      122.1  148.0
+======  =====  =====
+
+The kit has one set of extraction rules, so one extraction serves all three
+corners and the corners differ in their cells only. The hand-off
+constraints stand alone. Each port delay names the register nearest the
+mean clock arrival as its reference, so they need none of the procedures
+that the project's constraints source.
+
+Some figures rest on estimates. The eight ``fakeregfile_64x64`` macros and
+the ``fakeram7_256x34`` macro have a typical timing view only, which serves
+all corners. The constraints therefore derate the delays of the macros by
+10% in place of the 5% of the other cells, and the timing of paths that
+touch a macro is an estimate. So is the macro power of section 6. The kit
+has no antenna rules and no layout of the macros, so the GDS holds them as
+empty cells, and DRC and layout versus schematic take them as black boxes by
+their abstract pins. The kit has no LVS deck either. Layout versus schematic
+therefore traced the metal to the cells' pins and extracted no devices, and
+DRC ran on 54 of the die's 270 windows (run signoff-3).
+
+2 Clocks
+========
+
+2.1 Entry and tree
+------------------
+
+``core_clk`` enters on M4 at the lowest track of the west edge, 1.068 um
+above the southwest corner, where the encoder's clock spine ends. The root
+buffer stands on the legal site nearest the pin, and an SLVT trunk with
+double spacing runs on M6 and M7 to a buffer near the centre of the die,
+from which a balanced tree feeds the four slices. The clock gate that makes
+``cfg_clk`` hangs on the end of the trunk behind a single buffer. The macros
+take their clock from dedicated buffers, hung on the register tree beside
+them. ``cfg_clk`` has no pin.
+
+2.2 Insertion delay
+-------------------
+
+The arrivals of the rising edge at the register clock pins, counted from
+the ``core_clk`` pin, are listed below in ps. They are the figures of run
+route-6, on extracted parasitics, taken midway between early and late
+timing so that the derates count in neither the insertion nor the skew.
+The macro clock pins are not among them.
+
+==========  ======  =========  =====  =====  =====  =====
+Clock       Corner  Registers  Min    Mean   Max    Skew
+==========  ======  =========  =====  =====  =====  =====
+core_clk    SS      14,935     213.8  223.8  242.1  28.3
+core_clk    TT      14,935     162.2  170.5  184.4  22.1
+core_clk    FF      14,935     133.7  140.8  152.3  18.6
+cfg_clk     SS      126        223.5  229.6  230.5  7.0
+cfg_clk     TT      126        168.3  173.5  174.7  6.3
+cfg_clk     FF      126        137.3  142.4  143.8  6.5
+==========  ======  =========  =====  =====  =====  =====
+
+The chip must bring ``core_clk`` to the pin earlier than to the chip
+registers that exchange data with the block, by the mean insertion of
+``core_clk`` at each corner. The registers on both sides of the ports then
+take the edge together, and the port budgets of section 3 count from that
+point. The divided clock of the AXI master is balanced in the same way to
+the mean of ``cfg_clk``. The block holds its insertion under 350 ps for
+``core_clk`` and 420 ps for ``cfg_clk``, and its skew under 80 ps, at all
+three corners, so the chip can plan on these bounds.
+
+2.3 Configuration clock
+-----------------------
+
+``cfg_clk`` is ``core_clk`` behind a clock gate whose enable is
+``cfg_clk_en``, registered once on ``core_clk`` in a flop without reset.
+``cfg_clk_en`` must be 1 in the core cycle that starts at each rising edge
+of the AXI master's clock and 0 in the next cycle, so that ``cfg_clk`` rises
+with the master's clock. A divided clock of the chip, sampled by
+``core_clk``, serves as ``cfg_clk_en`` (Kingcup-OBMC interface, section
+7). The signal must keep alternating through both resets (section 4).
+
+2.4 Uncertainty
+---------------
+
+The constraints put 28 ps of setup and 8 ps of hold uncertainty on both
+clocks in both modes. The port budgets of section 3 already take out the
+setup uncertainty.
+
+3 Port budgets
+==============
+
+Each interface's external delay is the part of the period left to the
+chip. It counts from the mean clock arrival at the block's registers and
+holds for both directions of the interface. The block's part is the period
+less the external delay and the setup uncertainty. The budgets of the
+functional mode are listed below, in ps.
+
+=================================  ======  ========  ======  ========  ======
+Ports                              Side    Clock     Period  External  Block
+=================================  ======  ========  ======  ========  ======
+``cand_*``                         north   core_clk  941     376       537
+``nbr_*``                          south   core_clk  941     470       443
+``res_*``                          east    core_clk  941     425       488
+``s_axi_*``                        east    cfg_clk   1,882   1,035     819
+``cfg_clk_en``, ``scan_in``,       west    core_clk  941     376       537
+``scan_out``
+=================================  ======  ========  ======  ========  ======
+
+The minimum external delay is 0 ps on all ports. The two resets are
+asynchronous and have no budget. Their wire and buffer delay from the pin
+to the synchronizer is bounded to one ``core_clk`` period with the clock
+latency ignored, and they have no hold check.
+
+The constraints refer each delay to a port register whose clock arrives at
+the mean, so the spread of the port registers about the mean counts against
+the block's part. In run signoff-3 the port registers lay within 10.3 ps of
+the mean for ``core_clk`` and 5.2 ps for ``cfg_clk`` at SS. Sign-off found
+the same means as section 2.2 to within 0.8 ps.
+
+With its tree balanced as section 2.2 asks, the chip has the external delay
+for the clock-to-output delay of its launching register and the wire to an
+input pin, at SS. For an output it has the same figure for the wire from the
+pin and the setup time of its capturing register. Because the minimum delays
+are 0 ps, the shortest path from a chip register to an input must not arrive
+before the block's mean clock edge. The block keeps +13.4 ps of hold at FF
+on its worst group of inputs (``s_axi_*``, run route-6). A chip register
+clocked earlier than the balance point must make up the difference, less
+those 13.4 ps, with its own clock-to-output and wire delay at FF.
+
+The inputs were timed as driven by a ``BUFx4_ASAP7_75t_L``, and all pins
+carry a load of 4 fF. Each input that reaches logic meets one port buffer
+inside the block, and each output is driven by one, so the chip sees a
+single buffer pin at each port. ``core_clk`` drives the root buffer of the
+tree directly, and ``scan_en`` has no port buffer (section 5). The chip
+should drive each input with at least the strength of the assumed buffer and
+keep the load on each output near 4 fF, for example with a buffer beside the
+pin. The Liberty views give each arc against slew and load, so chip timing
+uses the real drivers and loads, and a heavier load on an output comes out
+of the external delay.
+
+4 Resets
+========
+
+The two resets are listed below. What each does, and the rules for the
+senders, are given in Kingcup-OBMC interface, section 8.
+
+===============  ==============  ============  =========================  ==================================
+Reset            Domain          Synchronizer  Minimum low time           Valid inputs held at 0 while low
+===============  ==============  ============  =========================  ==================================
+``core_rst_n``   core            two flops on  4 ``core_clk`` cycles      ``cand_valid``, ``nbr_valid``
+                                 ``core_clk``
+``cfg_rst_n``    configuration   two flops on  4 ``cfg_clk`` cycles       ``s_axi_awvalid``,
+                                 ``cfg_clk``   (8 ``core_clk`` cycles)    ``s_axi_wvalid``,
+                                                                          ``s_axi_arvalid``
+===============  ==============  ============  =========================  ==================================
+
+Each reset is asserted asynchronously at its pin and acts synchronously
+after the synchronizer of its domain, because no ASAP7 scan flop has an
+asynchronous reset. The chip may assert and release either reset with no
+timing relation to the clocks.
+
+The interface sets no order between the two resets. The core reset leaves
+``CTRL`` and ``LAMBDA`` as they are, and the configuration reset leaves the
+core domain untouched, so both must be applied after power-up. The
+configuration reset is allowed only while no AXI transaction is
+outstanding. ``cfg_clk_en`` must keep alternating through either reset and
+for at least three ``cfg_clk`` cycles after ``cfg_rst_n`` rises, because
+the configuration reset acts only while ``cfg_clk`` runs. After a core
+reset the senders and the result consumer restart at a block boundary, with
+a block's motion beats first.
+
+5 Scan
+======
+
+All 15,061 flops are scan flops, stitched into 25 chains on
+``scan_in[24:0]`` and ``scan_out[24:0]``. Each core chain takes one
+horizontal band of flops and walks the flops of one clock gate in turn, to
+keep shift links between gated branches few. The configuration domain's
+flops form a chain of their own, so no chain passes between the
+``core_clk`` and ``cfg_clk`` trees and no lockup latch is needed. The chains
+of run route-6 are listed below. They take their port numbers in order of
+their mean height, so the numbering follows that run's placement.
+
+=====================  =============  ===============================================
+Chains                 Domain         Flops
+=====================  =============  ===============================================
+0 to 9, 11 to 24       core           622, or 623 on chains 3, 6, 11, 14, 18, 21, 24
+10                     configuration  126
+=====================  =============  ===============================================
+
+Shift is timed as a separate mode with ``core_clk`` at 10 ns (100 MHz).
+``scan_en`` at 1 selects the scan input of each flop and forces all 142
+clock gates on, so ``cfg_clk`` follows ``core_clk`` edge for edge. Every
+port but the two resets takes 3,000 ps outside the block, which is 30% of
+the shift period, counted from the mean clock arrival as in section 3. This
+holds for ``scan_en``, the scan ports, the functional ports and the AXI
+ports alike. The resets keep the bound of section 3. Because ``scan_en``
+reaches every flop, all flops are port registers in shift, and in run
+signoff-3 their clocks arrived within 18.2 ps of the mean at SS.
+
+``scan_en`` has no port buffer. It drives a buffer tree of three levels to
+15,203 loads, the SE pins of the 15,061 flops and the 142 clock gates, and
+the timing repair put one more buffer between the pin and one of the three
+top branches. The functional mode holds ``scan_en`` at 0 by case analysis,
+and the chip must hold it at 0 in functional operation. The shift mode
+times it as an input with the budget above, so its tree to the SE pins has
+setup and hold checks like the other inputs. In run
+route-6 its worst setup slack was +6,433 ps at SS, at the SE pin of the
+configuration clock gate, and its worst hold slack +96.1 ps at FF.
+
+6 Supplies
+==========
+
+6.1 Pins
+--------
+
+The block has one supply, VDD, and one ground, VSS. Their pins are the
+north-south straps of the top layer of its grid, listed below from the
+routed layout of run route-6.
+
+=====  =====  ======  =========  ================================  ==================
+Net    Layer  Straps  Width      Strap centres, x                  Extent, y
+=====  =====  ======  =========  ================================  ==================
+VDD    M9     16      1.6 um     9.36 to 171.36 um, 10.8 um pitch  2.151 to 140.949 um
+VSS    M9     16      1.6 um     6.16 to 168.16 um, 10.8 um pitch  2.151 to 140.949 um
+=====  =====  ======  =========  ================================  ==================
+
+Below the pins, horizontal M8 straps of the same width and pitch, a mesh
+on M7 to M5 and the rails on M1 and M2 complete the grid. The macros'
+supply pins on M4 are reached by M5 straps over each macro.
+
+6.2 Power
+---------
+
+Run signoff-3 measured the power of the final netlist with extracted
+parasitics at TT, in the functional mode with ``core_clk`` at 941 ps. The
+activity came from the testbench run ``sustained`` over 1,088 ns, which
+sends 64 blocks of 16x16 with two candidates each back to back at the full
+rate. The sign-off configuration names this run as the power workload. The
+figures are listed below.
+
+=================  ======
+Group              mW
+=================  ======
+Macros             60.5
+Sequential         21.0
+Combinational      12.9
+Clock              7.4
+Total              101.8
+=================  ======
+
+Of the total, 74.5 mW is internal power, 15.8 mW switching power and
+1.3 mW leakage. The other 10.2 mW was added for the macros, 1.2 mW for each
+``fakeregfile_64x64`` and 0.6 mW for the ``fakeram7_256x34``, on top of what
+their typical Liberty view gives, so the macro power is an estimate. Glitch
+power is not counted, because the activity comes from a run without cell
+delays.
+
+6.3 Static IR drop
+------------------
+
+The drop inside the block was analysed in run signoff-3 at the power of
+section 6.2 and a supply of 0.7 V. The analysis fed each net over its 16
+M9 pin straps, held ideal along their whole length, and took no other
+source. The results are listed below.
+
+=====  ==============  ===========================================
+Net    Drop            Worst place
+=====  ==============  ===========================================
+VDD    2.27%, 15.9 mV  prediction macro 7, at (172.552, 16.08) um
+VSS    2.39%, 16.8 mV  prediction macro 7, at (172.552, 16.08) um
+=====  ==============  ===========================================
+
+The estimate of the layout flow in run route-6, at SS (0.63 V) with
+153 mW and the planned macro power, gave 2.42% on VDD and 2.79% on VSS.
+The macros draw most of their current in the south band, where the worst
+drop lies.
+
+The chip must connect all 16 straps of each net. The limit of 3% on each
+rail was set for the block's grid alone (Kingcup-OBMC specification,
+section 6.5), so the drop of the chip grid up to the straps comes on top
+of these figures and must be budgeted by the chip for each of the eight
+instances.
+
+7 Routing over the block
+========================
+
+Inside the block, signals are routed on M2 to M7 and the clock on M4 to
+M7. Run signoff-3 found no signal wire on M1, M8 or M9. M8 and M9 carry
+the power grid and nothing else, with the M8 straps running across the
+whole die.
+
+The abstract obstructs M1 to M8 over the whole die, so no chip wire may
+cross the block on these layers. M9 holds the supply pins alone and stays
+open. The chip may cross the block on M9 in the 6.0 um lanes between the
+strap pairs, keeping the M9 spacing to the pin straps.
+
+8 Pins and keep-outs
+====================
+
+The pins are placed by interface on the sides listed below, for the block
+in orientation N. Positions are those of the routed layout of run route-6,
+and the abstract holds the position of each pin.
+
+==========  =====  ===================================  ====  ==============================================
+Side        Layer  Ports                                Pins  Place
+==========  =====  ===================================  ====  ==============================================
+North       M5     ``cand_*``                           666   each lane's ``cand_pred`` and ``cand_src``
+                                                              bits above its lane, the handshake, index,
+                                                              rate and block end at x 88.2 to 90.6 um
+South       M5     ``nbr_*``                            515   ``nbr_data`` group m in the channel of its
+                                                              macro pair (x 41.1 to 166.5 um), the
+                                                              handshake and ``nbr_motion`` at x 85.5 to
+                                                              85.6 um
+East        M4     ``res_*``                            66    y 34.2 to 46.7 um
+East        M4     ``s_axi_*``                          106   y 50.9 to 71.1 um
+West        M4     ``cfg_clk_en``, ``core_rst_n``,      4     y 47.9 to 48.4 um
+                   ``cfg_rst_n``, ``scan_en``
+West        M4     ``scan_in``, ``scan_out``            50    one pair for each chain, chain 0 lowest,
+                                                              y 52.8 to 137.3 um
+Southwest   M4     ``core_clk``                         1     west edge, y 1.068 um
+==========  =====  ===================================  ====  ==============================================
+
+North and south pins stand at a pitch of 0.096 um, east and west pins at
+0.192 um. An instance placed mirrored moves ``core_clk`` to the mirrored
+corner, where the clock spine of the chip must then end.
+
+The core is inset by 2.16 um from the die edge on all four sides, and that
+margin holds no standard cell, only the pins and the wires that reach them.
+Inside the core each macro carries a keep-out of 1.08 um on each side,
+which the placement, the taps and the power grid respect. The spacing
+between the block and the cells of the chip around it is left to the
+chip floorplan.
