@@ -65,7 +65,10 @@ synthesis to a streamed layout and a whole sign-off run. The outline was
 fixed at the same point at 178.902 x 143.100 um (25,600.9 um2), which gives
 46.0% starting utilization. A later change to the RTL needs a reason from a
 report, a review or a failing test, and is made as an ECO patch on a copy, so
-that the frozen sources still rebuild the frozen database.
+that the frozen sources still rebuild the frozen database. Release 1.0
+(commit 1dab5c3) builds this RTL with the layout of run route-6 and passed
+sign-off with the release bars (run release-1.0). The layout figures in this
+document are those of that layout.
 
 2 Architecture and pipeline
 ===========================

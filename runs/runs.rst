@@ -32,6 +32,8 @@ route-4      (e)       GDS          +34.4   0      +13.3   1 / 0     0      10,9
 route-5      (e)       GDS          +34.5   0      +14.0   1 / 0     0      11,122.3    56%
 route-6      ba1466b   GDS          +33.4   0      +13.2   1 / 0     0      11,006.3    55%
 views-1      (f)       hand-off     --      --     --      --        --     --          --
+signoff-3    (g)       sign-off     +38.2   0      +12.8   --        0      11,006.2    55.1%
+release-1.0  1dab5c3   sign-off     +38.2   0      +12.8   --        0      11,006.2    55.1%
 ===========  ========  ===========  ======  =====  ======  ========  =====  ==========  ======
 
 (a) A trial global route, not a stage of the flow.
@@ -57,6 +59,9 @@ the ECO stage, area and utilization those of the ECO stage.
 
 (f) The hand-off views of route-6, read back in a wrapper at SS and FF.
 
+(g) The layout of route-6 with the hand-off views of 1bc8a56. It failed the
+crossings check in shift mode only, which 824db65 mended.
+
 The area of route-3 grew over its stages as listed below, from the stage logs.
 The design area is the one each stage reports, with the macros and the 3,119
 tap and end cells (91.0 um2). Routing and fill add only fillers.
@@ -70,5 +75,5 @@ Global route   13,244             10,905.3    54.7%
 =============  =================  ==========  ===========
 
 The records are synth-1, place-1-2, mutants-1, place-3, mutants-2,
-cts-1-3, route-1-2, route-3, signoff-1 (with signoff-2), route-4-6 and
-views-1 in this folder.
+cts-1-3, route-1-2, route-3, signoff-1 (with signoff-2), route-4-6,
+views-1, signoff-3 and release-1.0 in this folder.
