@@ -204,6 +204,14 @@ hold-census: $(BUILD_DIR)/$(CENSUS_STAGE).odb
 	CENSUS_DB=$< $(call PNR_CMD,flow/hold_census.tcl,$(BUILD_DIR)/hold_census_$(CENSUS_STAGE).log)
 	@sed -n '/^path (start/,$$p' $(BUILD_DIR)/hold_census_$(CENSUS_STAGE).log
 
+# Power of the last sign-off run by group, class and unit, from the sign-off
+# power check's table of instances and the final netlist of the same layout.
+POWER_RUN ?= build/signoff/$(DESIGN)
+
+power-breakdown:
+	python3 scripts/power_breakdown.py $(POWER_RUN)/power/instances.tsv $(FINAL_V) \
+	    --report $(POWER_RUN)/report.json --activity $(POWER_RUN)/activity/activity.tcl
+
 # Timing of the routed block on its extracted parasitics.
 report-final: $(FINAL_DB)
 	STAGE=6_final $(call PNR_CMD,flow/report_timing.tcl,$(BUILD_DIR)/report_timing_final.log)
@@ -226,7 +234,7 @@ clocks-bad: $(FINAL_DB)
 	fi
 	grep -q 'FAIL  core_clk reaches .* straight from the port: no tree' $(BUILD_DIR)/bad/clocks.log
 
-.PHONY: hold-census report-final clocks clocks-bad
+.PHONY: hold-census report-final clocks clocks-bad power-breakdown
 
 # ------------------------------------------------------------------------------
 # Hand-off views

@@ -34,6 +34,7 @@ route-6      ba1466b   GDS          +33.4   0      +13.2   1 / 0     0      11,0
 views-1      (f)       hand-off     --      --     --      --        --     --          --
 signoff-3    (g)       sign-off     +38.2   0      +12.8   --        0      11,006.2    55.1%
 release-1.0  1dab5c3   sign-off     +38.2   0      +12.8   --        0      11,006.2    55.1%
+power-1      (h)       power        --      --     --      --        --     11,006.2    55.1%
 ===========  ========  ===========  ======  =====  ======  ========  =====  ==========  ======
 
 (a) A trial global route, not a stage of the flow.
@@ -62,6 +63,10 @@ the ECO stage, area and utilization those of the ECO stage.
 (g) The layout of route-6 with the hand-off views of 1bc8a56. It failed the
 crossings check in shift mode only, which 824db65 mended.
 
+(h) A breakdown of the power that signoff-3 reported for route-6, the layout
+of release-1.0, by group, class and unit: 101.82 mW at TT on the sustained
+workload.
+
 The area of route-3 grew over its stages as listed below, from the stage logs.
 The design area is the one each stage reports, with the macros and the 3,119
 tap and end cells (91.0 um2). Routing and fill add only fillers.
@@ -76,4 +81,4 @@ Global route   13,244             10,905.3    54.7%
 
 The records are synth-1, place-1-2, mutants-1, place-3, mutants-2,
 cts-1-3, route-1-2, route-3, signoff-1 (with signoff-2), route-4-6,
-views-1, signoff-3 and release-1.0 in this folder.
+views-1, signoff-3, release-1.0 and power-1 in this folder.
