@@ -93,3 +93,49 @@ built     = "build/handoff/kingcup_obmc_tt.lib"
 [[rebuilt]]
 committed = "views/kingcup_obmc_ff.lib"
 built     = "build/handoff/kingcup_obmc_ff.lib"
+
+# Faults that the project's own checks catch
+[[fault]]
+name    = "scan_link_cut"
+build   = "sed -i -f tests/cases/scan_link_cut.sed build/pnr/6_final.v"
+command = "make scan-sim"
+says    = "stuck at"
+needs   = ["build/pnr/6_final.v", "build/lib/*_TT_*.lib"]
+
+[[fault]]
+name    = "scan_chain_lost_flop"
+build   = "sed -i -f tests/cases/scan_chain_lost_flop.sed build/pnr/scan_chains.txt"
+command = "make scan-sim"
+says    = "flops and lists"
+needs   = ["build/pnr/6_final.v", "build/lib/*_TT_*.lib"]
+
+[[fault]]
+name    = "xcheck_lost_reset"
+patch   = "tests/cases/xcheck_lost_reset.patch"
+command = "make xcheck-rtl"
+says    = "s_axi_bvalid"
+
+# With -o, make takes the stage's database as it is, so no layout stage
+# reruns in a copy that holds only the large files listed under needs.
+[[fault]]
+name    = "floorplan_rotated_macro"
+build   = "sed -i -f tests/cases/floorplan_rotated_macro.sed build/pnr/4_place.def"
+command = "make -o build/pnr/4_place.odb check-floorplan"
+says    = "FAIL  prediction macros"
+needs   = ["build/pnr/4_place.def", "build/pnr/1_floorplan.def", "build/lib/*_SS_*.lib"]
+
+[[fault]]
+name    = "vt_share_slvt_heavy"
+build   = "sed -i -f tests/cases/vt_share_slvt_heavy.sed build/pnr/6_final.def"
+command = "make vt-share"
+says    = "FAIL  SLVT share"
+needs   = ["build/pnr/6_final.def"]
+
+# The placed database stands in for a final one that lost its tree, without
+# the final parasitics, which belong to the routed nets.
+[[fault]]
+name    = "clock_tree_lost"
+build   = "cp build/pnr/4_place.odb build/pnr/6_final.odb && rm build/pnr/6_final.spef"
+command = "make -o build/pnr/6_final.odb clocks"
+says    = "straight from the port: no tree"
+needs   = ["build/pnr/4_place.odb", "build/pnr/6_final.odb", "build/pnr/6_final.spef", "build/lib/*.lib"]
