@@ -23,6 +23,10 @@ set setup_margin  5
 set hold_margin   12
 set hold_cells    HB*xp67_ASAP7_75t_L
 
+# Levels of the register tree that the macros' clock is taken above the
+# leaves: their inputs need 50 ps of hold.
+set macro_clock_lead 1
+
 # The platform prices clock wires at 51 ohm/um, three times what the tree's
 # own layers have.
 set_wire_rc -clock -layer M5
@@ -66,6 +70,15 @@ clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_$trunk_vt \
   -max_skew $tree_skew \
   -apply_ndr none
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
 
 proc loads_of {net} {
   set loads {}
@@ -208,18 +221,29 @@ dict for {macro pins} $macro_pins {
     }
   }
 
+  # The source is taken macro_clock_lead levels above the leaf's own input,
+  # so that the macro takes its edge earlier than the flops that drive it.
+  set source [[$best findITerm A] getNet]
+  for {set level 0} {$level < $macro_clock_lead} {incr level} {
+    set driver [driver_of $source]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set source [[$driver findITerm A] getNet]
+  }
+
   set buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_$vt] clkbuf_macro_$index]
   set net [odb::dbNet_create $block clknet_macro_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net
   foreach iterm $pins {
     $iterm connect $net
   }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts [format "clock: %s beside %s, %.1f um away" [$macro getName] [$best getName] \
-    [expr {$best_distance / 1000.0}]]
+  puts [format "clock: %s beside %s, %.1f um away, fed from %s" [$macro getName] [$best getName] \
+    [expr {$best_distance / 1000.0}] [$source getName]]
   incr index
 }
 detailed_placement

@@ -78,11 +78,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Hold repair by default also pads ends that already meet the margin by a
+# little. On route-6 that took 1,417 cells for the 55 ends under the margin;
+# with the misses alone it took 59 (runs/route-7.rst).
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 set_dont_use $hold_cells
 detailed_placement
 foreach inst $held {

@@ -131,6 +131,11 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc centre_of_pin {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # A flop whose D comes from a reset port through buffers only is the first
 # stage of a synchronizer. It must not end a chain, or the crossing check
 # sees the port reach scan_out.
@@ -450,6 +455,63 @@ write_verilog -remove_cells $physical_cells $build_dir/3_place_gp.v
 
 estimate_parasitics -placement
 repair_design
+
+# =============================================================================
+# Shared ties
+# =============================================================================
+
+# Repair gives every tied pin a tie cell of its own, which put 512 ties on
+# the write masks of the register files. Neighbouring pins of one macro share
+# a tie instead, tie_group pins each, and those nets are held whole.
+set tie_group 16
+set tie_cells_before 0
+set tie_cells_after 0
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set tied {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set driver [$other getInst]
+      if {[$other isOutputSignal] && [string match TIE* [[$driver getMaster] getName]]} {
+        lassign [centre_of_pin $iterm] x y
+        dict lappend tied [[$driver getMaster] getName] [list $y $iterm $driver]
+      }
+    }
+  }
+  dict for {master pins} $tied {
+    set pins [lsort -integer -index 0 $pins]
+    incr tie_cells_before [llength $pins]
+    for {set first 0} {$first < [llength $pins]} {incr first $tie_group} {
+      set group [lrange $pins $first [expr {$first + $tie_group - 1}]]
+      lassign [lindex $group [expr {[llength $group] / 2}]] y keep_iterm keep_tie
+      set keep_net [$keep_iterm getNet]
+      foreach entry $group {
+        lassign $entry y iterm tie
+        if {$tie eq $keep_tie} {
+          continue
+        }
+        set old_net [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $keep_net
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $old_net
+      }
+      set_dont_touch [$keep_net getName]
+      incr tie_cells_after
+    }
+  }
+}
+puts "ties: macro pins on $tie_cells_before tie cells now share $tie_cells_after"
+
 repair_timing -setup -setup_margin 0
 detailed_placement
 improve_placement
