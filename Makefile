@@ -103,6 +103,7 @@ PDN_DB       := $(BUILD_DIR)/2_pdn.odb
 PLACE_GP_DB  := $(BUILD_DIR)/3_place_gp.odb
 PLACE_GP_V   := $(BUILD_DIR)/3_place_gp.v
 PLACE_DB     := $(BUILD_DIR)/4_place.odb
+PLACE_CHAINS := $(BUILD_DIR)/scan_chains.txt
 
 # $(call pnr_stage,stage,script,inputs,extra outputs)
 define pnr_stage
@@ -115,7 +116,7 @@ endef
 
 $(eval $(call pnr_stage,1_floorplan,flow/floorplan.tcl,$(NETLIST) $(SDC_FUNC) $(SDC_SHIFT)))
 $(eval $(call pnr_stage,2_pdn,flow/pdn.tcl,$(FLOORPLAN_DB)))
-$(eval $(call pnr_stage,4_place,flow/place.tcl,$(PDN_DB) $(SDC_FUNC) $(SDC_SHIFT),$(PLACE_GP_DB) $(PLACE_GP_DB:.odb=.def) $(PLACE_GP_V)))
+$(eval $(call pnr_stage,4_place,flow/place.tcl,$(PDN_DB) $(SDC_FUNC) $(SDC_SHIFT),$(PLACE_GP_DB) $(PLACE_GP_DB:.odb=.def) $(PLACE_GP_V) $(PLACE_CHAINS)))
 
 floorplan: $(FLOORPLAN_DB)
 pdn:       $(PDN_DB)
@@ -126,22 +127,24 @@ place:     $(PLACE_DB)
 # ------------------------------------------------------------------------------
 
 # The stages after placement time both modes by the procedures of
-# flow/scenes.tcl. Routing is split at the global route, so that the
-# database is kept before the detailed route starts. The ECO stage repairs
-# the routed block on its extracted parasitics, and the last stage writes
-# the netlist and the parasitics of the final layout.
+# flow/scenes.tcl. The clock tree stage stitches the scan chains again by
+# leaf net and writes their new list. Routing is split at the global route,
+# so that the database is kept before the detailed route starts. The ECO
+# stage repairs the routed block on its extracted parasitics, and the last
+# stage writes the netlist and the parasitics of the final layout.
 FLOW_SCENES := flow/scenes.tcl
 
-CTS_DB    := $(BUILD_DIR)/5_cts.odb
-GROUTE_DB := $(BUILD_DIR)/6_grt.odb
-ROUTE_DB  := $(BUILD_DIR)/6_route.odb
-ECO_DB    := $(BUILD_DIR)/6_eco.odb
-FINAL_DB  := $(BUILD_DIR)/6_final.odb
-FINAL_DEF := $(BUILD_DIR)/6_final.def
-FINAL_V   := $(BUILD_DIR)/6_final.v
-FINAL_GDS := $(BUILD_DIR)/6_final.gds
+CTS_DB     := $(BUILD_DIR)/5_cts.odb
+CTS_CHAINS := $(BUILD_DIR)/scan_chains_cts.txt
+GROUTE_DB  := $(BUILD_DIR)/6_grt.odb
+ROUTE_DB   := $(BUILD_DIR)/6_route.odb
+ECO_DB     := $(BUILD_DIR)/6_eco.odb
+FINAL_DB   := $(BUILD_DIR)/6_final.odb
+FINAL_DEF  := $(BUILD_DIR)/6_final.def
+FINAL_V    := $(BUILD_DIR)/6_final.v
+FINAL_GDS  := $(BUILD_DIR)/6_final.gds
 
-$(eval $(call pnr_stage,5_cts,flow/cts.tcl,$(PLACE_DB) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SCENES)))
+$(eval $(call pnr_stage,5_cts,flow/cts.tcl,$(PLACE_DB) $(PLACE_CHAINS) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SCENES) flow/scan_reorder.tcl,$(CTS_CHAINS)))
 $(eval $(call pnr_stage,6_grt,flow/groute.tcl,$(CTS_DB) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SCENES)))
 $(eval $(call pnr_stage,6_route,flow/route.tcl,$(GROUTE_DB) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SCENES)))
 $(eval $(call pnr_stage,6_eco,flow/eco.tcl,$(ROUTE_DB) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SCENES),$(ECO_DB:.odb=.spef) $(ROUTE_DB:.odb=.spef)))
@@ -362,7 +365,8 @@ BAD_DEF := $(BUILD_DIR)/bad/4_place_rotated.def
 check-floorplan-bad: $(PLACE_DB)
 	@mkdir -p $(dir $(BAD_DEF))
 	sed -f tests/cases/floorplan_rotated_macro.sed $(PLACE_DB:.odb=.def) > $(BAD_DEF)
-	if PLACED_DEF=$(BAD_DEF) $(call PNR_CMD,flow/check_floorplan.tcl,$(BUILD_DIR)/bad/check_floorplan.log); then \
+	if PLACED_DEF=$(BAD_DEF) SCAN_CHAINS=$(PLACE_CHAINS) \
+	    $(call PNR_CMD,flow/check_floorplan.tcl,$(BUILD_DIR)/bad/check_floorplan.log); then \
 	    echo "check_floorplan passed a rotated macro"; exit 1; \
 	fi
 	grep -q 'FAIL  prediction macros' $(BUILD_DIR)/bad/check_floorplan.log

@@ -249,13 +249,25 @@ dict for {macro pins} $macro_pins {
 detailed_placement
 
 # =============================================================================
-# Repair
+# Timing of the built tree
 # =============================================================================
 
 connect_supplies
 estimate_parasitics -placement
 time_built_tree
 estimate_parasitics -placement
+
+# =============================================================================
+# Scan chains by leaf net
+# =============================================================================
+
+# The chains are stitched again now that each flop's leaf net and clock
+# arrival are known, and before hold repair prices their links.
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
+# =============================================================================
+# Repair
+# =============================================================================
 
 foreach corner $corners {
   report_clock_latency -scenes $corner

@@ -60,7 +60,7 @@ model = ["tb/models/fakeram7_256x34.sv"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped and stitched into 25 chains after the floorplan"
+reason = "scan flops are swapped and stitched into 25 chains after the floorplan, and each chain is reordered by clock leaf net once the clock tree is built"
 
 # Resets
 [[crossing]]
@@ -104,7 +104,7 @@ needs   = ["build/pnr/6_final.v", "build/lib/*_TT_*.lib"]
 
 [[fault]]
 name    = "scan_chain_lost_flop"
-build   = "sed -i -f tests/cases/scan_chain_lost_flop.sed build/pnr/scan_chains.txt"
+build   = "sed -i -f tests/cases/scan_chain_lost_flop.sed build/pnr/scan_chains_cts.txt"
 command = "make scan-sim"
 says    = "flops and lists"
 needs   = ["build/pnr/6_final.v", "build/lib/*_TT_*.lib"]
