@@ -6,7 +6,6 @@ CHECK_DIR     := build/checks
 CHECK_THREADS := 4
 CHECK_SEED    ?= 1
 CHECK_TIMEOUT ?= 600
-SCAN_CHAINS   ?= $(BUILD_DIR)/scan_chains.txt
 SCAN_PORTS    := 25
 
 # Kingcup-OBMC specification, section 6.4
@@ -23,6 +22,10 @@ else
 CHECK_NETLIST := $(firstword $(wildcard $(BUILD_DIR)/6_final.v $(BUILD_DIR)/3_place_gp.v) $(BUILD_DIR)/6_final.v)
 VT_INPUT      := $(firstword $(DEF) $(wildcard $(BUILD_DIR)/6_final.def $(BUILD_DIR)/4_place.def) $(BUILD_DIR)/6_final.def)
 endif
+
+# The chains are stitched again after the clock tree, so only the netlist of
+# global placement keeps placement's chain list.
+SCAN_CHAINS ?= $(if $(filter $(BUILD_DIR)/3_place_gp.v,$(CHECK_NETLIST)),$(BUILD_DIR)/scan_chains.txt,$(BUILD_DIR)/scan_chains_cts.txt)
 
 # The kit's Verilog covers RVT only, so the LVT and SLVT cells of a netlist
 # are modelled from the typical Liberty.
