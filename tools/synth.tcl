@@ -33,6 +33,8 @@ set_dont_use {
 
 # Registers keep their source names and polarity, even where they are
 # constant or equal to others, so that the sign-off RTL check can follow them.
+# A register stores its complement only under the free policy, and the RTL
+# check then reports it as different, so the inverters behind QN stay.
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
@@ -60,6 +62,7 @@ synthesize -stages [file join $synth_dir stages]
 
 write_netlist $::env(NETLIST)
 write_hints [file join $synth_dir hints]
+write_register_record -stored [file join $synth_dir $top.registers.tsv]
 
 report_results                           > [file join $synth_dir $top.results.rpt]
 report_cell_usage                        > [file join $synth_dir $top.usage.rpt]
