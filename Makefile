@@ -237,7 +237,11 @@ clocks-bad: $(FINAL_DB)
 	fi
 	grep -q 'FAIL  core_clk reaches .* straight from the port: no tree' $(BUILD_DIR)/bad/clocks.log
 
-.PHONY: hold-census report-final clocks clocks-bad power-breakdown
+# Inverters that read a flop's output, in the synthesized and final netlists
+flop-inverters:
+	python3 scripts/flop_inverters.py $(wildcard $(NETLIST) $(FINAL_V))
+
+.PHONY: hold-census report-final clocks clocks-bad power-breakdown flop-inverters
 
 # ------------------------------------------------------------------------------
 # Hand-off views
