@@ -338,7 +338,26 @@ views-check: $(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_CHECK_DIR)/compare_
 	@grep -h '^wrapper\|^tns\|^worst' $(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_CHECK_LOGS)/timing_$(corner).log)
 	@cat $^
 
-.PHONY: handoff views views-check
+# The abstract's outline and pins against release 1.0's, so that a chip built
+# on that release takes this one without a change to its floorplan. The
+# comparison must fail on a copy with one pin moved.
+RELEASE_1_0_LEF := $(HANDOFF_DIR)/$(DESIGN)_release-1.0.lef
+
+$(RELEASE_1_0_LEF):
+	@mkdir -p $(@D)
+	git show 1dab5c3:views/$(DESIGN).lef > $@
+
+views-pins: $(HANDOFF_LEF) $(RELEASE_1_0_LEF)
+	python3 scripts/lef_compare.py $(RELEASE_1_0_LEF) $(HANDOFF_LEF)
+
+views-pins-bad: $(HANDOFF_LEF) $(RELEASE_1_0_LEF)
+	sed -f tests/cases/lef_pin_moved.sed $(HANDOFF_LEF) > $(HANDOFF_DIR)/bad_pin_moved.lef
+	@! cmp -s $(HANDOFF_LEF) $(HANDOFF_DIR)/bad_pin_moved.lef || { echo "lef_pin_moved.sed changed nothing"; exit 1; }
+	@if python3 scripts/lef_compare.py $(RELEASE_1_0_LEF) $(HANDOFF_DIR)/bad_pin_moved.lef; then \
+	    echo "lef_compare.py passed a moved pin"; exit 1; \
+	fi
+
+.PHONY: handoff views views-check views-pins views-pins-bad
 
 # ==============================================================================
 # Flow checks
@@ -440,7 +459,7 @@ CI_STEPS := cases model-test sim signoff-function ci-flow check-floorplan check-
 SIGNOFF_FLAGS ?=
 
 signoff: $(FINAL_GDS)
-	$(MAKE) --no-print-directory check-floorplan scan-sim xcheck vt-share clocks handoff
+	$(MAKE) --no-print-directory check-floorplan scan-sim xcheck vt-share clocks handoff views-pins
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Every step runs, and the last line counts the steps that passed and failed.
