@@ -1,6 +1,6 @@
-==============================================
+================================================
 Run power-1: where the power of release 1.0 goes
-==============================================
+================================================
 
 What was run
 ============

@@ -35,6 +35,17 @@ views-1      (f)       hand-off     --      --     --      --        --     --  
 signoff-3    (g)       sign-off     +38.2   0      +12.8   --        0      11,006.2    55.1%
 release-1.0  1dab5c3   sign-off     +38.2   0      +12.8   --        0      11,006.2    55.1%
 power-1      (h)       power        --      --     --      --        --     11,006.2    55.1%
+synth-2      (i)       synthesis    --      --     --      --        --     --          --
+route-7      0d6529a   GDS          +23.9   0      +12.0   -- (k)    0      10,782 (j)  54%
+route-8      a04bf1e   GDS          +23.3   0      +12.0   -- (k)    --     10,489 (j)  53%
+route-9      eaa36a0   GDS          +26.0   0      +12.0   -- (k)    --     10,423 (j)  53%
+route-10     (l)       GDS          +16.5   0      +12.0   -- (k)    --     10,438 (j)  53%
+route-11     (l)       GDS          +19.7   0      +12.1   -- (k)    --     10,540 (j)  53%
+route-12     (l)       GDS          +6.0    0      +12.1   -- (k)    --     10,423 (j)  53%
+route-13     (l)       GDS          +25.6   0      +12.1   -- (k)    --     10,421 (j)  53%
+route-14     f505ee1   GDS          +26.0   0      +12.0   891 / 0   0      10,423.5    53%
+views-2      (m)       hand-off     --      --     --      --        --     --          --
+power-2      (n)       power        --      --     --      --        --     10,423.5    --
 ===========  ========  ===========  ======  =====  ======  ========  =====  ==========  ======
 
 (a) A trial global route, not a stage of the flow.
@@ -67,6 +78,23 @@ crossings check in shift mode only, which 824db65 mended.
 of release-1.0, by group, class and unit: 101.82 mW at TT on the sustained
 workload.
 
+(i) Synthesis of the frozen RTL with other register policies, and one of
+them taken through layout and the equivalence checks; dropped (run synth-2).
+
+(j) The ECO stage's design area, which the stage rounds to 1 um2, less the
+macros and the tap and end cells.
+
+(k) Not recorded: the stage logs of these runs were written over by the
+next run. Route-14's first global routes left 891 gcell edges short of
+tracks and its last none.
+
+(l) Trials on route-9's scripts, not committed (run record route-7-14).
+
+(m) The hand-off views of route-14, read back in a wrapper at SS and FF.
+
+(n) The power that signoff-4 reported for route-14, by group, class and
+unit, against power-1: 97.66 mW.
+
 The area of route-3 grew over its stages as listed below, from the stage logs.
 The design area is the one each stage reports, with the macros and the 3,119
 tap and end cells (91.0 um2). Routing and fill add only fillers.
@@ -81,4 +109,5 @@ Global route   13,244             10,905.3    54.7%
 
 The records are synth-1, place-1-2, mutants-1, place-3, mutants-2,
 cts-1-3, route-1-2, route-3, signoff-1 (with signoff-2), route-4-6,
-views-1, signoff-3, release-1.0 and power-1 in this folder.
+views-1, signoff-3, release-1.0, power-1, synth-2, route-7-14, views-2,
+power-2, signoff-4 and release-1.1 in this folder.

@@ -1,6 +1,6 @@
-=====================================================
+========================================================
 Run synth-2: flop output inverters and register polarity
-=====================================================
+========================================================
 
 Aim
 ===
