@@ -53,16 +53,19 @@ out. The chip must therefore apply its own derates and uncertainty to the
 block's arcs as it does to those of any cell.
 
 Each view carries the insertion delay of ``core_clk`` as the clock tree path
-of its clock pin. The paths of the views of run route-6 are listed below in
-ps, for the rising edge at the smallest clock slew of the tables (0 ps).
+of its clock pin. The paths of the views of run route-14 (release 1.1) are
+listed below in ps, for the rising edge at the smallest clock slew of the
+tables (0 ps), with those of release 1.0 (run route-6) beside them. The
+minimum is the macros' clock, which release 1.1 takes a level above the
+flops' leaves.
 
-======  =====  =====
-Corner  Min    Max
-======  =====  =====
-SS      189.8  232.2
-TT      146.1  178.0
-FF      122.1  148.0
-======  =====  =====
+======  =====  =====  =============
+Corner  Min    Max    Release 1.0
+======  =====  =====  =============
+SS      169.9  250.4  189.8 - 232.2
+TT      132.2  191.8  146.1 - 178.0
+FF      111.8  160.2  122.1 - 148.0
+======  =====  =====  =============
 
 The kit has one set of extraction rules, so one extraction serves all three
 corners and the corners differ in their cells only. The hand-off
@@ -79,7 +82,7 @@ has no antenna rules and no layout of the macros, so the GDS holds them as
 empty cells, and DRC and layout versus schematic take them as black boxes by
 their abstract pins. The kit has no LVS deck either. Layout versus schematic
 therefore traced the metal to the cells' pins and extracted no devices, and
-DRC ran on 54 of the die's 270 windows (run signoff-3).
+DRC ran on 54 of the die's 270 windows (runs signoff-3 and signoff-4).
 
 2 Clocks
 ========
@@ -101,20 +104,25 @@ them. ``cfg_clk`` has no pin.
 
 The arrivals of the rising edge at the register clock pins, counted from
 the ``core_clk`` pin, are listed below in ps. They are the figures of run
-route-6, on extracted parasitics, taken midway between early and late
-timing so that the derates count in neither the insertion nor the skew.
-The macro clock pins are not among them.
+route-14 (release 1.1), on extracted parasitics, taken midway between early
+and late timing so that the derates count in neither the insertion nor the
+skew, with the mean of release 1.0 (run route-6) beside them. The macro
+clock pins are not among them.
 
-==========  ======  =========  =====  =====  =====  =====
-Clock       Corner  Registers  Min    Mean   Max    Skew
-==========  ======  =========  =====  =====  =====  =====
-core_clk    SS      14,935     213.8  223.8  242.1  28.3
-core_clk    TT      14,935     162.2  170.5  184.4  22.1
-core_clk    FF      14,935     133.7  140.8  152.3  18.6
-cfg_clk     SS      126        223.5  229.6  230.5  7.0
-cfg_clk     TT      126        168.3  173.5  174.7  6.3
-cfg_clk     FF      126        137.3  142.4  143.8  6.5
-==========  ======  =========  =====  =====  =====  =====
+==========  ======  =========  =====  =====  =====  =====  ===========
+Clock       Corner  Registers  Min    Mean   Max    Skew   1.0 mean
+==========  ======  =========  =====  =====  =====  =====  ===========
+core_clk    SS      14,935     215.6  235.9  259.9  44.3   223.8
+core_clk    TT      14,935     164.5  179.0  198.0  33.5   170.5
+core_clk    FF      14,935     136.2  147.6  164.1  27.9   140.8
+cfg_clk     SS      126        237.7  238.9  243.4  5.7    229.6
+cfg_clk     TT      126        180.8  181.4  184.6  3.8    173.5
+cfg_clk     FF      126        148.9  149.5  151.2  2.3    142.4
+==========  ======  =========  =====  =====  =====  =====  ===========
+
+The mean insertion of ``core_clk`` is 7 to 12 ps later than in release 1.0,
+so a chip that moves from 1.0 to 1.1 moves its balance point by that much
+(section 9).
 
 The chip must bring ``core_clk`` to the pin earlier than to the chip
 registers that exchange data with the block, by the mean insertion of
@@ -170,19 +178,21 @@ latency ignored, and they have no hold check.
 
 The constraints refer each delay to a port register whose clock arrives at
 the mean, so the spread of the port registers about the mean counts against
-the block's part. In run signoff-3 the port registers lay within 10.3 ps of
-the mean for ``core_clk`` and 5.2 ps for ``cfg_clk`` at SS. Sign-off found
-the same means as section 2.2 to within 0.8 ps.
+the block's part. In run signoff-4 (release 1.1) the port registers lay
+within 22.9 ps of the mean for ``core_clk`` and 4.7 ps for ``cfg_clk`` at SS,
+against a window of 47.1 ps; release 1.0 had 10.3 and 5.2 ps. Sign-off found
+the same means as section 2.2 to within 2.3 ps.
 
 With its tree balanced as section 2.2 asks, the chip has the external delay
 for the clock-to-output delay of its launching register and the wire to an
 input pin, at SS. For an output it has the same figure for the wire from the
 pin and the setup time of its capturing register. Because the minimum delays
 are 0 ps, the shortest path from a chip register to an input must not arrive
-before the block's mean clock edge. The block keeps +13.4 ps of hold at FF
-on its worst group of inputs (``s_axi_*``, run route-6). A chip register
-clocked earlier than the balance point must make up the difference, less
-those 13.4 ps, with its own clock-to-output and wire delay at FF.
+before the block's mean clock edge. The block keeps +12.2 ps of hold at FF
+on its worst group of inputs (``cand_*``, run route-14; release 1.0 kept
++13.4 ps on ``s_axi_*``). A chip register clocked earlier than the balance
+point must make up the difference, less those 12.2 ps, with its own
+clock-to-output and wire delay at FF.
 
 The inputs were timed as driven by a ``BUFx4_ASAP7_75t_L``, and all pins
 carry a load of 4 fF. Each input that reaches logic meets one port buffer
@@ -232,11 +242,15 @@ a block's motion beats first.
 All 15,061 flops are scan flops, stitched into 25 chains on
 ``scan_in[24:0]`` and ``scan_out[24:0]``. Each core chain takes one
 horizontal band of flops and walks the flops of one clock gate in turn, to
-keep shift links between gated branches few. The configuration domain's
+keep shift links between gated branches few; once the clock tree stands,
+each chain is stitched again in the same band, with the flops of each leaf
+net in a row. The configuration domain's
 flops form a chain of their own, so no chain passes between the
 ``core_clk`` and ``cfg_clk`` trees and no lockup latch is needed. The chains
-of run route-6 are listed below. They take their port numbers in order of
-their mean height, so the numbering follows that run's placement.
+of run route-14 are listed below. They take their port numbers in order of
+their mean height, so the numbering follows that run's placement; the flops
+of each chain are listed in the clock tree stage's chain list,
+``build/pnr/scan_chains_cts.txt``.
 
 =====================  =============  ===============================================
 Chains                 Domain         Flops
@@ -246,7 +260,7 @@ Chains                 Domain         Flops
 =====================  =============  ===============================================
 
 Shift is timed as a separate mode with ``core_clk`` at 10 ns (100 MHz).
-``scan_en`` at 1 selects the scan input of each flop and forces all 142
+``scan_en`` at 1 selects the scan input of each flop and forces all 330
 clock gates on, so ``cfg_clk`` follows ``core_clk`` edge for edge. Every
 port but the two resets takes 3,000 ps outside the block, which is 30% of
 the shift period, counted from the mean clock arrival as in section 3. This
@@ -256,14 +270,15 @@ reaches every flop, all flops are port registers in shift, and in run
 signoff-3 their clocks arrived within 18.2 ps of the mean at SS.
 
 ``scan_en`` has no port buffer. It drives a buffer tree of three levels to
-15,203 loads, the SE pins of the 15,061 flops and the 142 clock gates, and
+15,391 loads, the SE pins of the 15,061 flops and the 330 clock gates, and
 the timing repair put one more buffer between the pin and one of the three
 top branches. The functional mode holds ``scan_en`` at 0 by case analysis,
 and the chip must hold it at 0 in functional operation. The shift mode
 times it as an input with the budget above, so its tree to the SE pins has
 setup and hold checks like the other inputs. In run
-route-6 its worst setup slack was +6,433 ps at SS, at the SE pin of the
-configuration clock gate, and its worst hold slack +96.1 ps at FF.
+route-14 its worst setup slack was +6,482 ps at SS, at the SE pin of a
+clock gate, and its worst hold slack +33.4 ps at FF (release 1.0: +6,433
+and +96.1 ps).
 
 6 Supplies
 ==========
@@ -273,7 +288,7 @@ configuration clock gate, and its worst hold slack +96.1 ps at FF.
 
 The block has one supply, VDD, and one ground, VSS. Their pins are the
 north-south straps of the top layer of its grid, listed below from the
-routed layout of run route-6.
+routed layout of run route-6, unchanged in release 1.1.
 
 =====  =====  ======  =========  ================================  ==================
 Net    Layer  Straps  Width      Strap centres, x                  Extent, y
@@ -289,25 +304,26 @@ supply pins on M4 are reached by M5 straps over each macro.
 6.2 Power
 ---------
 
-Run signoff-3 measured the power of the final netlist with extracted
-parasitics at TT, in the functional mode with ``core_clk`` at 941 ps. The
+Run signoff-4 measured the power of release 1.1's final netlist with
+extracted parasitics at TT, in the functional mode with ``core_clk`` at 941
+ps, as run signoff-3 did for release 1.0. The
 activity came from the testbench run ``sustained`` over 1,088 ns, which
 sends 64 blocks of 16x16 with two candidates each back to back at the full
 rate. The sign-off configuration names this run as the power workload. The
 figures are listed below.
 
-=================  ======
-Group              mW
-=================  ======
-Macros             60.5
-Sequential         21.0
-Combinational      12.9
-Clock              7.4
-Total              101.8
-=================  ======
+=================  ===========  ===========
+Group              Release 1.1  Release 1.0
+=================  ===========  ===========
+Macros             60.5         60.5
+Sequential         18.1         21.0
+Combinational      12.7         12.9
+Clock              6.5          7.4
+Total              97.7         101.8
+=================  ===========  ===========
 
-Of the total, 74.5 mW is internal power, 15.8 mW switching power and
-1.3 mW leakage. The other 10.2 mW was added for the macros, 1.2 mW for each
+Of release 1.1's total, 71.6 mW is internal power, 14.6 mW switching power
+and 1.3 mW leakage (runs/power-2.rst). The other 10.2 mW was added for the macros, 1.2 mW for each
 ``fakeregfile_64x64`` and 0.6 mW for the ``fakeram7_256x34``, on top of what
 their typical Liberty view gives, so the macro power is an estimate. Glitch
 power is not counted, because the activity comes from a run without cell
@@ -316,7 +332,7 @@ delays.
 6.3 Static IR drop
 ------------------
 
-The drop inside the block was analysed in run signoff-3 at the power of
+The drop inside the block was analysed in run signoff-4 at the power of
 section 6.2 and a supply of 0.7 V. The analysis fed each net over its 16
 M9 pin straps, held ideal along their whole length, and took no other
 source. The results are listed below.
@@ -325,7 +341,7 @@ source. The results are listed below.
 Net    Drop            Worst place
 =====  ==============  ===========================================
 VDD    2.27%, 15.9 mV  prediction macro 7, at (172.552, 16.08) um
-VSS    2.39%, 16.8 mV  prediction macro 7, at (172.552, 16.08) um
+VSS    2.39%, 16.7 mV  prediction macro 7, at (172.552, 16.08) um
 =====  ==============  ===========================================
 
 The estimate of the layout flow in run route-6, at SS (0.63 V) with
@@ -343,7 +359,7 @@ instances.
 ========================
 
 Inside the block, signals are routed on M2 to M7 and the clock on M4 to
-M7. Run signoff-3 found no signal wire on M1, M8 or M9. M8 and M9 carry
+M7. Runs signoff-3 and signoff-4 found no signal wire on M1, M8 or M9. M8 and M9 carry
 the power grid and nothing else, with the M8 straps running across the
 whole die.
 
@@ -357,6 +373,7 @@ strap pairs, keeping the M9 spacing to the pin straps.
 
 The pins are placed by interface on the sides listed below, for the block
 in orientation N. Positions are those of the routed layout of run route-6,
+the same in release 1.1 (run views-2),
 and the abstract holds the position of each pin.
 
 ==========  =====  ===================================  ====  ==============================================
@@ -388,3 +405,33 @@ Inside the core each macro carries a keep-out of 1.08 um on each side,
 which the placement, the taps and the power grid respect. The spacing
 between the block and the cells of the chip around it is left to the
 chip floorplan.
+
+9 Release 1.1 against release 1.0
+=================================
+
+Release 1.1 (run release-1.1) builds the same RTL in the same outline with
+less area and power (Kingcup-OBMC specification, section 1.1). What changes
+for a chip that takes it in place of release 1.0 is listed below.
+
+=================================  ========================  ========================  ===============================
+Item                               Release 1.0               Release 1.1               For the chip
+=================================  ========================  ========================  ===============================
+Outline, pins, pin layers,         178.902 x 143.100 um,     the same, abstract byte   nothing
+supply straps                      1,410 pins                for byte (views-2)
+Port budgets and modes             section 3                 the same                  nothing
+``core_clk`` mean insertion,       223.8 / 170.5 / 140.8 ps  235.9 / 179.0 / 147.6 ps  move the balance point later by
+SS / TT / FF                                                                           12 / 9 / 7 ps (section 2.2)
+``cfg_clk`` mean insertion,        229.6 / 173.5 / 142.4 ps  238.9 / 181.4 / 149.5 ps  the same for the AXI clock
+SS / TT / FF
+``core_clk`` skew at SS            28.3 ps                   44.3 ps                   nothing; inside the block
+Views' ``core_clk`` insertion,     189.8 - 232.2 ps          169.9 - 250.4 ps          read the new Liberty views
+SS
+Worst input hold at the pins,      149.7 ps (SS),            174.9 ps (SS),            time the chip with the new
+views                              101.7 ps (FF)             111.8 ps (FF)             views (runs/views-2.rst)
+Scan chains                        25, same ports and        flops of each chain in    take the chain order from the
+                                   lengths                   another order             new chain list
+Clock gates that ``scan_en``       142                       330                       nothing
+forces on
+Power at TT, sustained workload    101.8 mW                  97.7 mW                   budget the chip grid for it
+Static IR drop, worst rail         2.39%                     2.39%                     nothing
+=================================  ========================  ========================  ===============================

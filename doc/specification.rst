@@ -20,9 +20,9 @@ document covers the implementation behind them.
 The datapath has 32 pixel lanes. ``LANES`` is fixed at 32 because the column
 reads of the transpose set the latency (section 2.4). One 32-pixel candidate
 beat is accepted per cycle, so a 16x16 candidate is taken every 8 cycles. The
-block is hardened on ASAP7 as one flat level with nine SRAM macros. It
-synthesizes to about 56,000 standard cells, and layout brings the placed count
-to about 68,000 (section 5.1).
+block is hardened on ASAP7 as one flat level with nine SRAM macros. Release
+1.1 synthesizes to about 52,000 standard cells, and layout brings the placed
+count to about 60,000 (section 5.1); release 1.0 had 56,000 and 68,000.
 
 The targets are listed below with the check that measures each one.
 
@@ -45,7 +45,7 @@ Clock skew               80 ps                                            projec
 Insertion delay          350 ps (``core_clk``), 420 ps (``cfg_clk``),     project clock script
                          from the southwest corner pin
 SLVT cells               at most 25% of all cells                         project cell script
-Starting utilization     46%                                              floorplan check
+Starting utilization     at most 46%; 44.3% in release 1.1                floorplan check
 Outline                  5:4 rectangle, fixed at RTL freeze               floorplan check
 Routing layers           signals on M1 to M7, power on M8 and M9          sign-off routing, floorplan check
 Static IR drop           3% of the supply on each rail, with 1.2 mW per   sign-off IR drop
@@ -53,7 +53,7 @@ Static IR drop           3% of the supply on each rail, with 1.2 mW per   sign-o
 Latency                  result within 24 cycles of the candidate's       testbench, all runs
                          last beat while the result port is not stalled
 Throughput               32 pixels per cycle sustained, costs bit-exact   testbench, sustained run
-Size                     about 56,000 cells from synthesis, about 68,000  synthesis, sign-off size
+Size                     about 52,000 cells from synthesis, about 60,000  synthesis, sign-off size
                          placed, and nine macros
 =======================  ===============================================  ==============================
 
@@ -67,8 +67,12 @@ fixed at the same point at 178.902 x 143.100 um (25,600.9 um2), which gives
 report, a review or a failing test, and is made as an ECO patch on a copy, so
 that the frozen sources still rebuild the frozen database. Release 1.0
 (commit 1dab5c3) builds this RTL with the layout of run route-6 and passed
-sign-off with the release bars (run release-1.0). The layout figures in this
-document are those of that layout.
+sign-off with the release bars (run release-1.0). Release 1.1 builds the same
+RTL with the layout of run route-14: clock gates from 14 bits at synthesis,
+hold repair of misses only, scan chains reordered by clock leaf net, the
+macros clocked a level early and shared tie cells, for less area and power
+in the same outline, pins and modes (runs/route-7-14.rst). The layout
+figures in this document are those of release 1.1 unless a run is named.
 
 2 Architecture and pipeline
 ===========================
@@ -432,7 +436,11 @@ mode have the whole 10 ns period.
 All flops are scan flops, and the chains are stitched by location after
 global placement. Each core chain takes one horizontal band of flops and walks
 the flops of one clock gate in turn, so that a shift link seldom joins two
-gated branches, whose skew would need hold cells. The configuration domain's
+gated branches, whose skew would need hold cells. Once the clock tree stands,
+each chain is stitched again by leaf net: it keeps its flops, ports and
+length, takes the flops of each leaf net in a row and orders the leaf groups
+by distance and by the hold that a link between them would miss. The clock
+tree stage writes the final chain list. The configuration domain's
 flops are stitched into a chain of their own. No chain
 then passes between the ``core_clk`` and ``cfg_clk`` trees, so no lockup latch
 is needed. The chain figures are listed below.
@@ -486,41 +494,51 @@ alternating through and after it.
 
 The size is set by the synthesis of the frozen RTL with ``LANES`` at 32, and
 layout adds hold, port, clock and repair cells to it. The cells of both are
-listed below, those of layout from run route-6, which sign-off judged as run
-signoff-3. Areas are those of the cell outlines in the kit's LEF.
+listed below for both releases: release 1.0 from run route-6, which sign-off
+judged as run signoff-3, and release 1.1 from run route-14. Areas are those
+of the cell outlines in the kit's LEF; release 1.1's layout rows come from
+the final netlist by cell name.
 
-=============================================  =======  ==========
-Cells                                          Count    Area (um2)
-=============================================  =======  ==========
-Flops                                          15,061   4,392.4
-Inverters and buffers                          15,207   679.5
-Logic                                          25,639   3,790.7
-Clock gates and tie cells                      144      37.4
-Standard cells of synthesis                    56,051   8,899.9
-Macros                                         9        2,247.7
-Hold cells                                     6,841    463.5
-Port buffers, 1,245 inputs and 133 outputs     1,378    93.6
-Clock tree buffers                             735      150.2
-Repair buffers                                 1,891    190.3
-Scan enable and scan output buffers            554      56.0
-Tie cells split to one per load                646      28.3
-Scan flops in place of the synthesized flops   --       1,119.2
-Synthesized cells removed, rebuilt or resized  -164     5.3
-Placed cells of route-6                        67,932   11,006.2
-Tap and end cells                              3,119    91.0
-Fillers                                        368,677  10,456.7
-=============================================  =======  ==========
+=============================================  ===================  ===================
+Cells                                          Release 1.0          Release 1.1
+                                               count / um2          count / um2
+=============================================  ===================  ===================
+Flops                                          15,061 / 4,392.4     15,061 / 4,392.1
+Inverters and buffers                          15,207 / 679.5       11,386 / 506.7
+Logic                                          25,639 / 3,790.7     24,990 / 3,493.5
+Clock gates and tie cells                      144 / 37.4           332 / 86.7
+Standard cells of synthesis                    56,051 / 8,899.9     51,769 / 8,479.0
+Macros                                         9 / 2,247.7          9 / 2,247.7
+Hold cells                                     6,841 / 463.5        3,956 / 278.8
+Port buffers                                   1,378 / 93.6         1,281 / 93.6
+Clock tree buffers                             735 / 150.2          977 / 209.3
+Repair buffers                                 1,891 / 190.3        2,089 / 215.9
+Scan enable and scan output buffers            554 / 56.0           183 / 22.3
+Tie cells added by repair                      646 / 28.3           166 / 7.3
+Scan flops in place of the synthesized flops   -- / 1,119.2         -- / 1,097.9
+Synthesized cells removed, rebuilt or resized  -164 / 5.3           -319 / 19.4
+Placed cells                                   67,932 / 11,006.2    60,102 / 10,423.5
+Tap and end cells                              3,119 / 91.0         3,119 / 91.0
+Fillers                                        368,677 / 10,456.7   387,149 / 11,039.5
+=============================================  ===================  ===================
 
 The placed count is the one that sign-off reports. It leaves out the macros,
 the tap and end cells and the fillers. Nearly all hold cells are HB delay
 cells. The scan flops that replace the synthesized flops at placement are a
 quarter larger.
 
-The plan counted about 50,000 cells and 11,500 flops. Synthesis gives 12% more
-cells, with 15,061 flops, and most flops bring an inverter. Synthesis keeps
-each register's polarity on a DFFHQN flop, which has an inverted output only,
-like the SDFH scan flop that replaces it, and 9,717 of the 15,145 inverters
-take a flop's output. The flops are listed below by unit, from the register
+The plan counted about 50,000 cells and 11,500 flops. Release 1.0's
+synthesis gave 12% more cells, with 15,061 flops, and most flops brought an
+inverter. Synthesis keeps each register's polarity on a DFFHQN flop, which has
+an inverted output only, like the SDFH scan flop that replaces it: 9,717 of
+release 1.0's 15,145 inverters take a flop's output. A register may store its
+complement only under a synthesis policy that loses register names, and the
+sign-off RTL check does not follow a complemented register (run synth-2), so
+those inverters stay. Release 1.1 gates every enable of 14 bits or more, with
+at most 64 bits behind a gate: the transpose tiles' entries, written one
+cycle in eight or so, are no longer clocked every cycle behind a multiplexer,
+and with the multiplexers go 3,401 inverters that read the flops' outputs
+(6,316 of 11,338 inverters remain behind flops, ``make flop-inverters``). The flops are listed below by unit, from the register
 names of the synthesized netlist.
 
 ==================================  ======  ==================================================
@@ -582,18 +600,18 @@ fixed.
 The bands of the first plan (south 0 to 30 um, lower middle 30 to 40 um,
 centre 40 to 90 um, upper middle 90 to 105 um and north 105 um to the top
 edge) are kept as a measure of the placement. Their cell utilization in the
-final layout of run route-6 is listed below, with the macros counted as
-part of the band area.
+final layout of run route-14 (release 1.1) is listed below, with the macros
+counted as part of the band area; release 1.0's (route-6) is given beside it.
 
-=============  ==========  ===========  ==========  =====
-Band           y (um)      Cells (um2)  Band (um2)  Util.
-=============  ==========  ===========  ==========  =====
-South          0 to 30     940.6        5,237.5     18.0%
-Lower middle   30 to 40    840.4        1,745.8     48.1%
-Centre         40 to 90    4,611.8      8,729.1     52.8%
-Upper middle   90 to 105   1,507.3      2,618.7     57.6%
-North          105 to 143  3,077.8      6,651.6     46.3%
-=============  ==========  ===========  ==========  =====
+=============  ==========  ===========  ==========  =====  ===========
+Band           y (um)      Cells (um2)  Band (um2)  Util.  Release 1.0
+=============  ==========  ===========  ==========  =====  ===========
+South          0 to 30     857.6        5,237.5     16.4%  18.0%
+Lower middle   30 to 40    695.4        1,745.8     39.8%  48.1%
+Centre         40 to 90    4,516.9      8,729.1     51.7%  52.8%
+Upper middle   90 to 105   1,305.3      2,618.7     49.8%  57.6%
+North          105 to 143  3,041.0      6,651.6     45.7%  46.3%
+=============  ==========  ===========  ==========  =====  ===========
 
 The placement does not follow the bands of the plan. The share of each unit's
 flop area in each band, and the span in x that holds 80% of its flops, are
@@ -602,16 +620,16 @@ listed below for the same layout.
 ==================  =====  ======  ======  ======  ======  ========
 Unit                South  Lower   Centre  Upper   North   x (um)
 ==================  =====  ======  ======  ======  ======  ========
-Candidate input     0%     9%      45%     6%      40%     24-160
-Neighbour buffer    52%    23%     15%     5%      4%      46-150
-Blend lanes         0%     8%      54%     9%      29%     25-148
-Row transforms      0%     0%      59%     16%     26%     28-134
-Transpose tiles     0%     0%      30%     24%     46%     28-95
-Column transforms   0%     0%      26%     25%     50%     14-111
-Reduction           0%     0%      51%     15%     34%     12-126
-Cost and compare    2%     18%     78%     2%      0%      139-153
-Result queue        13%    19%     68%     0%      0%      157-169
-Register file       0%     0%      100%    0%      0%      169-176
+Candidate input     0%     8%      46%     8%      38%     22-161
+Neighbour buffer    52%    21%     19%     4%      4%      46-148
+Blend lanes         0%     4%      62%     9%      24%     25-148
+Row transforms      0%     0%      71%     3%      26%     32-131
+Transpose tiles     0%     0%      23%     29%     48%     34-95
+Column transforms   0%     0%      26%     15%     60%     20-113
+Reduction           0%     0%      52%     29%     19%     20-128
+Cost and compare    0%     16%     84%     0%      0%      137-155
+Result queue        13%    22%     66%     0%      0%      151-170
+Register file       0%     0%      100%    0%      0%      168-176
 ==================  =====  ======  ======  ======  ======  ========
 
 The candidate input and the blend lanes spread over the whole width under
@@ -620,8 +638,8 @@ them, gather in the western half of the north and centre bands rather than in
 four slices of the centre band. The neighbour buffer stays in the south band with
 the macros. The cost and compare stage, the result queue and the register file
 sit at the east edge between 40 and 90 um, beside the result and register
-pins. No band exceeds 58%, timing is met and the routing is clean (run
-route-6), so no band is imposed on the placer. ``make bands`` prints both
+pins. No band exceeds 52% (58% in release 1.0), timing is met and the
+routing is clean (run route-14), so no band is imposed on the placer. ``make bands`` prints both
 tables for the placed design, and for another layout with ``BAND_DEF``.
 
 5.3 Macros
@@ -691,7 +709,11 @@ wide-spacing rule. The trunk buffers are SLVT. From the centre a balanced tree
 feeds the four slices. The ICG of ``cfg_clk`` sits at the end of the trunk, so
 its branch to the register file at the east edge starts at the centre. All
 gated clock nets, including those of clock gates that synthesis inserts, are
-given to the tree builder to be balanced with ``core_clk``.
+given to the tree builder to be balanced with ``core_clk``. The macros are
+taken off the tree before it is built and hung on it afterwards, each on a
+buffer of its own beside its clock pins. That buffer is fed one level above
+the leaf of the nearest ungated flops, so the macros take their edge a little
+before the flops that drive them, which gives part of their 50 ps hold time.
 
 5.6 Power grid
 --------------
@@ -772,8 +794,12 @@ Hold is repaired to 12 ps of slack at FF, beyond the 8 ps uncertainty, at the
 clock tree, at the global route and again on the extracted parasitics of the
 routed block in the ECO stage, so that sign-off finds at least 10 ps in both
 modes. A block inside a chip has read its internal hold 4 to 6 ps worse in
-flat timing than alone, and the margin covers that. Sign-off found +12.8 ps on
-the final layout (run signoff-3).
+flat timing than alone, and the margin covers that. The global route and the
+ECO stage repair the ends under the margin only; by default the repair also
+pads ends that meet it narrowly, which took 1,417 cells for 55 ends in
+release 1.0's ECO stage (runs/route-7-14.rst). Sign-off found +12.8 ps on
+release 1.0's layout (run signoff-3) and +11.2 ps on release 1.1's (run
+signoff-4).
 
 6.4 Threshold voltage
 ---------------------
