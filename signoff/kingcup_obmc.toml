@@ -116,13 +116,15 @@ command = "make xcheck-rtl"
 says    = "s_axi_bvalid"
 
 # With -o, make takes the stage's database as it is, so no layout stage
-# reruns in a copy that holds only the large files listed under needs.
+# reruns in a copy that holds only the large files listed under needs. The
+# floorplan check reads the clock tree stage's design once that stage has
+# written its chain list, so the macro is turned in both placed designs.
 [[fault]]
 name    = "floorplan_rotated_macro"
-build   = "sed -i -f tests/cases/floorplan_rotated_macro.sed build/pnr/4_place.def"
+build   = "sed -i -f tests/cases/floorplan_rotated_macro.sed build/pnr/4_place.def build/pnr/5_cts.def"
 command = "make -o build/pnr/4_place.odb check-floorplan"
 says    = "FAIL  prediction macros"
-needs   = ["build/pnr/4_place.def", "build/pnr/1_floorplan.def", "build/lib/*_SS_*.lib"]
+needs   = ["build/pnr/4_place.def", "build/pnr/5_cts.def", "build/pnr/1_floorplan.def", "build/lib/*_SS_*.lib"]
 
 [[fault]]
 name    = "vt_share_slvt_heavy"
