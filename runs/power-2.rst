@@ -50,8 +50,12 @@ What limits the rest, against the target of 96.7 mW:
 - 572 scan flops are x2 to x4, chosen by setup repair on paths that start
   on late gated branches; they draw 1.49 mW where x1 flops would draw about
   0.65. Barring them lost 6 to 20 ps of setup (runs/route-7-14.rst).
-- Each of the 330 clock gates drives one buffer of the tree, 1.04 mW in
-  all, which the tree builder puts behind every gate.
+- Each of the 330 clock gates drives one buffer of the tree, which the tree
+  builder puts behind every gate: a BUFx16f each, 0.68 mW in all, for a mean
+  of 15 flops. A smaller buffer there was not tried in this release.
+
+- Leakage of the standard cells is 0.13 mW at TT (the macros take 1.16),
+  so the threshold voltage mix, 10.1% SLVT, can give at most that.
 
 Release 1.1 is 4.16 mW (4.1%) below release 1.0 and 0.96 mW over the
 target.

@@ -46,6 +46,8 @@ route-13     (l)       GDS          +25.6   0      +12.1   -- (k)    --     10,4
 route-14     f505ee1   GDS          +26.0   0      +12.0   891 / 0   0      10,423.5    53%
 views-2      (m)       hand-off     --      --     --      --        --     --          --
 power-2      (n)       power        --      --     --      --        --     10,423.5    --
+signoff-4    (o)       sign-off     +30.3   0      +11.2   --        0      10,423.5    52.7%
+release-1.1  0ec1538   sign-off     +30.3   0      +11.2   --        0      10,423.5    52.7%
 ===========  ========  ===========  ======  =====  ======  ========  =====  ==========  ======
 
 (a) A trial global route, not a stage of the flow.
@@ -94,6 +96,10 @@ tracks and its last none.
 
 (n) The power that signoff-4 reported for route-14, by group, class and
 unit, against power-1: 97.66 mW.
+
+(o) Route-14's build, views of a8fc611, with --record. A first release run
+from 4b5db4f built the same layout and failed only the faults check, on the
+turned-macro entry (runs/release-1.1.rst).
 
 The area of route-3 grew over its stages as listed below, from the stage logs.
 The design area is the one each stage reports, with the macros and the 3,119
