@@ -926,3 +926,143 @@ Cell count                     synthesized and placed cells against section 5.1 
 
 The figures of sections 5 and 6 that are marked as estimates stay so until the
 first synthesis and placement replace them.
+
+8 Release 1.2 ECO
+=================
+
+Release 1.2 adds bit 3 of ``STATUS``, ``COST_SAT``. A cost at the 32-bit
+ceiling (0xFFFFFFFF) compares equal with every other cost at the ceiling, so
+the lower index wins whatever the true costs were, and software that sets
+``LAMBDA`` needs to know that this happened. The bit is delivered as a
+functional ECO on the routed database of release 1.1, which has no spare
+cells. The frozen RTL, scripts and constraints stay as they are, so that
+they still rebuild that database, and the change is kept as patches in
+``eco/`` that the Makefile applies to a copy of the sources.
+
+8.1 Function
+------------
+
+``COST_SAT`` is RW1C with reset value 0 and belongs to the core domain, like
+bits 0 to 2. It is set when the cost field of a result is 0xFFFFFFFF,
+whether the rate term was clamped, the sum saturated or the exact cost was
+2^32-1. The set comes from ``u_cost.cost_final`` and the 32 bits of
+``u_cost.cost``, the E22 registers that form the result word, so the bit
+rises at the edge that loads the result into the result queue or the output
+register. With an empty queue and a free output register, ``res_valid``
+rises at that same edge. A ``STATUS`` read transferred at that edge already
+returns the bit as 1, because reads take the registers' next value, as for
+bits 0 to 2.
+
+The bit is cleared by a ``STATUS`` write with ``WDATA[3]`` at 1 and
+``WSTRB[0]`` at 1, and by the core reset. The configuration reset leaves it.
+The clear pulse is registered in the configuration domain and lasts two core
+cycles, and only its first core edge clears, as for bits 0 to 2. A set at the
+edge that clears leaves the bit at 1. Reads of ``STATUS`` return bits [3:0].
+
+8.2 Registers and cones
+-----------------------
+
+The RTL change widens ``status``, ``status_clear`` and ``status_clear_seen``
+in ``axi_lite_regs`` from 3 to 4 bits, adds the input ``cost_ceiling`` and
+selects ``status_next[3]`` into bit 3 of the read data of word 3.
+``cost_compare`` gains the output ``result_saturated``. The registers that
+change are listed below.
+
+=================================  ==========  ========  ==================================================
+Register                           Domain      Change    Next-state cone
+=================================  ==========  ========  ==================================================
+``u_regs.status[3]``               core        new       ``u_cost.cost[31:0]`` all 1, ``u_cost.cost_final``,
+                                                         the bit itself, ``status_clear[3]``,
+                                                         ``status_clear_seen[3]``, the core reset
+``u_regs.status_clear_seen[3]``    core        new       ``status_clear[3]``, the core reset
+``u_regs.status_clear[3]``         cfg         new       write decode of bits 0 to 2 and ``write_data[3]``,
+                                                         the configuration reset
+``u_regs.s_axi_rdata[3]``          cfg         changed   read select of bit 3, now with the status next
+                                                         state in word 3
+=================================  ==========  ========  ==================================================
+
+No other register changes. The changed registers' cones are taken from a
+synthesis of the patched copy with the frozen synthesis script. Register
+names match between that netlist and the database, while gate and net names
+do not, so ``scripts/eco_cones.py`` matches the two netlists by function. A
+net of the new cone whose function, in terms of registers, ports and macro
+outputs, is already carried by a net of the database is taken from there, and
+only the rest of the cone is built from new cells. Buffers, inverters, cell
+sizes and swapped pins in the database do not hide a match. The old cone of
+``s_axi_rdata[3]`` then loses its load, and the gates that drive nothing
+else are removed.
+
+8.3 Placement and clocks
+------------------------
+
+The ``u_regs`` status flops sit at the east edge beside the AXI4-Lite pins,
+at x 170 to 174 um and y 51 to 55 um. The cost register lies 15 to 30 um to
+the west (x 145 to 161 um, y 64 to 67 um). Each new cell is placed at the
+centre of the pins it connects and legalized into the nearest free sites,
+with every cell of the start locked. The fill cells are taken out first and
+put back at the end.
+
+Each new flop is an ``SDFHx1`` scan flop and is clocked from the nearest
+leaf net of its own clock, which is where its neighbours are clocked:
+``clknet_leaf_380_core_clk`` for ``status[3]`` and ``status_clear_seen[3]``,
+the ``cfg_clk`` leaf ``clknet_leaf_3__015608_`` for ``status_clear[3]``. The
+new flops add one sink each to leaves of about 20 and 35 sinks and change no
+buffer of the tree.
+
+8.4 Scan
+--------
+
+Chain 6 (core) holds ``status[2]`` followed by ``status_clear_seen[1]``. The
+two new core flops go in between, so that the chain runs ``status[2]``,
+``status[3]``, ``status_clear_seen[3]``, ``status_clear_seen[1]`` and grows
+from 623 to 625 flops. Chain 9 (configuration) takes ``status_clear[3]``
+after ``status_clear[2]`` and grows from 126 to 127 flops. Both stay under
+the bound of 650, and each new link joins flops on one leaf net, so its
+shift-mode hold is that of the links beside it. The clock tree stage's chain
+list is rewritten with the new flops for the scan shift simulation.
+
+8.5 Timing
+----------
+
+The change touches the paths below. All are single-cycle paths of
+``core_clk``, or of ``core_clk`` and ``cfg_clk``, whose edges coincide.
+
+- ``u_cost.cost[*]`` and ``u_cost.cost_final`` through the 32-input AND to
+  ``status[3]`` (core to core, about 25 um).
+- The same cone through ``status_next[3]`` and the read select to
+  ``s_axi_rdata[3]`` (core to configuration).
+- ``status_clear[3]`` to ``status[3]`` and ``status_clear_seen[3]``
+  (configuration to core), and the write decode to ``status_clear[3]``.
+- The three new shift links and their hold at FF.
+
+The release 1.1 figures leave 30.3 ps of setup and 11.2 ps of hold. Repair
+after the change is limited to the endpoints of the cones above and to the
+new scan links, so that no other path changes.
+
+8.6 Layers
+----------
+
+Release 1.1 has no spare cells, so the ECO adds cells and changes the base
+layers where they go. The signal layers M1 to M7 and their vias change on the
+rerouted nets. The power layers M8 and M9 and the power grid do not change.
+
+8.7 Targets
+-----------
+
+The ECO's targets are listed below. The limits of release 1.1 hold as they
+are.
+
+=================================  ================================================
+Item                               Target
+=================================  ================================================
+Cells moved                        0
+Cells added                        at most 60
+Cells removed                      at most 20
+Nets rerouted                      at most 1,000
+Setup at SS                        at least +25 ps, both modes
+Hold at FF                         at least +10 ps, both modes
+Power at TT, sustained workload    at most 97.9 mW (97.66 mW in release 1.1)
+Cell area                          at most 10,450 um2
+Placed cells                       at most 62,000
+Abstract                           outline and pins of release 1.0
+=================================  ================================================
