@@ -123,18 +123,19 @@ scan-sim-bad: $(CELL_LIBS)
 XCHECK_RTL_DIR     := $(CHECK_DIR)/xcheck-rtl
 XCHECK_NETLIST_DIR := $(CHECK_DIR)/xcheck-netlist
 XCHECK_BAD_DIR     := $(CHECK_DIR)/xcheck-bad
+XCHECK_BENCH       ?= tb/reset_x_tb.sv
 
 xcheck: xcheck-rtl xcheck-netlist
 
 xcheck-rtl:
 	@mkdir -p $(XCHECK_RTL_DIR)
-	printf '%s\n' $(RTL_FILES) $(MODEL_FILES) tb/reset_x_tb.sv > $(XCHECK_RTL_DIR)/sources.f
+	printf '%s\n' $(RTL_FILES) $(MODEL_FILES) $(XCHECK_BENCH) > $(XCHECK_RTL_DIR)/sources.f
 	@$(call poppy_run,reset_x_tb,$(XCHECK_RTL_DIR)/sources.f,$(XCHECK_RTL_DIR))
 
 xcheck-netlist: $(CELL_LIBS)
 	@echo "four-state reset of $(CHECK_NETLIST)"
 	$(call require,$(CHECK_NETLIST),netlist)
-	$(call gate_sources,$(CHECK_NETLIST),$(XCHECK_NETLIST_DIR),tb/reset_x_tb.sv)
+	$(call gate_sources,$(CHECK_NETLIST),$(XCHECK_NETLIST_DIR),$(XCHECK_BENCH))
 	@$(call poppy_run,reset_x_tb,$(XCHECK_NETLIST_DIR)/sources.f,$(XCHECK_NETLIST_DIR))
 
 # The check must fail on a copy of the RTL in which s_axi_bvalid has lost its
