@@ -551,23 +551,34 @@ check "supply layers" {
     [expr {[llength $missing] ? "no straps on $missing" : "straps on [lsort [dict keys $layers]]"}]
 }
 
+# Routed designs are read from the DEF's net section, since the wires of a
+# database have no shape list in Tcl.
 check "signal wires" {
   set top_level [[$tech findLayer $max_signal_layer] getRoutingLevel]
-  set high 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
+  set high_layers {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+      lappend high_layers [$layer getName]
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      foreach shape [$wire getShapes] {
-        if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-          incr high
-        }
+  }
+  set channel [open $placed_def]
+  set in_nets 0
+  set routed 0
+  set high 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+      set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+      break
+    } elseif {$in_nets && [regexp {(?:ROUTED|NEW) (\S+)} $line -> layer]} {
+      incr routed
+      if {$layer in $high_layers} {
+        incr high
       }
     }
   }
-  result [expr {$high == 0}] "signal wires" "$high shapes above $max_signal_layer"
+  close $channel
+  result [expr {$high == 0}] "signal wires" "$high of $routed wire segments above $max_signal_layer"
 }
 
 # =============================================================================

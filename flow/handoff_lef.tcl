@@ -3,10 +3,17 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
-load_design $build_dir/6_final.odb
 
 set handoff_dir $::env(HANDOFF_DIR)
-set work_dir    $handoff_dir/work
+
+# The final stage of the release 1.1 flow, or another one named
+set final_stage 6_final
+if {[info exists ::env(FINAL_STAGE)]} {
+  set final_stage $::env(FINAL_STAGE)
+}
+load_design $build_dir/$final_stage.odb
+
+set work_dir $handoff_dir/work
 file mkdir $work_dir
 
 set block [ord::get_db_block]

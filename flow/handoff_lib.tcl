@@ -6,6 +6,12 @@ source [file join [file dirname [info script]] scenes.tcl]
 
 set corner      $::env(CORNER)
 set handoff_dir $::env(HANDOFF_DIR)
+
+# The final stage of the release 1.1 flow, or another one named
+set final_stage 6_final
+if {[info exists ::env(FINAL_STAGE)]} {
+  set final_stage $::env(FINAL_STAGE)
+}
 set work_dir    $handoff_dir/work
 file mkdir $work_dir
 
@@ -43,8 +49,8 @@ puts "constraints: $::env(SDC_FUNC), $dropped set_driving_cell lines left out"
 # One corner a session: with several loaded, every view gets the slow
 # corner's clock to output. The kit has one set of extraction rules, so the
 # one SPEF serves every corner, as at sign-off.
-load_design $build_dir/6_final.odb $corner
-read_spef $build_dir/6_final.spef
+load_design $build_dir/$final_stage.odb $corner
+read_spef $build_dir/$final_stage.spef
 
 # As time_built_tree does for the functional mode alone: the port budgets
 # count from the mean arrival of the built tree.

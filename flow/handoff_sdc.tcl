@@ -5,6 +5,12 @@
 source [file join [file dirname [info script]] scenes.tcl]
 
 set handoff_dir $::env(HANDOFF_DIR)
+
+# The final stage of the release 1.1 flow, or another one named
+set final_stage 6_final
+if {[info exists ::env(FINAL_STAGE)]} {
+  set final_stage $::env(FINAL_STAGE)
+}
 set work_dir    $handoff_dir/work
 file mkdir $work_dir
 
@@ -16,8 +22,8 @@ file mkdir $work_dir
 # that each port budget's reference pin is the register nearest the mean
 # arrival at every corner.
 set corners {ss tt ff}
-load_modes $build_dir/6_final.odb $corners
-read_routed_parasitics $build_dir/6_final.spef $corners
+load_modes $build_dir/$final_stage.odb $corners
+read_routed_parasitics $build_dir/$final_stage.spef $corners
 time_built_tree
 report_tns -max
 report_tns -min

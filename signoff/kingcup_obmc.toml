@@ -79,19 +79,19 @@ reason = "in shift mode each reset pin still enters its two-flop synchronizer, c
 
 # Hand-off views, built by make handoff and committed by make views
 [[rebuilt]]
-committed = "views/kingcup_obmc.lef"
+committed = "views/release-1.1/kingcup_obmc.lef"
 built     = "build/handoff/kingcup_obmc.lef"
 
 [[rebuilt]]
-committed = "views/kingcup_obmc_ss.lib"
+committed = "views/release-1.1/kingcup_obmc_ss.lib"
 built     = "build/handoff/kingcup_obmc_ss.lib"
 
 [[rebuilt]]
-committed = "views/kingcup_obmc_tt.lib"
+committed = "views/release-1.1/kingcup_obmc_tt.lib"
 built     = "build/handoff/kingcup_obmc_tt.lib"
 
 [[rebuilt]]
-committed = "views/kingcup_obmc_ff.lib"
+committed = "views/release-1.1/kingcup_obmc_ff.lib"
 built     = "build/handoff/kingcup_obmc_ff.lib"
 
 # Faults that the project's own checks catch

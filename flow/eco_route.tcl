@@ -1,0 +1,53 @@
+# =============================================================================
+# eco_route.tcl : detailed route and fill of the ECO
+# =============================================================================
+
+source [file join [file dirname [info script]] scenes.tcl]
+
+set corners {ss ff}
+load_modes $build_dir/7_patch.odb $corners
+set block [ord::get_db_block]
+
+# =============================================================================
+# Detailed route
+# =============================================================================
+
+# The nets whose pins changed lost their wires at the patch, and the router
+# keeps every other wire it finds.
+set drc_file $build_dir/reports/drc_7_route.rpt
+file mkdir [file dirname $drc_file]
+detailed_route -output_drc $drc_file -verbose 1
+puts "eco: [marker_count $drc_file] markers left after detailed route"
+
+# Without rules in the technology LEF there is nothing to find.
+if {[check_antennas -report_file $build_dir/reports/antenna_7_route.rpt] > 0} {
+  repair_antennas
+  detailed_route -output_drc $drc_file -verbose 1
+  check_antennas -report_file $build_dir/reports/antenna_7_route.rpt
+}
+
+# Fill goes only into the sites that the new cells left empty.
+set fill_cells {}
+foreach tag $vt_tags {
+  lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fill_cells
+connect_supplies
+check_placement -verbose
+
+# =============================================================================
+# Results
+# =============================================================================
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/7_route.spef
+read_routed_parasitics $build_dir/7_route.spef $corners
+time_built_tree
+puts "eco: after detailed route"
+report_stage_timing
+report_check_types -max_slew -max_capacitance -violators
+report_design_area
+puts [format "slvt share %.1f %%" [report_vt_share]]
+
+write_db  $build_dir/7_route.odb
+write_def $build_dir/7_route.def
