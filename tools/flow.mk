@@ -27,6 +27,9 @@ PNR_CMD   = $(PNR_TOOL) -no_init -no_splash -exit -threads $(THREADS) -log $(2) 
 PICTURE_TOOL := openroad
 PICTURE_CMD   = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1) >/dev/null
 
+# With the viewer's window, off screen, for selections; the script exits.
+PICTURE_GUI_CMD = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -gui -no_init -no_splash -threads $(THREADS) -log $(2) $(1) >/dev/null 2>&1
+
 # Messages in the logs that mean a constraint named nothing.
 # $(call LOG_CHECK,logs)
 LOG_CHECK = tools/check_log.sh $(1)
