@@ -200,6 +200,12 @@ picture-routed:
 	PICTURE_MODE=routed PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE_FILE=doc/figures/kingcup_obmc_routed.png \
 	    $(call PICTURE_CMD,flow/picture.tcl,$(BUILD_DIR)/picture_routed.log)
 
+# The ECO layout's east edge with the new cells marked
+picture-eco:
+	PICTURE_DEF=$(ECO_FINAL_DEF) PICTURE_FILE=doc/figures/kingcup_obmc_eco.png \
+	    $(call PICTURE_GUI_CMD,flow/picture_eco.tcl,$(ECO_PNR)/picture_eco.log)
+	@test -s doc/figures/kingcup_obmc_eco.png
+
 # Hold repair cells of a stage by the kind of path they serve
 CENSUS_STAGE ?= 6_final
 
@@ -241,7 +247,7 @@ clocks-bad: $(FINAL_DB)
 flop-inverters:
 	python3 scripts/flop_inverters.py $(wildcard $(NETLIST) $(FINAL_V))
 
-.PHONY: hold-census report-final clocks clocks-bad power-breakdown flop-inverters
+.PHONY: picture-eco hold-census report-final clocks clocks-bad power-breakdown flop-inverters
 
 # ------------------------------------------------------------------------------
 # Hand-off views

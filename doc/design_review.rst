@@ -257,3 +257,107 @@ it. They are listed below in the same form.
      - Each run gives the cell area and utilization of its own stage, or
        says that the figure was not recorded.
      - run table
+
+3 Release 1.2 ECO review
+========================
+
+The ECO plan (Kingcup-OBMC specification, section 8) was reviewed before the
+patch, with only the requirements and that section to hand. The review
+worked the same-edge set and clear, each reset alone in mid-traffic, scan
+shift through the new flops, hold on the new links, the new flops' clock
+arrival and the new paths at SS. Its findings are listed below with the
+answer to each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - Two ``STATUS`` writes in consecutive ``cfg_clk`` cycles. The second
+       pulse follows the first with no low cycle between, the seen register
+       is still 1, and the second clear is lost.
+     - Medium
+     - No change. The slave raises ``AWREADY`` and ``WREADY`` one cycle
+       before a transfer and never in the cycle of a response, so two
+       writes are at least two ``cfg_clk`` cycles apart and each clear pulse
+       is followed by a low cycle. Section 8.1 now says so.
+     - ``cost_sat`` (clears at the fastest write rate), ``registers``
+   * - E-2
+     - Each ``SDFHx1`` inverts the chain, so chain 9 goes from an even to an
+       odd count and its output polarity flips.
+     - Medium
+     - No change to the design. The scan shift simulation measures each
+       chain's polarity and length from the shifted pattern and compares
+       the length with the chain list, which the ECO writes anew.
+     - ``make eco-scan-sim``
+   * - E-3
+     - Rewriting the clock tree stage's chain list would break the shift
+       check of the frozen release 1.1 build.
+     - Medium
+     - The ECO writes its own list beside its own database
+       (``build/eco/pnr/scan_chains_eco.txt``) and leaves release 1.1's as
+       it is.
+     - ``make scan-sim``, ``make eco-scan-sim``
+   * - E-4
+     - The plan counted three new shift links. Placing each new flop after
+       its sibling makes six: four in chain 6 and two in chain 9.
+     - Low
+     - Section 8.4 lists all six with their leaves, and each is timed for
+       hold in shift mode.
+     - ECO patch stage report, sign-off timing
+   * - E-5
+     - "No other path changes" does not hold. The two ``core_clk`` leaves
+       gain a sink each, and the 32 cost nets gain a pin, so paths through
+       them move by a few picoseconds, while the plan allowed repair only at
+       the new ends.
+     - Medium
+     - Section 8.5 now counts these among the paths that the change reaches.
+       The sign-off timing covers every path, and the ECO's repair may act
+       at the ends of all of them.
+     - sign-off timing of the ECO configuration
+   * - E-6
+     - ``status_clear[3]`` (``cfg_clk``) to ``status_clear_seen[3]``
+       (``core_clk``) has no logic between the flops. A late core leaf would
+       let the pulse in one edge early and lose the clear.
+     - Medium
+     - The link is timed for hold as a path between the two related
+       clocks, like bits 0 to 2. The patch stage reports its slack at FF
+       (35.5 ps at placement).
+     - ECO patch stage report, sign-off timing at FF
+   * - E-7
+     - The set edge was given by an internal register. With a queue, the
+       bit can rise several results before ``res_valid``, and the plan did
+       not say whether ``cost_final`` can hold during a stall.
+     - Medium
+     - Section 8.1 and the interface give the set edge at the ports: edge 22
+       counted from the edge that accepts the candidate's last beat, which
+       holds whether or not the result waits. ``cost_final`` is a one-cycle
+       strobe per result, since nothing behind the input register stalls.
+     - ``cost_sat`` (set edge at last beat + 22 and a read at that edge,
+       one result held in the queue)
+   * - E-8
+     - A read at the first edge of a core reset, a write on the edge that
+       starts a configuration reset and a write during a core reset were
+       undefined.
+     - Low
+     - The interface now gives the outcome. A read at the first core reset
+       edge returns the bits without the reset, as for bits 0 to 2. The
+       configuration reset is allowed only with no transaction outstanding.
+       A clear during a core reset has no effect after it.
+     - ``cost_sat`` (each reset in mid-traffic with the bit set and a read
+       in the first cycle after it), ``core_reset``
+   * - E-9
+     - The abstract target named release 1.0, fill removal looked like
+       moved and removed cells, the write decode to ``status_clear[3]`` was
+       called a ``core_clk`` path, and the distance from the cost register
+       was given as 25 um for 18 to 45 um.
+     - Low
+     - Section 8 now says that release 1.1's abstract equals release 1.0's,
+       that fill is not counted among the cells, that the decode is a
+       ``cfg_clk`` path, and gives the distance as 15 to 45 um.
+     - text

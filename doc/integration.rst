@@ -16,8 +16,10 @@ chip needs to place, clock, time, power and test the block.
 
 The views are written from the routed block by ``make handoff`` into
 ``build/handoff/``, and ``make views`` copies the abstract and the Liberty
-views into ``views/``, where they are committed. The views are listed
-below.
+views into ``views/release-1.1/``, where they are committed. The views of
+release 1.2 are written by ``make eco-handoff`` into ``build/eco/handoff/``
+and committed in ``views/release-1.2/`` by ``make eco-views``. The views
+are listed below.
 
 =============  ============================  ==============================================
 View           File                          Content
@@ -255,9 +257,12 @@ of each chain are listed in the clock tree stage's chain list,
 =====================  =============  ===============================================
 Chains                 Domain         Flops
 =====================  =============  ===============================================
-0 to 9, 11 to 24       core           622, or 623 on chains 3, 6, 11, 14, 18, 21, 24
-10                     configuration  126
+0 to 8, 10 to 24       core           622, or 623 on chains 3, 6, 11, 14, 18, 21, 24
+9                      configuration  126
 =====================  =============  ===============================================
+
+In release 1.2 chain 6 holds 625 flops and chain 9 127, and the chain list
+of the ECO is ``build/eco/pnr/scan_chains_eco.txt`` (section 10).
 
 Shift is timed as a separate mode with ``core_clk`` at 10 ns (100 MHz).
 ``scan_en`` at 1 selects the scan input of each flop and forces all 330
@@ -434,4 +439,37 @@ Clock gates that ``scan_en``       142                       330                
 forces on
 Power at TT, sustained workload    101.8 mW                  97.7 mW                   budget the chip grid for it
 Static IR drop, worst rail         2.39%                     2.39%                     nothing
+=================================  ========================  ========================  ===============================
+
+10 Release 1.2 against release 1.1
+==================================
+
+Release 1.2 adds bit 3 of ``STATUS``, ``COST_SAT`` (Kingcup-OBMC interface,
+section 6), as a functional ECO on the routed database of release 1.1: 18
+gates and three scan flops were added, one gate was removed, and no cell of
+release 1.1 moved. Release 1.1 has no spare cells, so the ECO changes base
+layers where the new cells stand, besides the wires of the changed nets. What
+changes for a chip that takes release 1.2 in place of release 1.1 is listed
+below.
+
+=================================  ========================  ========================  ===============================
+Item                               Release 1.1               Release 1.2               For the chip
+=================================  ========================  ========================  ===============================
+Register map                       ``STATUS`` bits [2:0]     ``STATUS`` bits [3:0],    software may read and clear
+                                                             bit 3 ``COST_SAT``        ``COST_SAT``; other registers
+                                                                                       the same
+Outline, pins, pin layers,         178.902 x 143.100 um,     the same (abstract        nothing
+supply straps                      1,410 pins                compared by make
+                                                             eco-views-pins)
+Liberty views                      ``views/release-1.1/``    ``views/release-1.2/``,   read the new views; no table
+                                                             no table moved by more    moved enough to change a
+                                                             than 3.3 ps               budget
+Clock insertion and skew           235.9 ps mean, 44.3 ps    the same to 0.1 ps        nothing
+                                   skew (``core_clk``, SS)
+Scan chains                        chain 6: 623 flops,       chain 6: 625, chain 9:    take the chain list of the
+                                   chain 9: 126              127                       ECO
+Layers changed                     --                        base layers under the     a full mask set, not a metal-
+                                                             new cells, M1 to M7 and   only change
+                                                             their vias on 79 nets;
+                                                             M8, M9 and the grid not
 =================================  ========================  ========================  ===============================

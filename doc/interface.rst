@@ -546,7 +546,7 @@ response.
      - ``STATUS``
      - RW1C
      - 0x00000000
-     - Sticky errors, cleared by writing 1
+     - Sticky errors and the cost ceiling flag, cleared by writing 1
    * - 0x010
      - ``CAND_COUNT``
      - RO
@@ -575,6 +575,22 @@ The status bits are listed below.
    * - 2
      - ``SIZE``
      - A header has size code 3
+   * - 3
+     - ``COST_SAT``
+     - A result's cost is 0xFFFFFFFF (release 1.2)
+
+``COST_SAT`` is new in release 1.2, in which ``STATUS`` reads return bits
+[3:0]. In release 1.1 and earlier, bit 3 reads 0. A cost at the ceiling
+compares equal with every other cost at the ceiling, so the lower index wins
+whatever the exact costs were, and the bit tells software that set
+``LAMBDA`` that this can have happened. The bit is set whether the rate term
+was clamped, the sum saturated or the exact cost was 2^32-1. It is set at
+edge 22, counting the edge that accepts the candidate's last beat as edge 0,
+which is the edge that loads the result into the result queue or the output
+register, whether or not the result then waits. With ``res_ready`` held at 1
+the result is transferred at edge 23. A ``STATUS`` read whose address is
+transferred at edge 22 returns the bit as 1, and one transferred at an
+earlier edge returns it as 0 unless an earlier result set it.
 
 ``CAND_COUNT`` and ``RESULT_COUNT`` count on ``core_clk``, wrap at 2^32 and
 are cleared by the core reset only. The status bits and counters belong to
@@ -597,7 +613,13 @@ Where requests meet on one register, the outcome is as below.
 - A counter read at the edge of a counted event: the read returns the count
   before that event.
 - A status write that clears a bit at the edge at which the bit is set
-  again: the bit stays 1.
+  again: the bit stays 1. A write clears at the first ``core_clk`` edge
+  after the edge at which the write is transferred. Writes are transferred
+  at least two ``cfg_clk`` cycles apart, so every clear takes effect.
+- A ``STATUS`` read transferred at the first edge at which a core reset
+  acts: the read returns the bits as they would be without the reset, and
+  the bits are 0 from the next edge on. A clear written while the core reset
+  is held has no effect after it.
 
 7 Clocks
 ========

@@ -886,7 +886,21 @@ Run               Vector set    Covers
                                 the motion queue is full
 ``widths``        widths        a size change at every block boundary, the 8-cycle hold,
                                 runs of 8x8 blocks with 4 to 6 candidates
+``cost_sat``      ceiling       release 1.2 bench only: costs of 0xFFFFFFFE and exactly
+                                0xFFFFFFFF, a clamped rate term with SATD 0 and above 0, a sum
+                                across the ceiling, each with a ``STATUS`` read or clear on
+                                its result's load edge or the master edge before, one result
+                                loaded into the queue behind a waiting one, writes that must
+                                leave ``COST_SAT``, a clear at the set edge, each reset alone
+                                in mid-traffic with the bit set and a read in the first cycle
+                                after it, and 0xFFFFFFFF with each single bit cleared
 ================  ============  ===============================================================
+
+In the release 1.2 bench, every run takes bit 3 of each ``STATUS`` read from
+the expected results since the last core reset or clear, so ``saturate``,
+whose set holds 11 costs of 0xFFFFFFFF, ends with ``STATUS`` at 0x8. The
+other runs' sets hold no such cost, and their expected values are
+unchanged.
 
 7.3 Sustained run
 -----------------
@@ -925,7 +939,10 @@ Cell count                     synthesized and placed cells against section 5.1 
 =============================  =========================================================  ===================
 
 The figures of sections 5 and 6 that are marked as estimates stay so until the
-first synthesis and placement replace them.
+first synthesis and placement replace them. The release 1.2 ECO layout gets
+the same checks with its own chain list (``make eco-check-floorplan``,
+``eco-scan-sim``, ``eco-xcheck``, ``eco-vt-share``, ``eco-clocks``), and its
+four-state reset simulation also reads ``STATUS`` after both resets.
 
 8 Release 1.2 ECO
 =================
@@ -948,16 +965,20 @@ whether the rate term was clamped, the sum saturated or the exact cost was
 2^32-1. The set comes from ``u_cost.cost_final`` and the 32 bits of
 ``u_cost.cost``, the E22 registers that form the result word, so the bit
 rises at the edge that loads the result into the result queue or the output
-register. With an empty queue and a free output register, ``res_valid``
-rises at that same edge. A ``STATUS`` read transferred at that edge already
-returns the bit as 1, because reads take the registers' next value, as for
-bits 0 to 2.
+register. That is edge 22, counting the edge that accepts the candidate's
+last beat as edge 0, since nothing behind the input register stalls and
+``cost_final`` is high for one cycle a result. With an empty queue and a free
+output register, ``res_valid`` rises at that same edge. A ``STATUS`` read
+transferred at that edge already returns the bit as 1, because reads take
+the registers' next value, as for bits 0 to 2.
 
 The bit is cleared by a ``STATUS`` write with ``WDATA[3]`` at 1 and
 ``WSTRB[0]`` at 1, and by the core reset. The configuration reset leaves it.
 The clear pulse is registered in the configuration domain and lasts two core
 cycles, and only its first core edge clears, as for bits 0 to 2. A set at the
-edge that clears leaves the bit at 1. Reads of ``STATUS`` return bits [3:0].
+edge that clears leaves the bit at 1. The slave transfers writes at least two
+``cfg_clk`` cycles apart, so each clear pulse is followed by a low cycle and
+no clear is lost. Reads of ``STATUS`` return bits [3:0].
 
 8.2 Registers and cones
 -----------------------
@@ -996,30 +1017,35 @@ else are removed.
 ------------------------
 
 The ``u_regs`` status flops sit at the east edge beside the AXI4-Lite pins,
-at x 170 to 174 um and y 51 to 55 um. The cost register lies 15 to 30 um to
+at x 170 to 174 um and y 51 to 55 um. The cost register lies 15 to 45 um to
 the west (x 145 to 161 um, y 64 to 67 um). Each new cell is placed at the
-centre of the pins it connects and legalized into the nearest free sites,
-with every cell of the start locked. The fill cells are taken out first and
-put back at the end.
+centre of the cells that drive its inputs and load its output. No cell of
+the start moves. A new cell takes the nearest run of fill cells in a row that
+is wide enough, and only the fill under it is removed, so the fill is not
+counted among the cells added or removed. The router's fill step closes the
+gaps that are left.
 
-Each new flop is an ``SDFHx1`` scan flop and is clocked from the nearest
-leaf net of its own clock, which is where its neighbours are clocked:
-``clknet_leaf_380_core_clk`` for ``status[3]`` and ``status_clear_seen[3]``,
-the ``cfg_clk`` leaf ``clknet_leaf_3__015608_`` for ``status_clear[3]``. The
-new flops add one sink each to leaves of about 20 and 35 sinks and change no
-buffer of the tree.
+Each new flop is an ``SDFHx1`` scan flop and is clocked from the leaf net of
+its own clock whose driver is nearest to the flop. A leaf of ``core_clk``
+is searched below the port and a leaf of ``cfg_clk`` below the clock gate,
+through the buffers of the tree. The leaves gain one sink each and no buffer
+of the tree changes.
 
 8.4 Scan
 --------
 
-Chain 6 (core) holds ``status[2]`` followed by ``status_clear_seen[1]``. The
-two new core flops go in between, so that the chain runs ``status[2]``,
-``status[3]``, ``status_clear_seen[3]``, ``status_clear_seen[1]`` and grows
-from 623 to 625 flops. Chain 9 (configuration) takes ``status_clear[3]``
-after ``status_clear[2]`` and grows from 126 to 127 flops. Both stay under
-the bound of 650, and each new link joins flops on one leaf net, so its
-shift-mode hold is that of the links beside it. The clock tree stage's chain
-list is rewritten with the new flops for the scan shift simulation.
+Each new flop follows, in its chain, the flop of the same register with the
+next lower bit, which lies beside it and belongs to the same domain. Chain 6
+(core) runs ``status[2]``, ``status_clear_seen[1]``, ``status_clear_seen[2]``,
+``status[1]`` and takes ``status[3]`` after ``status[2]`` and
+``status_clear_seen[3]`` after ``status_clear_seen[2]``, so it grows from 623
+to 625 flops. Chain 9 (configuration) takes ``status_clear[3]`` after
+``status_clear[2]`` and grows from 126 to 127 flops. Both stay under the
+bound of 650. The six new shift links are each timed for hold in shift mode.
+Each ``SDFHx1`` inverts, so chain 9's output polarity changes. The scan
+shift simulation finds each chain's polarity and length from the shifted
+pattern. The ECO writes its own chain list beside its database and leaves
+release 1.1's as it is.
 
 8.5 Timing
 ----------
@@ -1032,12 +1058,16 @@ The change touches the paths below. All are single-cycle paths of
 - The same cone through ``status_next[3]`` and the read select to
   ``s_axi_rdata[3]`` (core to configuration).
 - ``status_clear[3]`` to ``status[3]`` and ``status_clear_seen[3]``
-  (configuration to core), and the write decode to ``status_clear[3]``.
-- The three new shift links and their hold at FF.
+  (configuration to core). The second has no logic between the flops and is
+  timed for hold between the two clocks, as for bits 0 to 2.
+- The write decode to ``status_clear[3]``, a ``cfg_clk`` path of 1,882 ps.
+- The six new shift links and their hold at FF.
+- Paths through the 32 cost nets, which gain a load, and to the other sinks
+  of the leaves that gain a sink. These move by a few picoseconds at most.
 
 The release 1.1 figures leave 30.3 ps of setup and 11.2 ps of hold. Repair
-after the change is limited to the endpoints of the cones above and to the
-new scan links, so that no other path changes.
+after the change acts only at the ends of these paths. An end under the hold
+margin of 12 ps at FF gets a hold cell at its pin.
 
 8.6 Layers
 ----------
@@ -1064,5 +1094,6 @@ Hold at FF                         at least +10 ps, both modes
 Power at TT, sustained workload    at most 97.9 mW (97.66 mW in release 1.1)
 Cell area                          at most 10,450 um2
 Placed cells                       at most 62,000
-Abstract                           outline and pins of release 1.0
+Abstract                           outline and pins of release 1.0, which release
+                                   1.1's equal
 =================================  ================================================
