@@ -463,6 +463,20 @@ eco-scan-sim:
 	$(MAKE) --no-print-directory scan-sim CHECK_NETLIST=$(ECO_FINAL_V) SCAN_CHAINS=$(ECO_CHAIN_FILE) \
 	    CHECK_DIR=$(ECO_CHECK_DIR)
 
+# The shift check must fail once the new status flop is taken out of its
+# chain in the netlist, while the chain list still holds it.
+ECO_SCAN_BAD_DIR := $(ECO_CHECK_DIR)/scan-sim-bad
+
+eco-scan-sim-bad:
+	@mkdir -p $(ECO_SCAN_BAD_DIR)
+	sed -f tests/cases/eco_flop_unchained.sed $(ECO_FINAL_V) > $(ECO_SCAN_BAD_DIR)/8_final.v
+	@! cmp -s $(ECO_FINAL_V) $(ECO_SCAN_BAD_DIR)/8_final.v || { echo "eco_flop_unchained.sed changed nothing"; exit 1; }
+	@if $(MAKE) --no-print-directory scan-sim CHECK_NETLIST=$(ECO_SCAN_BAD_DIR)/8_final.v \
+	        SCAN_CHAINS=$(ECO_CHAIN_FILE) CHECK_DIR=$(ECO_SCAN_BAD_DIR); then \
+	    echo "scan shift passed a flop left out of its chain"; exit 1; \
+	fi
+	grep -q 'follows scan_in\[6\] 624 cycles late' $(ECO_SCAN_BAD_DIR)/scan-sim/sim.log
+
 eco-xcheck: eco-xcheck-rtl eco-xcheck-netlist
 
 eco-xcheck-rtl: $(ECO_RTL)
@@ -549,7 +563,7 @@ eco-sim: $(ECO_RTL)
 eco-signoff-function: $(ECO_RTL)
 	signoff run signoff/$(DESIGN)_eco.toml --only design,bench -j $(THREADS) --out build/signoff/eco-function
 
-.PHONY: eco-check-floorplan eco-scan-sim eco-xcheck eco-xcheck-rtl eco-xcheck-netlist eco-vt-share eco-clocks eco-start eco-handoff eco-views \
+.PHONY: eco-check-floorplan eco-scan-sim eco-scan-sim-bad eco-xcheck eco-xcheck-rtl eco-xcheck-netlist eco-vt-share eco-clocks eco-start eco-handoff eco-views \
         eco-views-pins eco-views-compare eco-sim eco-signoff-function
 
 .PHONY: eco-src eco-synth eco-patch eco-route eco-final eco-gds
@@ -655,9 +669,9 @@ CI_STEPS := cases model-test sim signoff-function ci-flow check-floorplan check-
 SIGNOFF_FLAGS ?=
 
 # ECO_SIGNOFF_FLAGS passes them to the sign-off of the release 1.2 ECO. The two
-# configurations run side by side, with half the threads each.
+# configurations run side by side, with seven threads each.
 ECO_SIGNOFF_FLAGS ?=
-SIGNOFF_THREADS   := $(shell echo $$(( $(THREADS) / 2 )))
+SIGNOFF_THREADS   := 7
 
 signoff: $(FINAL_GDS) $(ECO_FINAL_GDS)
 	$(MAKE) --no-print-directory check-floorplan scan-sim xcheck vt-share clocks handoff views-pins
