@@ -48,6 +48,8 @@ views-2      (m)       hand-off     --      --     --      --        --     --  
 power-2      (n)       power        --      --     --      --        --     10,423.5    --
 signoff-4    (o)       sign-off     +30.3   0      +11.2   --        0      10,423.5    52.7%
 release-1.1  0ec1538   sign-off     +30.3   0      +11.2   --        0      10,423.5    52.7%
+eco-1        2229163   ECO, GDS     +30.3   0      +11.2   -- (p)    0      10,426.2    52.7%
+signoff-5    2229163   sign-off     +30.3   0      +11.2   --        0      10,426.2    52.7%
 ===========  ========  ===========  ======  =====  ======  ========  =====  ==========  ======
 
 (a) A trial global route, not a stage of the flow.
@@ -101,6 +103,11 @@ unit, against power-1: 97.66 mW.
 from 4b5db4f built the same layout and failed only the faults check, on the
 turned-macro entry (runs/release-1.1.rst).
 
+(p) The functional ECO of release 1.2 on route-14's final database: 21
+cells added, 1 removed, none resized or moved, 79 nets rerouted, timed by
+sign-off (signoff-5). The ECO's global routing is incremental and reported no
+overflow figure of its own; detailed routing ended with 0 markers.
+
 The area of route-3 grew over its stages as listed below, from the stage logs.
 The design area is the one each stage reports, with the macros and the 3,119
 tap and end cells (91.0 um2). Routing and fill add only fillers.
@@ -116,4 +123,4 @@ Global route   13,244             10,905.3    54.7%
 The records are synth-1, place-1-2, mutants-1, place-3, mutants-2,
 cts-1-3, route-1-2, route-3, signoff-1 (with signoff-2), route-4-6,
 views-1, signoff-3, release-1.0, power-1, synth-2, route-7-14, views-2,
-power-2, signoff-4 and release-1.1 in this folder.
+power-2, signoff-4, release-1.1, eco-1 and signoff-5 in this folder.
