@@ -100,6 +100,29 @@ detailed router rewired beside them (``_016714_``, ``_016718_``,
 and after (signoff-5), and the worst paths of both modes lie elsewhere in
 the block, so the ECO left them as they were.
 
+The endpoints that the change reaches, from sign-off's timing of
+signoff-5 (slack in ps, setup at SS and hold at FF, functional mode; shift
+mode gives the same hold figures):
+
+======================================  ========  ======  ================================
+Endpoint                                Setup     Hold    Startpoint of the hold path
+======================================  ========  ======  ================================
+``u_regs.s_axi_rdata[3]`` D             +453.6    +34.7   ``s_axi_arvalid``
+``u_regs.status[3]`` D                  +482.9    +43.3   ``u_regs.status_clear[3]``
+``u_regs.status_clear[3]`` D            +550.4    +35.5   ``u_regs.write_data[3]``
+``u_regs.status_clear_seen[3]`` D       +557.1    +32.7   ``u_regs.status_clear[3]``
+``u_regs.status[3]`` SI                 +798.4    +22.2   ``u_regs.status[2]``
+``u_regs.status_clear_seen[1]`` SI      +795.8    +18.8   ``u_regs.status[3]``
+``u_regs.status_clear_seen[3]`` SI      +807.1    +20.5   ``u_regs.status_clear_seen[2]``
+``u_regs.status[1]`` SI                 +805.6    +22.3   ``u_regs.status_clear_seen[3]``
+``u_regs.status_clear[3]`` SI           +1,759.1  +16.9   ``u_regs.status_clear[2]``
+``u_regs.status_clear[1]`` SI           +1,751.7  +19.9   ``u_regs.status_clear[3]``
+``u_regs.write_address_held`` SI        +1,763.9  +15.0   ``u_regs.s_axi_rdata[3]``
+======================================  ========  ======  ================================
+
+The worst of them lie 423 ps (setup) and 3.8 ps (hold) above the block's
+worst paths, which are release 1.1's, in the transform (runs/release-1.2.rst).
+
 .. figure:: ../doc/figures/kingcup_obmc_eco.png
    :width: 420px
 

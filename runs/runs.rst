@@ -50,6 +50,7 @@ signoff-4    (o)       sign-off     +30.3   0      +11.2   --        0      10,4
 release-1.1  0ec1538   sign-off     +30.3   0      +11.2   --        0      10,423.5    52.7%
 eco-1        2229163   ECO, GDS     +30.3   0      +11.2   -- (p)    0      10,426.2    52.7%
 signoff-5    2229163   sign-off     +30.3   0      +11.2   --        0      10,426.2    52.7%
+release-1.2  1518435   sign-off     +30.3   0      +11.2   --        0      10,426.2    52.7%
 ===========  ========  ===========  ======  =====  ======  ========  =====  ==========  ======
 
 (a) A trial global route, not a stage of the flow.
@@ -123,4 +124,4 @@ Global route   13,244             10,905.3    54.7%
 The records are synth-1, place-1-2, mutants-1, place-3, mutants-2,
 cts-1-3, route-1-2, route-3, signoff-1 (with signoff-2), route-4-6,
 views-1, signoff-3, release-1.0, power-1, synth-2, route-7-14, views-2,
-power-2, signoff-4, release-1.1, eco-1 and signoff-5 in this folder.
+power-2, signoff-4, release-1.1, eco-1, signoff-5 and release-1.2 in this folder.

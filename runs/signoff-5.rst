@@ -73,7 +73,9 @@ project and build, and each own check failed with its message: ``stuck
 at``, ``flops and lists``, ``s_axi_bvalid``, ``FAIL  prediction macros``,
 ``FAIL  SLVT share``, ``straight from the port: no tree`` and, new in
 release 1.2, ``follows scan_in[6] 624 cycles late`` (``status[3]`` taken out
-of chain 6). The rtl check proved 14,279 of 15,064 registers' next states and
+of chain 6). The gatesim check ran all twelve bench runs, ``cost_sat``
+among them, on the patched synthesis netlist and on the ECO's final netlist,
+from four seeds each. The rtl check proved 14,279 of 15,064 registers' next states and
 left 785 of 46,497 compare points to 64 random runs of 20,000 cycles, with no
 difference. The mutant draw on the patched RTL caught 29 of 30 (three others
 proved equivalent); the survivor is the blend subtraction bit of
