@@ -200,12 +200,6 @@ picture-routed:
 	PICTURE_MODE=routed PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE_FILE=doc/figures/kingcup_obmc_routed.png \
 	    $(call PICTURE_CMD,flow/picture.tcl,$(BUILD_DIR)/picture_routed.log)
 
-# The ECO layout's east edge with the new cells marked
-picture-eco:
-	PICTURE_DEF=$(ECO_FINAL_DEF) PICTURE_FILE=doc/figures/kingcup_obmc_eco.png \
-	    $(call PICTURE_GUI_CMD,flow/picture_eco.tcl,$(ECO_PNR)/picture_eco.log)
-	@test -s doc/figures/kingcup_obmc_eco.png
-
 # Hold repair cells of a stage by the kind of path they serve
 CENSUS_STAGE ?= 6_final
 
@@ -247,7 +241,7 @@ clocks-bad: $(FINAL_DB)
 flop-inverters:
 	python3 scripts/flop_inverters.py $(wildcard $(NETLIST) $(FINAL_V))
 
-.PHONY: picture-eco hold-census report-final clocks clocks-bad power-breakdown flop-inverters
+.PHONY: hold-census report-final clocks clocks-bad power-breakdown flop-inverters
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -366,209 +360,6 @@ views-pins-bad: $(HANDOFF_LEF) $(RELEASE_1_0_LEF)
 .PHONY: handoff views views-check views-pins views-pins-bad
 
 # ==============================================================================
-# Release 1.2 functional ECO
-# ==============================================================================
-
-# The change is kept as patches in eco/, applied to a copy of the sources
-# under build/eco/src, which eco/design.json lists. The copy is synthesized
-# with the same script into the ECO netlist.
-ECO_DIR       := build/eco
-ECO_SRC       := $(ECO_DIR)/src
-ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
-ECO_COPIED    := $(RTL_FILES) $(MODEL_FILES) $(sort $(wildcard tb/*.sv model/*.py tests/cases/*.hex))
-ECO_RTL       := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_NETLIST   := $(ECO_SYNTH_DIR)/$(DESIGN).v
-
-$(ECO_SRC)/inputs.sha256: $(ECO_PATCHES) $(ECO_COPIED) FORCE
-	$(call stamp,patch,$(ECO_PATCHES) $(ECO_COPIED))
-
-$(ECO_RTL) &: $(ECO_SRC)/inputs.sha256
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests
-	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb model $(ECO_SRC)/
-	cp -r tests/cases $(ECO_SRC)/tests/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
-	touch $(ECO_RTL)
-
-eco-src: $(ECO_RTL)
-
-$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_RTL) $(SDC_FUNC) $(SYNTH_SCRIPT) $(addprefix $(LIB_DIR)/,$(SYNTH_LIBS)) FORCE
-	$(call stamp,$(SYNTH_CMD) $(THREADS),$(ECO_RTL) $(SDC_FUNC) $(SYNTH_SCRIPT) $(addprefix $(LIB_DIR)/,$(SYNTH_LIBS)))
-
-$(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
-	rm -rf $(ECO_SYNTH_DIR)/stages $(ECO_SYNTH_DIR)/hints
-	RTL_FILES="$(ECO_RTL)" SYNTH_DIR=$(ECO_SYNTH_DIR) NETLIST=$@ \
-	    $(SYNTH_CMD) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
-	$(call LOG_CHECK,$(ECO_SYNTH_DIR)/synth.log)
-
-eco-synth: $(ECO_NETLIST)
-
-# The ECO starts from the final database of release 1.1, which the frozen
-# files rebuild, and works in its own folder. Each step saves a database.
-ECO_PNR      := $(ECO_DIR)/pnr
-ECO_START    := $(FINAL_DB)
-ECO_VARS      = BUILD_DIR=$(ECO_PNR) ECO_START=$(ECO_START) ECO_NETLIST=$(ECO_NETLIST) ECO_CHAINS=$(CTS_CHAINS)
-ECO_PATCH_DB := $(ECO_PNR)/7_patch.odb
-ECO_CHAIN_FILE := $(ECO_PNR)/scan_chains_eco.txt
-
-# $(call eco_stage,stage,script,inputs,extra outputs)
-define eco_stage
-$(ECO_PNR)/$(1).sha256: $(2) $(3) $(FLOW_SHARED) $(FLOW_SCENES) FORCE | $(LIB_FILES)
-	$$(call stamp,$$(call PNR_CMD,$(2),$(1).log),$(2) $(3) $(FLOW_SHARED) $(FLOW_SCENES))
-
-$(ECO_PNR)/$(1).odb $(ECO_PNR)/$(1).def $(4) &: $(ECO_PNR)/$(1).sha256
-	$(ECO_VARS) $$(call PNR_CMD,$(2),$(ECO_PNR)/$(1).log) || { tail -20 $(ECO_PNR)/$(1).log; exit 1; }
-endef
-
-$(eval $(call eco_stage,7_patch,flow/eco_patch.tcl,$(ECO_START) $(ECO_NETLIST) $(CTS_CHAINS) scripts/eco_cones.py $(SDC_FUNC) $(SDC_SHIFT),$(ECO_CHAIN_FILE)))
-
-ECO_ROUTE_DB := $(ECO_PNR)/7_route.odb
-ECO_FINAL_DB := $(ECO_PNR)/8_final.odb
-ECO_FINAL_V  := $(ECO_PNR)/8_final.v
-ECO_FINAL_DEF := $(ECO_PNR)/8_final.def
-ECO_FINAL_GDS := $(ECO_PNR)/8_final.gds
-
-$(eval $(call eco_stage,7_route,flow/eco_route.tcl,$(ECO_PATCH_DB),$(ECO_ROUTE_DB:.odb=.spef)))
-$(eval $(call eco_stage,8_final,flow/eco_finish.tcl,$(ECO_ROUTE_DB),$(ECO_FINAL_V) $(ECO_FINAL_DB:.odb=.spef)))
-
-$(ECO_FINAL_GDS): $(ECO_FINAL_DEF) $(STREAM_LYT) flow/stream.py
-	klayout -zz -rd tech_file=$(STREAM_LYT) -rd def_file=$(ECO_FINAL_DEF) -rd top=$(DESIGN) \
-	    -rd gds_files="$(STREAM_GDS)" -rd allow_empty="$(STREAM_EMPTY)" -rd out_file=$@ \
-	    -r flow/stream.py > $(ECO_PNR)/8_final_gds.log 2>&1 || { tail -20 $(ECO_PNR)/8_final_gds.log; exit 1; }
-	@grep '^stream:' $(ECO_PNR)/8_final_gds.log
-
-eco-patch: $(ECO_PATCH_DB)
-eco-route: $(ECO_ROUTE_DB)
-eco-final: $(ECO_FINAL_DB)
-eco-gds:   $(ECO_FINAL_GDS)
-
-# ------------------------------------------------------------------------------
-# ECO checks and views
-# ------------------------------------------------------------------------------
-
-# The project's own checks on the ECO layout, with its chain list. The
-# floorplan check reads the floorplan of release 1.1.
-ECO_CHECK_DIR := $(ECO_DIR)/checks
-
-eco-check-floorplan: $(ECO_FINAL_DB)
-	PLACED_DEF=$(ECO_FINAL_DEF) SCAN_CHAINS=$(ECO_CHAIN_FILE) \
-	    $(call PNR_CMD,flow/check_floorplan.tcl,$(ECO_PNR)/check_floorplan.log) || \
-	    { grep FAIL $(ECO_PNR)/check_floorplan.log; exit 1; }
-	@grep 'scan chains\|check_floorplan:' $(ECO_PNR)/check_floorplan.log
-
-# Like their release 1.1 forms, the scan, four-state and SLVT checks take the
-# files as they find them, so that a fault can be put into a copy.
-eco-scan-sim:
-	$(MAKE) --no-print-directory scan-sim CHECK_NETLIST=$(ECO_FINAL_V) SCAN_CHAINS=$(ECO_CHAIN_FILE) \
-	    CHECK_DIR=$(ECO_CHECK_DIR)
-
-# The shift check must fail once the new status flop is taken out of its
-# chain in the netlist, while the chain list still holds it.
-ECO_SCAN_BAD_DIR := $(ECO_CHECK_DIR)/scan-sim-bad
-
-eco-scan-sim-bad:
-	@mkdir -p $(ECO_SCAN_BAD_DIR)
-	sed -f tests/cases/eco_flop_unchained.sed $(ECO_FINAL_V) > $(ECO_SCAN_BAD_DIR)/8_final.v
-	@! cmp -s $(ECO_FINAL_V) $(ECO_SCAN_BAD_DIR)/8_final.v || { echo "eco_flop_unchained.sed changed nothing"; exit 1; }
-	@if $(MAKE) --no-print-directory scan-sim CHECK_NETLIST=$(ECO_SCAN_BAD_DIR)/8_final.v \
-	        SCAN_CHAINS=$(ECO_CHAIN_FILE) CHECK_DIR=$(ECO_SCAN_BAD_DIR); then \
-	    echo "scan shift passed a flop left out of its chain"; exit 1; \
-	fi
-	grep -q 'follows scan_in\[6\] 624 cycles late' $(ECO_SCAN_BAD_DIR)/scan-sim/sim.log
-
-eco-xcheck: eco-xcheck-rtl eco-xcheck-netlist
-
-eco-xcheck-rtl: $(ECO_RTL)
-	$(MAKE) --no-print-directory xcheck-rtl RTL_FILES="$(ECO_RTL)" CHECK_DIR=$(ECO_CHECK_DIR) \
-	    XCHECK_BENCH=$(ECO_SRC)/tb/reset_x_tb.sv
-
-eco-xcheck-netlist: $(ECO_RTL)
-	$(MAKE) --no-print-directory xcheck-netlist CHECK_NETLIST=$(ECO_FINAL_V) CHECK_DIR=$(ECO_CHECK_DIR) \
-	    XCHECK_BENCH=$(ECO_SRC)/tb/reset_x_tb.sv
-
-eco-vt-share:
-	python3 scripts/vt_share.py $(ECO_FINAL_DEF) --slvt-limit $(SLVT_LIMIT)
-
-eco-clocks: $(ECO_FINAL_DB)
-	BUILD_DIR=$(ECO_PNR) STAGE=8_final $(call PNR_CMD,flow/clock_report.tcl,$(ECO_PNR)/clocks_8_final.log) || \
-	    { sed -n '/^clock tree of/,$$p' $(ECO_PNR)/clocks_8_final.log; exit 1; }
-	@sed -n '/^clock tree of/,/^PASS/p' $(ECO_PNR)/clocks_8_final.log
-
-# The release 1.1 layout that the ECO starts from, by the sum of its DEF
-# against that of the release 1.1 build.
-RELEASE_1_1_DEF_SHA256 := 54cce49d6c8199493889b44b5bf0c0a4ff9d7307927df20a151f2d49734cf82c
-
-eco-start: $(FINAL_DB)
-	@echo "$(RELEASE_1_1_DEF_SHA256)  $(FINAL_DEF)" | sha256sum -c
-
-# Hand-off views of the ECO layout, as make handoff builds those of release
-# 1.1. make eco-views copies the LEF and Liberty views to views/release-1.2.
-ECO_HANDOFF      := $(ECO_DIR)/handoff
-ECO_HANDOFF_VARS  = BUILD_DIR=$(ECO_PNR) FINAL_STAGE=8_final HANDOFF_DIR=$(ECO_HANDOFF)
-ECO_HANDOFF_LEF  := $(ECO_HANDOFF)/$(DESIGN).lef
-ECO_HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(ECO_HANDOFF)/$(DESIGN)_$(corner).lib)
-ECO_HANDOFF_SDCS := $(foreach mode,func shift,$(ECO_HANDOFF)/$(DESIGN)_$(mode).sdc)
-ECO_HANDOFF_FILES := $(ECO_HANDOFF)/$(DESIGN).gds $(ECO_HANDOFF)/$(DESIGN).v $(ECO_HANDOFF_LEF) \
-                     $(ECO_HANDOFF_LIBS) $(ECO_HANDOFF_LIBS:.lib=.spef) $(ECO_HANDOFF_SDCS)
-
-$(ECO_HANDOFF)/$(DESIGN).gds: $(ECO_FINAL_GDS)
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(ECO_HANDOFF)/$(DESIGN).v: $(ECO_FINAL_V)
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(ECO_HANDOFF)/$(DESIGN)_%.spef: $(ECO_FINAL_DB:.odb=.spef)
-	@mkdir -p $(@D)
-	{ echo '// $(@F) : parasitics of $(DESIGN) release 1.2, written by make eco-handoff'; \
-	  echo '// The kit has one set of extraction rules, so every corner takes this one extraction.'; \
-	  cat $<; } > $@
-
-$(ECO_HANDOFF_LEF): $(ECO_FINAL_DB) flow/handoff_lef.tcl $(FLOW_SHARED)
-	$(call pnr_job,flow/handoff_lef.tcl,$(ECO_HANDOFF)/logs/lef.log,$(ECO_HANDOFF_VARS))
-
-$(ECO_HANDOFF)/$(DESIGN)_%.lib: $(ECO_FINAL_DB) $(ECO_FINAL_DB:.odb=.spef) $(SDC_FUNC) flow/handoff_lib.tcl $(FLOW_SHARED) $(FLOW_SCENES)
-	$(call pnr_job,flow/handoff_lib.tcl,$(ECO_HANDOFF)/logs/lib_$*.log,$(ECO_HANDOFF_VARS) CORNER=$*)
-
-$(ECO_HANDOFF_SDCS) &: $(ECO_FINAL_DB) $(ECO_FINAL_DB:.odb=.spef) $(SDC_FUNC) $(SDC_SHIFT) flow/handoff_sdc.tcl $(FLOW_SHARED) $(FLOW_SCENES)
-	$(call pnr_job,flow/handoff_sdc.tcl,$(ECO_HANDOFF)/logs/sdc.log,$(ECO_HANDOFF_VARS))
-
-eco-handoff: $(ECO_HANDOFF_FILES)
-	@grep -h '^supply pin\|^signal pins\|^view .*insertion' $(ECO_HANDOFF)/logs/lef.log \
-	    $(foreach corner,$(HANDOFF_CORNERS),$(ECO_HANDOFF)/logs/lib_$(corner).log)
-
-eco-views: $(ECO_HANDOFF_LEF) $(ECO_HANDOFF_LIBS)
-	@mkdir -p views/release-1.2
-	cp $^ views/release-1.2/
-
-# Outline and pins against release 1.0, and each corner's Liberty view
-# against release 1.1's.
-eco-views-pins: $(ECO_HANDOFF_LEF) $(RELEASE_1_0_LEF)
-	python3 scripts/lef_compare.py $(RELEASE_1_0_LEF) $(ECO_HANDOFF_LEF)
-
-eco-views-compare: $(ECO_HANDOFF_LIBS)
-	python3 scripts/lib_compare.py --before $(addprefix views/release-1.1/$(DESIGN)_,$(addsuffix .lib,$(HANDOFF_CORNERS))) \
-	    --after $(ECO_HANDOFF_LIBS)
-
-# The bench on the patched copy, in the simulator
-ECO_SIM_RUNS := $(SIM_RUNS) cost_sat
-
-eco-sim: $(ECO_RTL)
-	$(MAKE) --no-print-directory sim RTL_FILES="$(ECO_RTL)" BENCH_FILES="$(sort $(wildcard $(ECO_SRC)/tb/*.sv))" \
-	    SIM_DIR=$(ECO_DIR)/sim SIM_RUNS="$(ECO_SIM_RUNS)"
-
-# Sign-off of the patched sources alone
-eco-signoff-function: $(ECO_RTL)
-	signoff run signoff/$(DESIGN)_eco.toml --only design,bench -j $(THREADS) --out build/signoff/eco-function
-
-.PHONY: eco-check-floorplan eco-scan-sim eco-scan-sim-bad eco-xcheck eco-xcheck-rtl eco-xcheck-netlist eco-vt-share eco-clocks eco-start eco-handoff eco-views \
-        eco-views-pins eco-views-compare eco-sim eco-signoff-function
-
-.PHONY: eco-src eco-synth eco-patch eco-route eco-final eco-gds
-
-# ==============================================================================
 # Flow checks
 # ==============================================================================
 
@@ -659,29 +450,18 @@ signoff-function:
 all: synth gds equiv
 
 CI_STEPS := cases model-test sim signoff-function ci-flow check-floorplan check-floorplan-bad \
-            scan-sim scan-sim-bad xcheck xcheck-bad vt-share vt-share-bad equiv early \
-            eco-sim eco-signoff-function
+            scan-sim scan-sim-bad xcheck xcheck-bad vt-share vt-share-bad equiv early
 
 # Whole sign-off from a clean checkout: the layout to GDS, the project's own
 # checks on the final netlist and layout, the hand-off views, then the
 # sign-off command.
 # SIGNOFF_FLAGS passes --release or --record to the sign-off command.
-SIGNOFF_FLAGS ?=
+SIGNOFF_FLAGS   ?=
+SIGNOFF_THREADS := 14
 
-# ECO_SIGNOFF_FLAGS passes them to the sign-off of the release 1.2 ECO. The two
-# configurations run side by side, with seven threads each.
-ECO_SIGNOFF_FLAGS ?=
-SIGNOFF_THREADS   := 7
-
-signoff: $(FINAL_GDS) $(ECO_FINAL_GDS)
+signoff: $(FINAL_GDS)
 	$(MAKE) --no-print-directory check-floorplan scan-sim xcheck vt-share clocks handoff views-pins
-	$(MAKE) --no-print-directory eco-start eco-check-floorplan eco-scan-sim eco-xcheck eco-vt-share eco-clocks \
-	    eco-handoff eco-views-pins eco-views-compare
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/signoff_base.log 2>&1 & base=$$!; \
-	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_THREADS) $(ECO_SIGNOFF_FLAGS) > build/signoff_eco.log 2>&1; eco=$$?; \
-	wait $$base; base=$$?; \
-	cat build/signoff_base.log build/signoff_eco.log; \
-	[ $$base -eq 0 ] && [ $$eco -eq 0 ]
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # Every step runs, and the last line counts the steps that passed and failed.
 ci:

@@ -64,7 +64,8 @@
       "+test=registers",
       "+test=errors",
       "+test=motion_ahead",
-      "+test=widths"
+      "+test=widths",
+      "+test=cost_sat"
     ]
   },
   "spec": "doc/specification.rst",

@@ -34,7 +34,8 @@ module axi_lite_regs (
   input  logic        res_taken,
   input  logic        err_block_end,
   input  logic        err_orphan,
-  input  logic        err_size
+  input  logic        err_size,
+  input  logic        cost_ceiling
 );
 
   // ==========================================================================
@@ -58,9 +59,9 @@ module axi_lite_regs (
   endfunction
 
   logic [1:0]  ctrl;
-  logic [2:0]  status;
-  logic [2:0]  status_next;
-  logic [2:0]  status_clear;
+  logic [3:0]  status;
+  logic [3:0]  status_next;
+  logic [3:0]  status_clear;
   logic [31:0] cand_count;
   logic [31:0] cand_count_next;
   logic [31:0] result_count;
@@ -137,7 +138,7 @@ module axi_lite_regs (
     if (rst_cfg) begin
       ctrl         <= 2'b11;
       cfg_lambda   <= 32'd0;
-      status_clear <= 3'd0;
+      status_clear <= 4'd0;
     end else begin
       if (write_register && write_word == WORD_CTRL && write_strobe[0]) begin
         ctrl <= write_data[1:0];
@@ -150,9 +151,9 @@ module axi_lite_regs (
       end
 
       if (write_register && write_word == WORD_STATUS && write_strobe[0]) begin
-        status_clear <= write_data[2:0];
+        status_clear <= write_data[3:0];
       end else begin
-        status_clear <= 3'd0;
+        status_clear <= 4'd0;
       end
     end
   end
@@ -179,7 +180,7 @@ module axi_lite_regs (
       WORD_ID:      read_value = ID_VALUE;
       WORD_CTRL:    read_value = {30'd0, ctrl};
       WORD_LAMBDA:  read_value = cfg_lambda;
-      WORD_STATUS:  read_value = {29'd0, status_next};
+      WORD_STATUS:  read_value = {28'd0, status_next};
       WORD_CANDS:   read_value = cand_count_next;
       WORD_RESULTS: read_value = result_count;
       default:      read_value = 32'd0;
@@ -215,14 +216,16 @@ module axi_lite_regs (
   // Status and counters (core domain)
   // ==========================================================================
 
-  logic [2:0] status_set;
-  logic [2:0] status_clear_seen;
-  logic [2:0] status_clear_now;
+  logic [3:0] status_set;
+  logic [3:0] status_clear_seen;
+  logic [3:0] status_clear_now;
 
   // A clear pulse from the configuration domain lasts two core cycles. Only
   // its first core edge clears, so that an error flagged at the second edge
   // is kept.
-  assign status_set       = {err_size, err_orphan, err_block_end};
+  // A cost at the ceiling sets its bit at the edge that loads the result
+  // into the queue or the output register.
+  assign status_set       = {cost_ceiling, err_size, err_orphan, err_block_end};
   assign status_clear_now = status_clear & ~status_clear_seen;
   assign status_next      = status_set | (status & ~status_clear_now);
 
@@ -233,8 +236,8 @@ module axi_lite_regs (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      status            <= 3'd0;
-      status_clear_seen <= 3'd0;
+      status            <= 4'd0;
+      status_clear_seen <= 4'd0;
       cand_count        <= 32'd0;
       result_count      <= 32'd0;
     end else begin

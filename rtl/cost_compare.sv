@@ -18,7 +18,8 @@ module cost_compare (
   input  logic [23:0] band_sum,
 
   output logic        result_valid,
-  output logic [63:0] result_data
+  output logic [63:0] result_data,
+  output logic        result_saturated
 );
 
   localparam int DEPTH = 16;
@@ -153,7 +154,8 @@ module cost_compare (
     end
   end
 
-  assign result_valid = cost_final;
-  assign result_data  = {is_best, final_index, final_tag, cost};
+  assign result_valid     = cost_final;
+  assign result_data      = {is_best, final_index, final_tag, cost};
+  assign result_saturated = cost_final & (cost == 32'hFFFF_FFFF);
 
 endmodule

@@ -97,6 +97,7 @@ module kingcup_obmc (
   logic        err_orphan;
   logic        err_size;
   logic        res_taken;
+  logic        result_saturated;
 
   axi_lite_regs u_regs (
     .clk           (core_clk),
@@ -127,7 +128,8 @@ module kingcup_obmc (
     .res_taken     (res_taken),
     .err_block_end (err_block_end),
     .err_orphan    (err_orphan),
-    .err_size      (err_size)
+    .err_size      (err_size),
+    .cost_ceiling  (result_saturated)
   );
 
   // ==========================================================================
@@ -228,7 +230,8 @@ module kingcup_obmc (
     .band_last        (band_last),
     .band_sum         (band_sum),
     .result_valid     (result_valid),
-    .result_data      (result_data)
+    .result_data      (result_data),
+    .result_saturated (result_saturated)
   );
 
   result_fifo u_result (
