@@ -10,7 +10,7 @@ SIM_DIR     ?= build/sim
 SIM_SEED    ?= 1
 SIM_PERIOD  ?= 0.941
 SIM_RUNS    ?= sizes edges stalls sustained saturate core_reset cfg_reset \
-               registers errors motion_ahead widths
+               registers errors motion_ahead widths cost_sat
 
 SIM_SOURCES := $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
 SIM_BINARY  := $(SIM_DIR)/verilator/V$(BENCH_TOP)
