@@ -361,3 +361,87 @@ answer to each.
        that fill is not counted among the cells, that the decode is a
        ``cfg_clk`` path, and gives the distance as 15 to 45 um.
      - text
+
+4 Release 1.3 spare cell review
+===============================
+
+The spare cell plan (Kingcup-OBMC specification, section 9) was reviewed
+before the release 1.3 layout, with only the requirements and that section to
+hand. The review worked a spare flop through the tree builder, a spare on a
+hold repair path, a shared tie cut by an ECO, the equivalence, rtl, scan
+shift and reset X checks with spare flops present, leakage and clock power at
+TT, a group beside the macros' pin edge, and the plan's own figures, which it
+recomputed from the kit's views (1.764 um2 and 17 cells a group, 14.74 um to
+the farthest point, 11.8 nW of leakage a group). Its findings are listed
+below with the answer to each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - The spare flops' clock pins were not in the power budget. At TT each
+       ``SDFHx1`` clock pin takes about 1.6 uW at 1.0625 GHz before its
+       wire, 0.18 mW for 112 flops, and release 1.2 left 0.23 mW below the
+       97.9 mW target.
+     - High
+     - Section 9.4 gives the figure. The release 1.3 layout takes the tree
+       buffer out from behind each clock gate (section 5.5), which saves
+       more than the spares cost, and the sign-off power check measures
+       the whole.
+     - Sign-off power, run route-15 (release 1.3 record)
+   * - S-2
+     - The 15 um reach holds in a straight line only. A route to a grid
+       point is up to 20.8 um, and a group moved off its point by a tap
+       breaks the bound where only one group covers a corner.
+     - Medium
+     - Section 9.2 states that distances are straight lines between
+       centres, as the target gives them, and that a route is up to 1.4
+       times as long. The check measures every logic cell on the final
+       layout.
+     - ``make spare-check`` (coverage)
+   * - S-3
+     - A clock pin that an ECO moves from one leaf to another makes both
+       leaves move by about 1 ps at FF, so paths that the ECO does not
+       touch can lose their last picosecond of hold.
+     - Medium
+     - Section 9.7 has the ECO time the paths of both leaves, and repair a
+       miss with spare buffers and inverters of a nearby group. Release
+       1.3 keeps the sign-off hold target of +10 ps at FF.
+     - Sign-off timing of the next ECO
+   * - S-4
+     - A pin of a dont_touch cell or net cannot be connected, so an ECO
+       could not take a spare gate's input off its tie.
+     - Low
+     - Section 9.7 has the ECO clear dont_touch on the spares and tie nets
+       that it edits, and run no repair after that.
+     - Text
+   * - S-5
+     - With every input low, ``AOI22xp33`` and ``OAI22xp33`` drive 1, not
+       0 as the plan said.
+     - Low
+     - Section 9.4 corrected.
+     - Text
+   * - S-6
+     - A spare flop has no reset and only ``QN``, so a register built from
+       it stays unknown after reset until it loads, and the reset X check
+       fails on a control output behind it.
+     - Low
+     - Section 9.7 has the ECO give such a register its reset on D
+       through a spare gate, and its polarity by an inverter or inverted
+       data.
+     - ``make xcheck`` on the next ECO's netlist
+   * - S-7
+     - A spare flop that an ECO turns into a new register keeps its spare
+       name, so a check that pairs registers by name finds one unmatched
+       register on each side.
+     - Low
+     - Section 9.7 has the ECO write a register map for the equivalence
+       check. Release 1.3 is not affected, since its spare flops drive
+       nothing.
+     - Sign-off equiv and rtl on release 1.3

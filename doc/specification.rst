@@ -707,9 +707,15 @@ Southwest   ``core_clk``                             1      lowest track of the 
 of the die, on M7 for its vertical runs and M6 for its horizontal ones, with a
 wide-spacing rule. The trunk buffers are SLVT. From the centre a balanced tree
 feeds the four slices. The ICG of ``cfg_clk`` sits at the end of the trunk, so
-its branch to the register file at the east edge starts at the centre. All
-gated clock nets, including those of clock gates that synthesis inserts, are
-given to the tree builder to be balanced with ``core_clk``. The macros are
+its branch to the register file at the east edge starts at the centre. From
+release 1.3, every other clock gate drives its flops itself, without a tree
+buffer behind it. It is sized by its count of flops (``ICGx2`` up to 8,
+``ICGx4`` up to 20 and ``ICGx5`` up to 64), placed at the middle of its flops
+and given to the tree builder as a leaf gate, so that it is balanced beside
+the register leaves. With a buffer behind each gate, as in releases 1.0 to
+1.2, a gate needs its edge one level earlier than a register leaf, and the
+builder clusters it with the tops of nearby register subtrees, which then
+hang a level deeper than their neighbours and launch late. The macros are
 taken off the tree before it is built and hung on it afterwards, each on a
 buffer of its own beside its clock pins. That buffer is fed one level above
 the leaf of the nearest ungated flops, so the macros take their edge a little
@@ -1097,3 +1103,153 @@ Placed cells                       at most 62,000
 Abstract                           outline and pins of release 1.0, which release
                                    1.1's equal
 =================================  ================================================
+
+9 Release 1.3 spare cells
+=========================
+
+Release 1.3 holds release 1.2's function in the RTL and is laid out again from
+synthesis on the same outline, macros and pins. It carries groups of spare
+cells, so that the next fix to the block can be made in the metal layers
+alone. The spares take no part in the function: every input is tied low and
+every output is open.
+
+9.1 Group
+---------
+
+A group holds the cells below, all LVT. The gates stand on one row, and the
+flops above them on the next, each row with its own tie cell.
+
+==============  ======  ========  ==========  ============================
+Cell            Count   Row       Inputs      Use in an ECO
+==============  ======  ========  ==========  ============================
+``INVx1``       2       gates     1           inversion, short delay
+``BUFx2``       2       gates     1           delay, small fanout
+``NAND2xp33``   2       gates     2           any two-input function with
+``NOR2xp33``    2       gates     2           the inverters
+``AOI22xp33``   1       gates     4           and-or, mux with an inverter
+``OAI22xp33``   1       gates     4           or-and
+``XOR2xp5``     1       gates     2           compare, parity
+``AO22x1``      1       gates     4           mux of two
+``TIELOx1``     1       gates     --          drives the 26 gate inputs
+``TIEHIx1``     1       gates     --          a logic 1 for the ECO, no load
+``SDFHx1``      2       flops     4           register, scan flop
+``TIELOx1``     1       flops     --          drives D, SE and SI of both
+==============  ======  ========  ==========  ============================
+
+The gate row is 3.672 um long and the flop row 2.862 um, so a group takes
+1.764 um2 in 17 cells: 12 gates, 2 flops and 3 tie cells. Cell names start
+with ``spare_gNN_``, where ``NN`` is the group, followed by the kind and a
+copy number (``spare_g07_nand2_1``, ``spare_g07_flop_0``). The gates' tie
+net is ``spare_gNN_tie_gates`` and the flops' ``spare_gNN_tie_flops``.
+
+9.2 Grid
+--------
+
+The groups stand on a grid of 8 columns and 7 rows over the core, one at the
+centre of each of its cells. The pitch is 21.82 um across and 19.83 um up,
+so no point of the core is farther than 14.75 um in a straight line from a
+grid point, within the 15 um that the next ECO may need to reach a spare.
+Distances are measured between cell centres, in a straight line, and a
+route to a spare is up to 1.4 times as long. The point is the middle of the
+group's two rows. A point that falls on a tap or end cell moves along its
+two rows to the nearest free place on the site grid. The lowest grid row
+lies in the macro band, where the macros and their 1.08 um halos cut the
+rows into five channels, and there one group stands at the middle of each
+channel in place of the eight columns. A channel group sits beside the pin
+edge of a register file, at least 1.08 um from it, and takes two rows of 3.7
+um out of a channel 17.6 um wide, which leaves room for the hold buffers of
+the macro inputs. That gives 53 groups. The project's own check measures the
+distance from every logic cell to the middle of the nearest complete group on
+the final layout.
+
+9.3 Flow
+--------
+
+The groups are created by the placement stage after global placement and scan
+stitching, before the database of global placement is written, so the netlist
+of global placement holds them. They are placed as FIRM from the start. The
+legalizer then moves logic out of their way, and no later stage moves them.
+The gates, the tie cells and both tie nets are marked dont_touch, so that no
+repair resizes, buffers or removes them. The flops are not, since the tree
+builder must connect their clock pins, and a dont_touch flop stops it. Nothing
+resizes them, because their data inputs are constant and their outputs drive
+nothing. The sweeps of the flow that remove buffers and ties left driving
+nothing skip names that start with ``spare_``. The project's check compares
+the spare list of the placement stage with the final DEF: the same names,
+cells, places and orientations.
+
+9.4 Ties and clocks
+-------------------
+
+Every input except a flop's clock is on its row's ``TIELOx1``, and none goes
+to a rail. With every input low, the inverters and the NAND, NOR, AOI22 and
+OAI22 gates drive 1, and the buffers, the XOR2 and the AO22 drive 0. The flops' clock pins are on ``core_clk``
+before the tree is built, so the tree builder hangs them on the nearest
+leaf like any other flop. A flop whose clock is tied is an unclocked register
+to the timer, and sign-off's constrained check fails on it, so tying the
+clocks off is not an option. The flops then load the tree with 106 clock pins
+among about 15,500, and cost the clock power of their pins, about 1.6 uW each
+at TT before their wires (0.17 mW in all). Their data inputs are constant, so
+they start and end no timed path.
+
+9.5 Scan
+--------
+
+The spare flops are on no scan chain. Their SE and SI pins are tied low like
+their D pins, and the chain list leaves them out, so the scan shift check and
+the floorplan check's chain coverage do not count them. A spare flop that an
+ECO puts to use must be stitched into a chain by that ECO, as release 1.2
+did with its new flops.
+
+9.6 Sign-off
+------------
+
+Sign-off sees the spares as ordinary cells of the netlist and the layout. The
+timer finds them clocked with constant data inputs. The structure check finds
+their inputs driven by tie cells and their outputs open. The spare flops lie
+in no cone of a port or a register of the RTL. Their leakage and clock pins
+count in the power check. The next job's ``[frozen]`` table can match them with
+``except = ["spare_*"]``.
+
+9.7 Metal-only ECO
+------------------
+
+The spare list, ``views/release-1.3/kingcup_obmc_spares.txt``, gives each
+spare's name, cell, group, place and tie net, and is written by
+``scripts/spare_check.py`` from the final DEF. An ECO picks the nearest group
+that holds the cells it needs, and first clears dont_touch on the spares and
+tie nets that it edits, since a pin of a dont_touch cell or net cannot be
+connected. It runs no repair afterwards, so no cell is added or resized. For
+a gate, it takes the gate's input pins off the tie net and connects them,
+and its output, to the logic nets. The tie cell keeps driving the rest of
+the group, so only the tie net and the nets that the ECO changes are routed
+again. For a flop, it moves D, SE and SI off the tie net and, where the flop
+must stand in a gated branch or on another leaf, moves its clock pin to the
+leaf net of its neighbours in the logic. A spare flop has no reset and only
+an inverted output, so a register that must be reset takes its reset on D
+through a spare gate, and an inverter or inverted data gives it its
+polarity. The ECO writes a register map (RTL name, spare, polarity) for the
+equivalence check, since the spare keeps its own name. No cell moves or
+changes size, so the base layers stay as they are.
+
+A clock pin that moves from one leaf to another makes the first leaf a
+little earlier and the second a little later, by about 1 ps at FF for 2 fF,
+so the ECO times the paths of both leaves, not only the new ones. A hold
+miss is repaired with the spare buffers and inverters of a nearby group,
+which give about 40 ps a group at FF.
+
+9.8 Figures
+-----------
+
+The figures of the spares in release 1.3 are listed below. The measured
+figures are those of the project's spare check on the final layout and of
+the release's sign-off run.
+
+=================================  ============================
+Item                               Value
+=================================  ============================
+Groups                             53
+Cells                              901 (636 gates, 106 flops,
+                                   159 tie cells)
+Area                               93.5 um2
+=================================  ============================
