@@ -116,7 +116,7 @@ endef
 
 $(eval $(call pnr_stage,1_floorplan,flow/floorplan.tcl,$(NETLIST) $(SDC_FUNC) $(SDC_SHIFT)))
 $(eval $(call pnr_stage,2_pdn,flow/pdn.tcl,$(FLOORPLAN_DB)))
-$(eval $(call pnr_stage,4_place,flow/place.tcl,$(PDN_DB) $(SDC_FUNC) $(SDC_SHIFT),$(PLACE_GP_DB) $(PLACE_GP_DB:.odb=.def) $(PLACE_GP_V) $(PLACE_CHAINS)))
+$(eval $(call pnr_stage,4_place,flow/place.tcl,$(PDN_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/spares.tcl,$(PLACE_GP_DB) $(PLACE_GP_DB:.odb=.def) $(PLACE_GP_V) $(PLACE_CHAINS)))
 
 floorplan: $(FLOORPLAN_DB)
 pdn:       $(PDN_DB)
@@ -200,6 +200,12 @@ picture-routed:
 	PICTURE_MODE=routed PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE_FILE=doc/figures/kingcup_obmc_routed.png \
 	    $(call PICTURE_CMD,flow/picture.tcl,$(BUILD_DIR)/picture_routed.log)
 
+# The routed layout with the spare groups marked
+picture-spares:
+	PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE_FILE=doc/figures/kingcup_obmc_spares.png \
+	    $(call PICTURE_GUI_CMD,flow/picture_spares.tcl,$(BUILD_DIR)/picture_spares.log)
+	@test -s doc/figures/kingcup_obmc_spares.png
+
 # Hold repair cells of a stage by the kind of path they serve
 CENSUS_STAGE ?= 6_final
 
@@ -241,7 +247,7 @@ clocks-bad: $(FINAL_DB)
 flop-inverters:
 	python3 scripts/flop_inverters.py $(wildcard $(NETLIST) $(FINAL_V))
 
-.PHONY: hold-census report-final clocks clocks-bad power-breakdown flop-inverters
+.PHONY: picture-spares hold-census report-final clocks clocks-bad power-breakdown flop-inverters
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -262,7 +268,7 @@ HANDOFF_LIBS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_
 HANDOFF_SPEFS   := $(HANDOFF_LIBS:.lib=.spef)
 HANDOFF_SDCS    := $(foreach mode,func shift,$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
 HANDOFF_FILES   := $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_LEF) \
-                   $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
+                   $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_DIR)/$(DESIGN)_spares.txt
 HANDOFF_LOGS    := $(HANDOFF_DIR)/logs
 HANDOFF_VARS     = HANDOFF_DIR=$(HANDOFF_DIR)
 
@@ -299,9 +305,9 @@ handoff: $(HANDOFF_FILES)
 	@grep -h '^supply pin\|^signal pins\|^view .*insertion' $(HANDOFF_LOGS)/lef.log \
 	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/lib_$(corner).log)
 
-views: $(HANDOFF_LEF) $(HANDOFF_LIBS)
-	@mkdir -p views/release-1.1
-	cp $^ views/release-1.1/
+views: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(DESIGN)_spares.txt
+	@mkdir -p views/release-1.3
+	cp $^ views/release-1.3/
 
 # The views in use: a wrapper with a register at each port of the block,
 # synthesized with the block as a black box from its SS view, placed round
@@ -338,6 +344,47 @@ views-check: $(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_CHECK_DIR)/compare_
 	@grep -h '^wrapper\|^tns\|^worst' $(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_CHECK_LOGS)/timing_$(corner).log)
 	@cat $^
 
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# The spare groups of the final layout against their placement, and their
+# list, which is committed with the hand-off views. Like the other own
+# checks, it takes the files as it finds them, so that a fault can be put
+# into a copy.
+SPARE_CHECK = python3 scripts/spare_check.py
+SPARE_LIST := $(HANDOFF_DIR)/$(DESIGN)_spares.txt
+SPARE_BAD  := $(BUILD_DIR)/bad/spares
+
+$(SPARE_LIST): $(FINAL_DB) $(PLACE_DB) scripts/spare_check.py
+	@mkdir -p $(@D)
+	$(SPARE_CHECK) $(FINAL_DEF) --placed $(PLACE_DB:.odb=.def) --lef $(STREAM_LEFS) --list $@
+
+spare-check:
+	@test -s $(FINAL_DEF) || { echo "final DEF $(FINAL_DEF) does not exist"; exit 1; }
+	$(SPARE_CHECK) $(FINAL_DEF) --placed $(PLACE_DB:.odb=.def) --lef $(STREAM_LEFS)
+
+# Before the tree, on the placed design, as CI has it
+spare-check-placed: $(PLACE_DB)
+	$(SPARE_CHECK) $(PLACE_DB:.odb=.def) --placed $(PLACE_DB:.odb=.def) --lef $(STREAM_LEFS) --before-tree
+
+# The check must fail on a spare input that lost its tie and on a group that
+# lost its cells' names, in copies of the placed design.
+spare-check-bad: $(PLACE_DB)
+	@mkdir -p $(SPARE_BAD)
+	for fault in spare_tie_lost:'spare_g20_nand2_0/B is not tied' spare_group_cut:'missing \[20\]'; do \
+	    name=$${fault%%:*}; says=$${fault#*:}; \
+	    sed -f tests/cases/$$name.sed $(PLACE_DB:.odb=.def) > $(SPARE_BAD)/$$name.def; \
+	    ! cmp -s $(PLACE_DB:.odb=.def) $(SPARE_BAD)/$$name.def || { echo "$$name.sed changed nothing"; exit 1; }; \
+	    if $(SPARE_CHECK) $(SPARE_BAD)/$$name.def --placed $(PLACE_DB:.odb=.def) --lef $(STREAM_LEFS) \
+	            --before-tree > $(SPARE_BAD)/$$name.log 2>&1; then \
+	        cat $(SPARE_BAD)/$$name.log; echo "spare_check.py passed $$name"; exit 1; \
+	    fi; \
+	    grep "$$says" $(SPARE_BAD)/$$name.log || { cat $(SPARE_BAD)/$$name.log; exit 1; }; \
+	done
+
+.PHONY: spare-check spare-check-placed spare-check-bad
+
 # The abstract's outline and pins against release 1.0's, so that a chip built
 # on that release takes this one without a change to its floorplan. The
 # comparison must fail on a copy with one pin moved.
@@ -357,7 +404,12 @@ views-pins-bad: $(HANDOFF_LEF) $(RELEASE_1_0_LEF)
 	    echo "lef_compare.py passed a moved pin"; exit 1; \
 	fi
 
-.PHONY: handoff views views-check views-pins views-pins-bad
+# Each corner's Liberty view against release 1.2's
+views-compare: $(HANDOFF_LIBS)
+	python3 scripts/lib_compare.py --before $(addprefix views/release-1.2/$(DESIGN)_,$(addsuffix .lib,$(HANDOFF_CORNERS))) \
+	    --after $(HANDOFF_LIBS)
+
+.PHONY: handoff views views-check views-pins views-pins-bad views-compare
 
 # ==============================================================================
 # Flow checks
@@ -450,6 +502,7 @@ signoff-function:
 all: synth gds equiv
 
 CI_STEPS := cases model-test sim signoff-function ci-flow check-floorplan check-floorplan-bad \
+            spare-check-placed spare-check-bad \
             scan-sim scan-sim-bad xcheck xcheck-bad vt-share vt-share-bad equiv early
 
 # Whole sign-off from a clean checkout: the layout to GDS, the project's own
@@ -460,7 +513,8 @@ SIGNOFF_FLAGS   ?=
 SIGNOFF_THREADS := 14
 
 signoff: $(FINAL_GDS)
-	$(MAKE) --no-print-directory check-floorplan scan-sim xcheck vt-share clocks handoff views-pins
+	$(MAKE) --no-print-directory check-floorplan scan-sim xcheck vt-share clocks spare-check handoff views-pins \
+	    views-compare
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # Every step runs, and the last line counts the steps that passed and failed.

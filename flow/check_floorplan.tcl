@@ -699,6 +699,9 @@ check "chain coverage" {
   set scan_count 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    }
     if {[string match SDF* $master]} {
       incr scan_count
       if {![dict exists $seen [$inst getName]]} {
@@ -821,6 +824,9 @@ check "scan enable" {
   set pins 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    }
     if {[string match SDF* $master] || [string match ICG* $master]} {
       incr pins
       if {[source_of [$inst findITerm SE]] ne {port scan_en}} {

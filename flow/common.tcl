@@ -30,6 +30,10 @@ set macro_power          {fakeregfile_64x64 1.2e-3 fakeram7_256x34 0.6e-3}
 set place_density        0.62
 set hold_padding         4
 
+# spares
+set spare_columns        8
+set spare_grid_rows      7
+
 # scan
 set scan_chain_count     25
 set scan_chain_length    650

@@ -436,6 +436,12 @@ while {[llength $loads] > 8} {
 }
 puts "scan: [llength $ranked] chains, scan_en tree of $level levels"
 
+# =============================================================================
+# Spare cells
+# =============================================================================
+
+source [file join [file dirname [info script]] spares.tcl]
+
 connect_supplies
 write_db      $build_dir/3_place_gp.odb
 write_def     $build_dir/3_place_gp.def

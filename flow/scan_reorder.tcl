@@ -395,7 +395,7 @@ proc reorder_sweep {} {
   while {$swept} {
     set swept 0
     foreach inst [$block getInsts] {
-      if {![regexp {^(TIE|BUF|HB)} [[$inst getMaster] getName]]} {
+      if {![regexp {^(TIE|BUF|HB)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
       }
       set used 0

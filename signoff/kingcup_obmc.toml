@@ -77,22 +77,74 @@ from   = ["core_rst_n", "cfg_rst_n"]
 modes  = ["shift"]
 reason = "in shift mode each reset pin still enters its two-flop synchronizer, clocked by core_clk through the open clock gates"
 
-# Hand-off views, built by make handoff and committed by make views
+# Hand-off views and the spare list, built by make handoff and committed by
+# make views
 [[rebuilt]]
-committed = "views/release-1.1/kingcup_obmc.lef"
+committed = "views/release-1.3/kingcup_obmc.lef"
 built     = "build/handoff/kingcup_obmc.lef"
 
 [[rebuilt]]
-committed = "views/release-1.1/kingcup_obmc_ss.lib"
+committed = "views/release-1.3/kingcup_obmc_ss.lib"
 built     = "build/handoff/kingcup_obmc_ss.lib"
 
 [[rebuilt]]
-committed = "views/release-1.1/kingcup_obmc_tt.lib"
+committed = "views/release-1.3/kingcup_obmc_tt.lib"
 built     = "build/handoff/kingcup_obmc_tt.lib"
 
 [[rebuilt]]
-committed = "views/release-1.1/kingcup_obmc_ff.lib"
+committed = "views/release-1.3/kingcup_obmc_ff.lib"
 built     = "build/handoff/kingcup_obmc_ff.lib"
+
+[[rebuilt]]
+committed = "views/release-1.3/kingcup_obmc_spares.txt"
+built     = "build/handoff/kingcup_obmc_spares.txt"
+
+# Release 1.3 targets
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.025
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min    = 0.025
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min    = 0.010
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min    = 0.010
+
+[[goal]]
+figure = "power_mw"
+max    = 97.9
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 10600
+
+[[goal]]
+figure = "placed_cells"
+max    = 62000
+
+# Coverage and mutants of release 1.2: 99.19% of lines, 98.82% of branches,
+# 96.7% of mutants and every control mutant
+[[goal]]
+figure = "lines_percent"
+min    = 99.18
+
+[[goal]]
+figure = "branches_percent"
+min    = 98.81
+
+[[goal]]
+figure = "mutants_percent"
+min    = 96.6
+
+[[goal]]
+figure = "control_mutants_percent"
+min    = 100
 
 # Faults that the project's own checks catch
 [[fault]]
@@ -141,3 +193,11 @@ build   = "cp build/pnr/4_place.odb build/pnr/6_final.odb && rm build/pnr/6_fina
 command = "make -o build/pnr/6_final.odb clocks"
 says    = "straight from the port: no tree"
 needs   = ["build/pnr/4_place.odb", "build/pnr/6_final.odb", "build/pnr/6_final.spef", "build/lib/*.lib"]
+
+# One input of a spare gate loses its tie in the final layout.
+[[fault]]
+name    = "spare_tie_lost"
+build   = "sed -i -f tests/cases/spare_tie_lost.sed build/pnr/6_final.def"
+command = "make spare-check"
+says    = "spare_g20_nand2_0/B is not tied"
+needs   = ["build/pnr/6_final.def", "build/pnr/4_place.def"]

@@ -1,0 +1,33 @@
+# =============================================================================
+# picture_spares.tcl : routed layout with the spare groups marked
+# =============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+set def_file   $::env(PICTURE_DEF)
+set image_file $::env(PICTURE_FILE)
+
+read_physical_views
+read_def $def_file
+
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} {
+    foreach wire [$net getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+  }
+}
+
+# The selection commands need the viewer's window, so this script runs with
+# one, off screen, and ends itself. The spares go in the first highlight
+# group, drawn over the cells and the lower signal layers.
+select -type Inst -name spare_* -highlight 0
+gui::clear_selections
+foreach layer {M5 M6 M7 V4 V5 V6} {
+  gui::set_display_controls "Layers/$layer" visible false
+}
+gui::set_display_controls "Instances/Physical/*" visible false
+
+file mkdir [file dirname $image_file]
+save_image -resolution 0.2 $image_file
+exit

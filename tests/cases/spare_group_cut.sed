@@ -1,0 +1,1 @@
+s/spare_g20_/cut_g20_/g

@@ -1,0 +1,1 @@
+s/ ( spare_g20_nand2_0 B )//
