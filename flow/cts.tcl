@@ -27,6 +27,10 @@ set hold_cells    HB*xp67_ASAP7_75t_L
 # leaves: their inputs need 50 ps of hold.
 set macro_clock_lead 1
 
+# Clock gates drive their flops without a tree buffer, sized by their
+# count of flops. A gate with more than the last count keeps a tree.
+set gate_sizes    {8 ICGx2 20 ICGx4 64 ICGx5}
+
 # The platform prices clock wires at 51 ohm/um, three times what the tree's
 # own layers have.
 set_wire_rc -clock -layer M5
@@ -62,6 +66,50 @@ puts "clock: [llength $macro_clock_pins] macro clock pins off the tree"
 # =============================================================================
 # Clock tree
 # =============================================================================
+
+# A gate that drives its flops straight saves the tree buffer that the
+# builder puts behind it, and needs its edge when a register leaf does. As
+# a leaf gate it is balanced beside the register leaves. Left with a tree of
+# its own, it needs its edge a level earlier, and the builder clusters it
+# with the tops of register subtrees nearby, which then hang a level deeper
+# than their neighbours and launch late. The gate sits at the middle of its
+# flops. The configuration clock's gate keeps its tree.
+set leaf_gates {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match ICG* $master]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend flops [$iterm getInst]
+    }
+  }
+  set size ""
+  foreach {limit cell} $gate_sizes {
+    if {$size eq "" && [llength $flops] <= $limit} {
+      set size $cell
+    }
+  }
+  if {[string match *cfg_clock_gate* [$inst getName]] || $size eq ""} {
+    continue
+  }
+  replace_cell [$inst getName] ${size}_ASAP7_75t_$vt
+  lappend leaf_gates [$inst getName]
+  set sum_x 0
+  set sum_y 0
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $inst setLocation [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]
+}
+puts "clock: [llength $leaf_gates] gates drive their flops straight"
+detailed_placement
+set_cts_config -leaf_gates $leaf_gates
 
 # The root cell goes to the root of every tree, gated ones too, and those
 # below the trunk are made LVT again further down.
