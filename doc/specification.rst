@@ -707,15 +707,19 @@ Southwest   ``core_clk``                             1      lowest track of the 
 of the die, on M7 for its vertical runs and M6 for its horizontal ones, with a
 wide-spacing rule. The trunk buffers are SLVT. From the centre a balanced tree
 feeds the four slices. The ICG of ``cfg_clk`` sits at the end of the trunk, so
-its branch to the register file at the east edge starts at the centre. From
-release 1.3, every other clock gate drives its flops itself, without a tree
-buffer behind it. It is sized by its count of flops (``ICGx2`` up to 8,
-``ICGx4`` up to 20 and ``ICGx5`` up to 64), placed at the middle of its flops
-and given to the tree builder as a leaf gate, so that it is balanced beside
-the register leaves. With a buffer behind each gate, as in releases 1.0 to
-1.2, a gate needs its edge one level earlier than a register leaf, and the
-builder clusters it with the tops of nearby register subtrees, which then
-hang a level deeper than their neighbours and launch late. The macros are
+its branch to the register file at the east edge starts at the centre. All
+gated clock nets, including those of clock gates that synthesis inserts, are
+given to the tree builder to be balanced with ``core_clk``. Up to release
+1.2 the builder put a buffer behind each gate. A gate with that buffer needs
+its edge one level before a register leaf does, and the builder clusters it
+with the tops of nearby register subtrees, which then hang a level deeper
+than their neighbours and launch late. From release 1.3 a gate of up to 39
+flops drives its flops itself, as a leaf gate that the builder balances
+beside the register leaves. It is sized by its flops (``ICGx5`` up to 20,
+``ICGx6p67DC`` up to 39) and placed at their middle, which keeps the clock
+pins' slew within sign-off's 60 ps at TT. The 50 gates of 49 to 64 flops
+keep a buffer behind them, because no gate of the kit drives so many flops
+within that slew (runs route-15 to route-18). The macros are
 taken off the tree before it is built and hung on it afterwards, each on a
 buffer of its own beside its clock pins. That buffer is fed one level above
 the leaf of the nearest ungated flops, so the macros take their edge a little

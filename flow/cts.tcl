@@ -28,8 +28,9 @@ set hold_cells    HB*xp67_ASAP7_75t_L
 set macro_clock_lead 1
 
 # Clock gates drive their flops without a tree buffer, sized by their
-# count of flops. A gate with more than the last count keeps a tree.
-set gate_sizes    {8 ICGx2 20 ICGx4 64 ICGx5}
+# count of flops. A gate with more than the last count keeps a tree, since
+# no gate drives 49 to 64 flops within the 60 ps clock slew of sign-off.
+set gate_sizes    {20 ICGx5 39 ICGx6p67DC}
 
 # The platform prices clock wires at 51 ohm/um, three times what the tree's
 # own layers have.
@@ -67,13 +68,13 @@ puts "clock: [llength $macro_clock_pins] macro clock pins off the tree"
 # Clock tree
 # =============================================================================
 
-# A gate that drives its flops straight saves the tree buffer that the
-# builder puts behind it, and needs its edge when a register leaf does. As
-# a leaf gate it is balanced beside the register leaves. Left with a tree of
-# its own, it needs its edge a level earlier, and the builder clusters it
-# with the tops of register subtrees nearby, which then hang a level deeper
-# than their neighbours and launch late. The gate sits at the middle of its
-# flops. The configuration clock's gate keeps its tree.
+# A gate that drives its flops straight needs its edge when a register
+# leaf does, and as a leaf gate it is balanced beside the register leaves.
+# Left with a buffer behind it, it needs its edge a level earlier, and the
+# builder clusters it with the tops of register subtrees nearby, which then
+# hang a level deeper than their neighbours and launch late. The gate sits
+# at the middle of its flops. The configuration clock's gate keeps its
+# tree.
 set leaf_gates {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
