@@ -33,7 +33,7 @@ Figure                              Value
 Setup slack, SS, functional         +38.2 ps
 Setup slack, SS, shift              +724.6 ps
 Hold slack, FF, functional / shift  +12.8 / +12.8 ps
-Clock skew                          28.2 ps
+Clock skew, sign-off's figure       28.2 ps
 Clock latency                       230.3 ps
 Port register spread                18.2 ps
 Static IR drop                      2.39% (16.8 mV)

@@ -51,7 +51,7 @@ Setup slack, SS, functional         +30.3 ps         +38.2 ps         at least +
 Setup slack, SS, shift              +713.0 ps        +724.6 ps        --
 Hold slack, FF, functional / shift  +11.2 / +11.2    +12.8 / +12.8    at least +10, met
 Abstract outline and pins           equal to 1.0     --               unchanged, met
-Clock skew                          42.9 ps          28.2 ps          80 ps
+Clock skew, sign-off's figure       42.9 ps          28.2 ps          80 ps
 Static IR drop                      2.39%            2.39%            3%
 Synthesized cells                   51,769           56,051           --
 Utilization                         52.7%            55.1%            --

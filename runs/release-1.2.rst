@@ -60,7 +60,7 @@ Setup slack, SS, functional         +30.3 ps         +30.3 ps         at least +
 Setup slack, SS, shift              +713.0 ps        +713.0 ps        at least +25; met
 Hold slack, FF, functional / shift  +11.2 / +11.2    +11.2 / +11.2    at least +10; met
 Abstract outline and pins           equal to 1.0     equal to 1.0     unchanged; met
-Clock skew                          42.9 ps          42.9 ps          80 ps
+Clock skew, sign-off's figure       42.9 ps          42.9 ps          80 ps
 Static IR drop                      2.39%            2.39%            3%
 Synthesized cells                   51,691           51,769           --
 Lines, branches covered             99.2%, 98.8%     99.2%, 98.8%     at least 1.1's; met

@@ -51,6 +51,19 @@ release-1.1  0ec1538   sign-off     +30.3   0      +11.2   --        0      10,4
 eco-1        2229163   ECO, GDS     +30.3   0      +11.2   -- (p)    0      10,426.2    52.7%
 signoff-5    2229163   sign-off     +30.3   0      +11.2   --        0      10,426.2    52.7%
 release-1.2  1518435   sign-off     +30.3   0      +11.2   --        0      10,426.2    52.7%
+synth-3      3de56bd   synthesis    --      --     --      --        --     8,480.5     --
+route-15     (q)       GDS          +25.7   0      +12.1   -- (r)    0      10,417 (s)  53%
+cts-4        (q)       clock tree   +23.5   0      +11.8   --        --     10,485 (s)  53%
+cts-5        (q)       clock tree   --      --     --      --        --     --          --
+cts-6        (q)       clock tree   +21.5   0      +11.2   --        --     10,382 (s)  53%
+cts-7        (q)       clock tree   +21.7   0      +12.0   --        --     10,350 (s)  52%
+route-16     6f11e01   GDS          +22.8   0      +12.1   -- (r)    0      10,369 (s)  52%
+signoff-6    6f11e01   sign-off     +31.1   0      +10.5   --        --     --          --
+cts-8        (q)       clock tree   --      --     --      --        --     --          --
+route-17     (q)       GDS          +14.1   0      +12.0   -- (r)    0      10,508 (s)  53%
+cts-9        (q)       clock tree   +21.4   0      +11.0   --        --     10,510 (s)  53%
+cts-10       (q)       GDS          +20.0   0      +12.1   -- (r)    0      10,416 (s)  53%
+route-18     883440e   GDS          +23.9   0      +12.1   -- (r)    0      10,434 (s)  53%
 ===========  ========  ===========  ======  =====  ======  ========  =====  ==========  ======
 
 (a) A trial global route, not a stage of the flow.
@@ -109,6 +122,21 @@ cells added, 1 removed, none resized or moved, 79 nets rerouted, timed by
 sign-off (signoff-5). The ECO's global routing is incremental and reported no
 overflow figure of its own; detailed routing ended with 0 markers.
 
+(q) Scratch runs on the stage scripts of the commits named in
+runs/route-15-18.rst: route-15 is release 1.1's scripts on the netlist of
+synth-3, and the cts runs and route-17 start from the placement of route-16.
+Cts-5 and cts-8 were stopped at the clock tree stage for the reasons given
+there.
+
+(r) Global routing ended with no overflow after its repair, and detailed
+routing with 0 violations. The first routes' overflow (5,930 to 6,529
+tracks) is not comparable with route-14's figure, which counted edges.
+
+(s) The design area that the stage reports less the macros (2,247.7 um2)
+and the tap cells (91.0 um2), spares included from cts-4 on. Signoff-6 was
+stopped once the clock pins of route-16 were found over 60 ps at TT; its
+slacks are those of its finished timing checks.
+
 The area of route-3 grew over its stages as listed below, from the stage logs.
 The design area is the one each stage reports, with the macros and the 3,119
 tap and end cells (91.0 um2). Routing and fill add only fillers.
@@ -124,4 +152,5 @@ Global route   13,244             10,905.3    54.7%
 The records are synth-1, place-1-2, mutants-1, place-3, mutants-2,
 cts-1-3, route-1-2, route-3, signoff-1 (with signoff-2), route-4-6,
 views-1, signoff-3, release-1.0, power-1, synth-2, route-7-14, views-2,
-power-2, signoff-4, release-1.1, eco-1, signoff-5 and release-1.2 in this folder.
+power-2, signoff-4, release-1.1, eco-1, signoff-5, release-1.2, synth-3,
+route-15-18, signoff-6-7 and release-1.3 in this folder.

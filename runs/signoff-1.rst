@@ -1,6 +1,6 @@
-==================================
+===================================
 Run signoff-1: first whole sign-off
-==================================
+===================================
 
 The whole sign-off command ran on the layout of run route-3 (layout scripts
 of commit 1091f0a, RTL of 8d6b0fb), in both modes, with ``--record``. It took
@@ -30,7 +30,7 @@ Figure                          Value
 ==============================  ===================
 Setup slack, SS                 +48.7 ps
 Hold slack, FF                  +5.6 ps
-Clock skew                      28.6 ps
+Clock skew, sign-off's figure   28.6 ps
 Clock latency                   226.0 ps
 Clock pin slew at TT            27.2 ps
 Port register spread            10.8 ps

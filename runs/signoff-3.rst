@@ -51,7 +51,7 @@ Setup slack, SS                 +48.7 ps             +38.2 ps
 Hold slack, FF, both modes      +5.6 ps              +12.8 ps
 Hold slack, TT / SS             --                   +20.3 / +35.4 ps
 Setup slack in shift mode, SS   --                   +724.6 ps
-Clock skew                      28.6 ps              28.2 ps
+Clock skew, sign-off's figure   28.6 ps              28.2 ps
 Clock latency                   226.0 ps             230.3 ps
 Port register spread            10.8 ps              18.2 ps
 Static IR drop                  2.38% (16.7 mV)      2.39% (16.8 mV)

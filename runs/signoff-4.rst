@@ -28,7 +28,7 @@ Figure                              Release 1.1     Release 1.0
 Setup slack, SS, functional         +30.3 ps        +38.2 ps
 Setup slack, SS, shift              +713.0 ps       +724.6 ps
 Hold slack, FF, functional / shift  +11.2 / +11.2   +12.8 / +12.8 ps
-Clock skew                          42.9 ps         28.2 ps
+Clock skew, sign-off's figure       42.9 ps         28.2 ps
 Clock latency                       241.2 ps        230.3 ps
 Port register spread, SS            22.9 ps         18.2 ps
 Clock pin slew, TT                  32.9 ps         27.3 ps

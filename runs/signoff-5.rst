@@ -40,7 +40,7 @@ Figure                              Release 1.2     Release 1.1
 Setup slack, SS, functional         +30.3 ps        +30.3 ps
 Setup slack, SS, shift              +713.0 ps       +713.0 ps
 Hold slack, FF, functional / shift  +11.2 / +11.2   +11.2 / +11.2 ps
-Clock skew                          42.9 ps         42.9 ps
+Clock skew, sign-off's figure       42.9 ps         42.9 ps
 Clock latency                       241.0 ps        241.2 ps
 Port register spread, SS            23.6 ps         22.9 ps
 Clock pin slew, TT                  32.9 ps         32.9 ps
