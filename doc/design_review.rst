@@ -390,11 +390,10 @@ below with the answer to each.
        wire, 0.18 mW for 112 flops, and release 1.2 left 0.23 mW below the
        97.9 mW target.
      - High
-     - Section 9.4 gives the figure. The release 1.3 layout takes the tree
-       buffer out from behind each clock gate (section 5.5), which saves
-       more than the spares cost, and the sign-off power check measures
-       the whole.
-     - Sign-off power, run route-15 (release 1.3 record)
+     - Section 9.4 gives the figure. The flops stay on the core clock,
+       since a tied clock fails sign-off's constrained check, and the
+       sign-off power check measures the whole against the 97.9 mW target.
+     - Sign-off power, runs signoff-7 and release-1.3
    * - S-2
      - The 15 um reach holds in a straight line only. A route to a grid
        point is up to 20.8 um, and a group moved off its point by a tap

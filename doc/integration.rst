@@ -15,11 +15,11 @@ chip needs to place, clock, time, power and test the block.
 ================
 
 The views are written from the routed block by ``make handoff`` into
-``build/handoff/``, and ``make views`` copies the abstract and the Liberty
-views into ``views/release-1.1/``, where they are committed. The views of
-release 1.2 are written by ``make eco-handoff`` into ``build/eco/handoff/``
-and committed in ``views/release-1.2/`` by ``make eco-views``. The views
-are listed below.
+``build/handoff/``, and ``make views`` copies the abstract, the Liberty
+views and the spare list into ``views/release-1.3/``, where they are
+committed. The views of releases 1.1 and 1.2 stay in ``views/release-1.1/``
+and ``views/release-1.2/``, and are built from the checkouts of those
+releases. The views are listed below.
 
 =============  ============================  ==============================================
 View           File                          Content
@@ -39,6 +39,8 @@ Parasitics     ``kingcup_obmc_ss.spef``,     one extraction, under the name of e
                ``kingcup_obmc_ff.spef``
 Constraints    ``kingcup_obmc_func.sdc``,    both modes as the timer read them on the
                ``kingcup_obmc_shift.sdc``    routed block
+Spare cells    ``kingcup_obmc_spares.txt``   each spare's name, cell, group, place and
+                                             tie net, for a metal-only ECO (release 1.3)
 =============  ============================  ==============================================
 
 Each Liberty view is written in a timing session that holds its corner
@@ -55,18 +57,18 @@ out. The chip must therefore apply its own derates and uncertainty to the
 block's arcs as it does to those of any cell.
 
 Each view carries the insertion delay of ``core_clk`` as the clock tree path
-of its clock pin. The paths of the views of run route-14 (release 1.1) are
+of its clock pin. The paths of the views of run route-18 (release 1.3) are
 listed below in ps, for the rising edge at the smallest clock slew of the
-tables (0 ps), with those of release 1.0 (run route-6) beside them. The
-minimum is the macros' clock, which release 1.1 takes a level above the
-flops' leaves.
+tables (0 ps), with those of release 1.1 (run route-14) beside them. The
+minimum is the macros' clock, which is taken a level above the flops'
+leaves.
 
 ======  =====  =====  =============
-Corner  Min    Max    Release 1.0
+Corner  Min    Max    Release 1.1
 ======  =====  =====  =============
-SS      169.9  250.4  189.8 - 232.2
-TT      132.2  191.8  146.1 - 178.0
-FF      111.8  160.2  122.1 - 148.0
+SS      179.9  237.9  169.9 - 250.4
+TT      140.7  181.7  132.2 - 191.8
+FF      118.1  152.0  111.8 - 160.2
 ======  =====  =====  =============
 
 The kit has one set of extraction rules, so one extraction serves all three
@@ -106,25 +108,28 @@ them. ``cfg_clk`` has no pin.
 
 The arrivals of the rising edge at the register clock pins, counted from
 the ``core_clk`` pin, are listed below in ps. They are the figures of run
-route-14 (release 1.1), on extracted parasitics, taken midway between early
+route-18 (release 1.3), on extracted parasitics, taken midway between early
 and late timing so that the derates count in neither the insertion nor the
-skew, with the mean of release 1.0 (run route-6) beside them. The macro
-clock pins are not among them.
+skew, with the mean of release 1.1 (run route-14) beside them. The skew is
+the spread of these arrivals over every register of the clock
+(``make clocks``), which is not the figure that sign-off reports under
+that name. The macro clock pins are not among them, and the registers
+include the 106 spare flops.
 
 ==========  ======  =========  =====  =====  =====  =====  ===========
-Clock       Corner  Registers  Min    Mean   Max    Skew   1.0 mean
+Clock       Corner  Registers  Min    Mean   Max    Skew   1.1 mean
 ==========  ======  =========  =====  =====  =====  =====  ===========
-core_clk    SS      14,935     215.6  235.9  259.9  44.3   223.8
-core_clk    TT      14,935     164.5  179.0  198.0  33.5   170.5
-core_clk    FF      14,935     136.2  147.6  164.1  27.9   140.8
-cfg_clk     SS      126        237.7  238.9  243.4  5.7    229.6
-cfg_clk     TT      126        180.8  181.4  184.6  3.8    173.5
-cfg_clk     FF      126        148.9  149.5  151.2  2.3    142.4
+core_clk    SS      15,043     214.4  230.6  247.8  33.4   235.9
+core_clk    TT      15,043     163.6  175.3  188.2  24.7   179.0
+core_clk    FF      15,043     134.6  144.9  156.2  21.6   147.6
+cfg_clk     SS      127        228.4  229.1  229.9  1.5    238.9
+cfg_clk     TT      127        171.8  172.4  173.7  1.9    181.4
+cfg_clk     FF      127        140.1  140.9  142.0  1.8    149.5
 ==========  ======  =========  =====  =====  =====  =====  ===========
 
-The mean insertion of ``core_clk`` is 7 to 12 ps later than in release 1.0,
-so a chip that moves from 1.0 to 1.1 moves its balance point by that much
-(section 9).
+The mean insertion of ``core_clk`` is 2.7 to 5.3 ps earlier than in release
+1.1 and 1.2, and that of ``cfg_clk`` 8.6 to 9.8 ps earlier, so a chip that
+moves to release 1.3 moves its balance points by that much (section 11).
 
 The chip must bring ``core_clk`` to the pin earlier than to the chip
 registers that exchange data with the block, by the mean insertion of
@@ -241,28 +246,29 @@ a block's motion beats first.
 5 Scan
 ======
 
-All 15,061 flops are scan flops, stitched into 25 chains on
+All 15,064 flops of the function are scan flops, stitched into 25 chains on
 ``scan_in[24:0]`` and ``scan_out[24:0]``. Each core chain takes one
 horizontal band of flops and walks the flops of one clock gate in turn, to
 keep shift links between gated branches few; once the clock tree stands,
 each chain is stitched again in the same band, with the flops of each leaf
 net in a row. The configuration domain's
 flops form a chain of their own, so no chain passes between the
-``core_clk`` and ``cfg_clk`` trees and no lockup latch is needed. The chains
-of run route-14 are listed below. They take their port numbers in order of
-their mean height, so the numbering follows that run's placement; the flops
-of each chain are listed in the clock tree stage's chain list,
-``build/pnr/scan_chains_cts.txt``.
+``core_clk`` and ``cfg_clk`` trees and no lockup latch is needed. The 106
+spare flops of release 1.3 are on no chain. The chains of run route-18 are
+listed below. They take their port numbers in order of their mean height, so
+the numbering follows that run's placement; the flops of each chain are
+listed in the clock tree stage's chain list, ``build/pnr/scan_chains_cts.txt``.
 
 =====================  =============  ===============================================
 Chains                 Domain         Flops
 =====================  =============  ===============================================
-0 to 8, 10 to 24       core           622, or 623 on chains 3, 6, 11, 14, 18, 21, 24
-9                      configuration  126
+0 to 9, 11 to 24       core           622, or 623 on chains 2, 5, 7, 11, 14, 16, 19,
+                                      22 and 24
+10                     configuration  127
 =====================  =============  ===============================================
 
-In release 1.2 chain 6 holds 625 flops and chain 9 127, and the chain list
-of the ECO is ``build/eco/pnr/scan_chains_eco.txt`` (section 10).
+In release 1.1 the configuration chain is chain 9 with 126 flops, and in
+release 1.2 chain 6 holds 625 flops and chain 9 127.
 
 Shift is timed as a separate mode with ``core_clk`` at 10 ns (100 MHz).
 ``scan_en`` at 1 selects the scan input of each flop and forces all 330
@@ -472,4 +478,35 @@ Layers changed                     --                        base layers under t
                                                              new cells, M1 to M7 and   only change
                                                              their vias on 79 nets;
                                                              M8, M9 and the grid not
+=================================  ========================  ========================  ===============================
+
+11 Release 1.3 against release 1.2
+==================================
+
+Release 1.3 holds the function of release 1.2 in its RTL and is laid out
+anew from synthesis on the same outline, macro places and pins, with 53
+groups of spare cells for a metal-only ECO (Kingcup-OBMC specification,
+section 9). What changes for a chip that takes release 1.3 in place of
+release 1.2 is listed below.
+
+=================================  ========================  ========================  ===============================
+Item                               Release 1.2               Release 1.3               For the chip
+=================================  ========================  ========================  ===============================
+Masks                              --                        every layer, from a new   a full mask set
+                                                             placement
+Register map and function          ``STATUS`` bits [3:0]     the same                  nothing
+Outline, pins, pin layers,         178.902 x 143.100 um,     the same (abstract        nothing
+supply straps                      1,410 pins                compared by make
+                                                             views-pins)
+Liberty views                      ``views/release-1.2/``    ``views/release-1.3/``;   read the new views and time the
+                                                             tables moved by up to     ports again; every port met its
+                                                             99.5 ps at SS (shift      budget in sign-off
+                                                             outputs), 80.8 ps on a
+                                                             functional input
+Clock insertion, ``core_clk``      235.9 ps mean at SS       230.6 ps mean at SS       move the balance point by 5 ps
+                                                                                       at SS (section 2.2)
+Scan chains                        configuration chain 9     configuration chain 10,   take the new chain list
+                                                             other lengths changed
+Spare list                         --                        ``kingcup_obmc_``         keep it with the views for the
+                                                             ``spares.txt``            next ECO
 =================================  ========================  ========================  ===============================

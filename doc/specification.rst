@@ -55,6 +55,8 @@ Latency                  result within 24 cycles of the candidate's       testbe
 Throughput               32 pixels per cycle sustained, costs bit-exact   testbench, sustained run
 Size                     about 52,000 cells from synthesis, about 60,000  synthesis, sign-off size
                          placed, and nine macros
+Spare cells              groups within 15 um of every logic cell, 0.5%    project spare check
+                         to 2% of the cell area (release 1.3)
 =======================  ===============================================  ==============================
 
 1.1 RTL freeze
@@ -896,7 +898,7 @@ Run               Vector set    Covers
                                 the motion queue is full
 ``widths``        widths        a size change at every block boundary, the 8-cycle hold,
                                 runs of 8x8 blocks with 4 to 6 candidates
-``cost_sat``      ceiling       release 1.2 bench only: costs of 0xFFFFFFFE and exactly
+``cost_sat``      ceiling       from release 1.2: costs of 0xFFFFFFFE and exactly
                                 0xFFFFFFFF, a clamped rate term with SATD 0 and above 0, a sum
                                 across the ceiling, each with a ``STATUS`` read or clear on
                                 its result's load edge or the master edge before, one result
@@ -906,7 +908,7 @@ Run               Vector set    Covers
                                 after it, and 0xFFFFFFFF with each single bit cleared
 ================  ============  ===============================================================
 
-In the release 1.2 bench, every run takes bit 3 of each ``STATUS`` read from
+From release 1.2, every run takes bit 3 of each ``STATUS`` read from
 the expected results since the last core reset or clear, so ``saturate``,
 whose set holds 11 costs of 0xFFFFFFFF, ends with ``STATUS`` at 0x8. The
 other runs' sets hold no such cost, and their expected values are
@@ -946,13 +948,20 @@ SLVT share                     SLVT cells as a share of all cells               
 Floorplan and scan             utilization, keep-outs, pin sides, macro orientation,      placed design, CI
                                chain count and length, routing layers
 Cell count                     synthesized and placed cells against section 5.1           synthesis, layout
+Spare cells                    group contents, ties, open outputs, flop clocks, distance  placed design (CI),
+                               to every logic cell, area share, and no spare moved or     final layout
+                               resized since placement (section 9)
+Abstract outline and pins      the built LEF against release 1.0's                        hand-off views
+Liberty views                  each corner's tables against release 1.2's                 hand-off views
 =============================  =========================================================  ===================
 
 The figures of sections 5 and 6 that are marked as estimates stay so until the
-first synthesis and placement replace them. The release 1.2 ECO layout gets
-the same checks with its own chain list (``make eco-check-floorplan``,
-``eco-scan-sim``, ``eco-xcheck``, ``eco-vt-share``, ``eco-clocks``), and its
-four-state reset simulation also reads ``STATUS`` after both resets.
+first synthesis and placement replace them. Release 1.2's ECO layout got the
+same checks with its own chain list, and from release 1.2 the four-state
+reset simulation also reads ``STATUS`` after both resets. The clock skew of
+this table is the spread of the arrivals at every register, midway between
+early and late timing, which is not the figure that sign-off reports as
+its clock skew.
 
 8 Release 1.2 ECO
 =================
@@ -964,7 +973,10 @@ the lower index wins whatever the true costs were, and software that sets
 functional ECO on the routed database of release 1.1, which has no spare
 cells. The frozen RTL, scripts and constraints stay as they are, so that
 they still rebuild that database, and the change is kept as patches in
-``eco/`` that the Makefile applies to a copy of the sources.
+``eco/`` that the Makefile applies to a copy of the sources. This section
+describes that ECO as commit 1518435 holds it. From release 1.3 the RTL
+holds the change itself, and the patches and their make targets are no
+longer in the tree.
 
 8.1 Function
 ------------
@@ -1246,14 +1258,18 @@ which give about 40 ps a group at FF.
 -----------
 
 The figures of the spares in release 1.3 are listed below. The measured
-figures are those of the project's spare check on the final layout and of
-the release's sign-off run.
+figures are those of the project's spare check (``make spare-check``) on the
+final layout of run route-18 and of sign-off's power check on it, at TT on
+the sustained workload.
 
-=================================  ============================
+=================================  ====================================
 Item                               Value
-=================================  ============================
+=================================  ====================================
 Groups                             53
-Cells                              901 (636 gates, 106 flops,
-                                   159 tie cells)
-Area                               93.5 um2
-=================================  ============================
+Cells                              901 (636 gates, 106 flops, 159 tie
+                                   cells)
+Area                               93.5 um2, 0.90% of the standard cells
+Farthest logic cell from a group   14.78 um
+Power                              0.142 mW, nearly all the flops'
+                                   clock pins; leakage 0.6 uW
+=================================  ====================================

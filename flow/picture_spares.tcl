@@ -1,5 +1,5 @@
 # =============================================================================
-# picture_spares.tcl : routed layout with the spare groups marked
+# picture_spares.tcl : final layout's cells with the spare groups marked
 # =============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -20,14 +20,12 @@ foreach net [[ord::get_db_block] getNets] {
 
 # The selection commands need the viewer's window, so this script runs with
 # one, off screen, and ends itself. The spares go in the first highlight
-# group, drawn over the cells and the lower signal layers.
+# group, and only the cells are drawn.
 select -type Inst -name spare_* -highlight 0
 gui::clear_selections
-foreach layer {M5 M6 M7 V4 V5 V6} {
-  gui::set_display_controls "Layers/$layer" visible false
-}
+gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 
 file mkdir [file dirname $image_file]
-save_image -resolution 0.2 $image_file
+save_image -area {0 0 178.902 143.1} -resolution 0.2 $image_file
 exit
