@@ -65,6 +65,7 @@ cts-9        (q)       clock tree   +21.4   0      +11.0   --        --     10,5
 cts-10       (q)       GDS          +20.0   0      +12.1   -- (r)    0      10,416 (s)  53%
 route-18     883440e   GDS          +23.9   0      +12.1   -- (r)    0      10,434 (s)  53%
 signoff-7    7846f64   sign-off     +31.5   0      +10.4   --        0      10,434.5    52.7%
+release-1.3  7018c35   sign-off     +31.5   0      +10.4   --        0      10,434.5    52.7%
 ===========  ========  ===========  ======  =====  ======  ========  =====  ==========  ======
 
 (a) A trial global route, not a stage of the flow.
