@@ -412,6 +412,56 @@ views-compare: $(HANDOFF_LIBS)
 .PHONY: handoff views views-check views-pins views-pins-bad views-compare
 
 # ==============================================================================
+# Release 1.4 metal-only ECO
+# ==============================================================================
+
+# The change is kept as patches in eco/, applied to a copy of the sources
+# under build/eco/src, which eco/design.json lists. The copy is synthesized
+# with the same script into the netlist that equivalence compares with.
+ECO_DIR       := build/eco
+ECO_SRC       := $(ECO_DIR)/src
+ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
+ECO_COPIED    := $(RTL_FILES) $(MODEL_FILES) $(sort $(wildcard tb/*.sv model/*.py tests/cases/*.hex))
+ECO_RTL       := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST   := $(ECO_SYNTH_DIR)/$(DESIGN).v
+
+$(ECO_SRC)/inputs.sha256: $(ECO_PATCHES) $(ECO_COPIED) FORCE
+	$(call stamp,patch,$(ECO_PATCHES) $(ECO_COPIED))
+
+$(ECO_RTL) &: $(ECO_SRC)/inputs.sha256
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+
+eco-src: $(ECO_RTL)
+
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_RTL) $(SDC_FUNC) $(SYNTH_SCRIPT) $(addprefix $(LIB_DIR)/,$(SYNTH_LIBS)) FORCE
+	$(call stamp,$(SYNTH_CMD) $(THREADS),$(ECO_RTL) $(SDC_FUNC) $(SYNTH_SCRIPT) $(addprefix $(LIB_DIR)/,$(SYNTH_LIBS)))
+
+$(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
+	rm -rf $(ECO_SYNTH_DIR)/stages $(ECO_SYNTH_DIR)/hints
+	RTL_FILES="$(ECO_RTL)" SYNTH_DIR=$(ECO_SYNTH_DIR) NETLIST=$@ \
+	    $(SYNTH_CMD) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	$(call LOG_CHECK,$(ECO_SYNTH_DIR)/synth.log)
+
+eco-synth: $(ECO_NETLIST)
+
+# The bench on the patched copy, in the simulator
+eco-sim: $(ECO_RTL)
+	$(MAKE) --no-print-directory sim RTL_FILES="$(ECO_RTL)" BENCH_FILES="$(addprefix $(ECO_SRC)/,$(sort $(wildcard tb/*.sv)))" \
+	    SIM_DIR=$(ECO_DIR)/sim
+
+# Sign-off of the patched sources alone
+eco-signoff-function: $(ECO_RTL)
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out build/signoff/eco-function
+
+.PHONY: eco-src eco-synth eco-sim eco-signoff-function
+
+# ==============================================================================
 # Flow checks
 # ==============================================================================
 
@@ -503,7 +553,8 @@ all: synth gds equiv
 
 CI_STEPS := cases model-test sim signoff-function ci-flow check-floorplan check-floorplan-bad \
             spare-check-placed spare-check-bad \
-            scan-sim scan-sim-bad xcheck xcheck-bad vt-share vt-share-bad equiv early
+            scan-sim scan-sim-bad xcheck xcheck-bad vt-share vt-share-bad equiv early \
+            eco-sim eco-signoff-function
 
 # Whole sign-off from a clean checkout: the layout to GDS, the project's own
 # checks on the final netlist and layout, the hand-off views, then the

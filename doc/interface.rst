@@ -546,7 +546,8 @@ response.
      - ``STATUS``
      - RW1C
      - 0x00000000
-     - Sticky errors and the cost ceiling flag, cleared by writing 1
+     - Sticky errors, the cost ceiling flag and the result stall flag,
+       cleared by writing 1
    * - 0x010
      - ``CAND_COUNT``
      - RO
@@ -578,6 +579,10 @@ The status bits are listed below.
    * - 3
      - ``COST_SAT``
      - A result's cost is 0xFFFFFFFF (release 1.2)
+   * - 4
+     - ``RES_STALL``
+     - A result waits on the result port, with ``res_valid`` at 1 and
+       ``res_ready`` at 0 (release 1.4)
 
 ``COST_SAT`` is new in release 1.2, in which ``STATUS`` reads return bits
 [3:0]. In release 1.1 and earlier, bit 3 reads 0. A cost at the ceiling
@@ -591,6 +596,17 @@ register, whether or not the result then waits. With ``res_ready`` held at 1
 the result is transferred at edge 23. A ``STATUS`` read whose address is
 transferred at edge 22 returns the bit as 1, and one transferred at an
 earlier edge returns it as 0 unless an earlier result set it.
+
+``RES_STALL`` is new in release 1.4, in which ``STATUS`` reads return bits
+[4:0]. In release 1.3 and earlier, bit 4 reads 0. The latency bound of
+section 2.2 holds only while the result port is not stalled, and the bit
+lets software see whether it was. It is set at every ``core_clk`` edge at
+which ``res_valid`` is 1 and ``res_ready`` is 0. ``res_valid`` rises at the
+edge that loads a result into the output register, so a result loaded while
+the consumer holds ``res_ready`` at 0 sets the bit at the next edge, the
+first edge at which it waits. A ``STATUS`` read whose address is transferred
+at that edge returns the bit as 1, and one transferred at the edge before it
+returns the bit as 0 unless an earlier wait set it.
 
 ``CAND_COUNT`` and ``RESULT_COUNT`` count on ``core_clk``, wrap at 2^32 and
 are cleared by the core reset only. The status bits and counters belong to
