@@ -444,3 +444,107 @@ below with the answer to each.
        check. Release 1.3 is not affected, since its spare flops drive
        nothing.
      - Sign-off equiv and rtl on release 1.3
+
+5 Release 1.4 ECO review
+========================
+
+The plan of the release 1.4 ECO (Kingcup-OBMC specification, section 10)
+was reviewed before the layout was judged, with only the requirements and
+that section to hand. The review worked through a core reset alone in
+mid-stall, the clear handshake at the set edge, the spare flop moved into the
+configuration branch, hold at FF after the clock pin moves with only spare
+buffers to repair, the scan links in shift mode, the reset X check on the ECO
+netlist, the spare check after use and equivalence with spare names, and
+recomputed the plan's counts, budgets and chain lengths. The reset, clear and
+read cases passed in its walk. Its findings are listed below with the answer
+to each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - ``status_clear[4]`` goes onto a gated branch whose enable synthesis
+       built for four bits. A write of 0x10 would set the flop, the gate
+       would then stay shut, the pulse would never fall and the next clear
+       of bit 4 alone would do nothing.
+     - High
+     - Not a fault of this design, the text was unclear. Leaf 4 is a plain
+       leaf of ``cfg_clk``'s tree below ``u_cfg_clock_gate``, whose enable
+       is the registered ``cfg_clk_en``, and drives 26 flops
+       (``status_clear``, ``cfg_lambda``, ``s_axi_rdata``). No enable gate of
+       synthesis stands on the path, since ``status_clear`` loads every
+       cycle. Section 10.3 now says so.
+     - Sign-off equiv (clock source and edge of every register) and the
+       stalls run's clear by a write, on the patched RTL and ECO netlist
+   * - E-2
+     - The plan named the NAND2 of ``status_clear[4]`` "write of bit 4,
+       inverted" and put the reset into the NOR. Wired from the nets that
+       exist (the inverse of the configuration reset, ``write_data[4]``'s
+       QN), that reading gives ``rst_cfg & decode & ~write_data[4]``, and
+       the clear never pulses.
+     - Medium
+     - Section 10.2 gives the wiring that the script makes:
+       ``NAND(~rst_cfg, decode)`` into ``NOR(that, write_data[4].QN)``,
+       which is ``~rst_cfg & decode & write_data[4]`` and 0 during reset.
+     - Sign-off equiv and rtl; ``make eco-xcheck``
+   * - E-3
+     - An OAI22 with each signal on both pins of a pair is a NAND, not a
+       NOR, and the keep term has three inputs.
+     - Low
+     - Section 10.2 gives the OAI22's pin map (``status[4]``'s QN on A1 and
+       B1, ``clear[4]`` on A2, ``seen[4]``'s QN on B2). Only the AOI22
+       serves as a NOR.
+     - Sign-off equiv
+   * - E-4
+     - Inserted after its neighbour, ``status[4]`` takes over the neighbour's
+       link to the next flop on another leaf, launched 9 um away from a
+       leaf that has lost a sink, and a hold cell on the old link would end
+       up on the new flop's same-leaf input. Chain 10's new link also
+       crosses leaves. Group 20 keeps only 2 BUF for repair.
+     - Medium
+     - Each new flop goes just ahead of its neighbour, so the link into the
+       neighbour (with any hold cell) feeds the new flop, the new flop feeds
+       the neighbour on their shared leaf, and the neighbour's link out
+       stays as it was (section 10.3). The stage times every end that the
+       change reaches in shift mode at FF.
+     - Stage 7_patch report; sign-off hold at FF in both modes
+   * - E-5
+     - The timing list left out the existing endpoints behind nets that gain
+       a load: the stall ``NOR2x1`` of the queue's pop logic, the core reset,
+       the write decode, ``write_data[4]``'s QN, the read select terms, the
+       old next state of ``s_axi_rdata[4]`` and the chain neighbours' QN.
+     - Medium
+     - Section 10.5 lists them. Sign-off times every endpoint of the block
+       in both modes at SS and FF.
+     - Sign-off slack
+   * - E-6
+     - The ECO wrote only a register map, so the ten used gates had no list
+       for the spare check, and the plan did not say what coverage remains
+       after two groups give up cells.
+     - Low
+     - The ECO writes a use list of all 13 spares with every pin's net,
+       which the spare check compares with the layout. The check reports the
+       farthest logic cell from a complete group after use (section 10.4).
+     - ``make eco-spare-check``; fault ``eco_spare_left_tied``
+   * - E-7
+     - Each ``SDFHx1`` inverts, so chain 10's output polarity flips at 128
+       flops.
+     - Low
+     - The scan shift simulation takes each chain's polarity and length
+       from the shifted pattern, and the ECO's chain list holds the new
+       flops.
+     - ``make eco-scan-sim``; fault ``eco_flop_unchained``
+   * - E-8
+     - The 20 um reach of the gates that read the other group is a centre to
+       centre figure, while 1.4 times 15 um is a route length.
+     - Low
+     - The route stage reports the routed length of every net whose pins
+       changed. The two nets between the groups are multi-pin nets of
+       26.6 and 22.5 um in all.
+     - Stage 7_route log
