@@ -683,6 +683,20 @@ check "chain count" {
     "longest $longest flops, target at most $target_chain_flops"
 }
 
+# A spare flop joins the scan checks once an ECO has taken its SE off the
+# group's tie net.
+proc idle_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  set pin [$inst findITerm SE]
+  if {$pin eq "NULL"} {
+    return 1
+  }
+  set net [$pin getNet]
+  return [expr {$net eq "NULL" || [string match spare_g*_tie_* [$net getName]]}]
+}
+
 check "chain coverage" {
   set seen {}
   set twice {}
@@ -699,7 +713,7 @@ check "chain coverage" {
   set scan_count 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match spare_* [$inst getName]]} {
+    if {[idle_spare $inst]} {
       continue
     }
     if {[string match SDF* $master]} {
@@ -824,7 +838,7 @@ check "scan enable" {
   set pins 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match spare_* [$inst getName]]} {
+    if {[idle_spare $inst]} {
       continue
     }
     if {[string match SDF* $master] || [string match ICG* $master]} {

@@ -204,7 +204,7 @@ def check_groups(report, groups, components):
                   f"{len(groups)} groups, each complete, every cell LVT")
 
 
-def check_ties(report, groups, components, nets, directions, before_tree):
+def check_ties(report, groups, components, nets, directions, before_tree, used):
     pin_net = {}
     for net, pins in nets.items():
         for instance, pin in pins:
@@ -219,6 +219,8 @@ def check_ties(report, groups, components, nets, directions, before_tree):
                 master = components[name][0]
                 for pin, direction in sorted(directions.get(master, {}).items()):
                     net = pin_net.get((name, pin))
+                    if name in used and pin != "CLK":
+                        continue
                     if direction == "OUTPUT":
                         if kind in TIES:
                             continue
@@ -243,18 +245,21 @@ def check_ties(report, groups, components, nets, directions, before_tree):
                         drivers = [instance for instance, other in nets[net] if other in ("L", "H")]
                         if len(drivers) != 1 or drivers[0] not in ties:
                             loose.append(f"{name}/{pin} on {net}, not a tie of its group")
+    unused = "unused " if used else ""
     report.result(not loose, "inputs tied", "; ".join(loose[:6]) if loose else
-                  "every input but the clock on a tie cell of its own group")
+                  f"every input but the clock of every {unused}spare on a tie cell of its own group")
     report.result(not loaded, "outputs open", "; ".join(loaded[:6]) if loaded else
-                  "no spare output drives a net")
+                  f"no {unused}spare output drives a net")
     report.result(not clocks, "flop clocks", "; ".join(clocks[:6]) if clocks else
                   "every spare flop's clock on core_clk, before the tree" if before_tree else
                   "every spare flop's clock on a tree leaf")
 
 
-def check_coverage(report, groups, components, sizes, limit):
+def check_coverage(report, groups, components, sizes, limit, used):
     complete = []
     for group, kinds in sorted(groups.items()):
+        if any(name in used for names in kinds.values() for name in names):
+            continue
         if all(len(kinds.get(kind, [])) == count for kind, _, count in GROUP):
             points = [centre(components[name], sizes) for names in kinds.values() for name in names]
             xs = [point[0] for point in points]
@@ -279,9 +284,14 @@ def check_coverage(report, groups, components, sizes, limit):
             far += 1
         if distance > worst[0]:
             worst = (distance, name)
-    report.result(far == 0, "coverage",
-                  f"{logic} logic cells, farthest {worst[0]:.2f} um from a complete group ({worst[1]}), "
-                  f"{far} beyond {limit:g} um")
+    detail = (f"{logic} logic cells, farthest {worst[0]:.2f} um from a complete group ({worst[1]}), "
+              f"{far} beyond {limit:g} um")
+    if used:
+        # Groups that gave cells to an ECO are no longer complete, so the
+        # figure after use is reported against the limit, not held to it.
+        print(f"NOTE  coverage after use: {len(complete)} complete groups, {detail}")
+    else:
+        report.result(far == 0, "coverage", detail)
 
 
 def check_share(report, components, sizes, low, high):
@@ -320,11 +330,58 @@ def check_unchanged(report, placed, final):
                   f"{len(after)} spares with the cells, places and orientations of placement")
 
 
+def read_used(path):
+    """The ECO's use list as name: (master, function, {pin: net})."""
+    used = {}
+    with open(path) as listing:
+        for number, line in enumerate(listing, 1):
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if len(fields) < 6 or not fields[0].startswith(PREFIX):
+                raise LayoutError(f"{path}:{number}: unread line")
+            pins = {}
+            for field in fields[4:-1]:
+                if "=" not in field:
+                    raise LayoutError(f"{path}:{number}: unread pin {field}")
+                pin, net = field.split("=", 1)
+                pins[pin] = unescape(net)
+            used[fields[0]] = (fields[1], fields[3], pins)
+    if not used:
+        raise LayoutError(f"{path}: no used spare")
+    return used
+
+
+def check_used(report, used, components, nets, directions):
+    pin_net = {}
+    for net, pins in nets.items():
+        for instance, pin in pins:
+            pin_net[(instance, pin)] = net
+    wrong = []
+    for name, (master, function, pins) in sorted(used.items()):
+        if name not in components:
+            wrong.append(f"{name} is not in the layout")
+            continue
+        if components[name][0] != master:
+            wrong.append(f"{name} is {components[name][0]}, the list has {master}")
+        for pin, direction in sorted(directions.get(master, {}).items()):
+            net = pin_net.get((name, pin))
+            listed = pins.get(pin, "-")
+            if (net or "-") != listed:
+                wrong.append(f"{name}/{pin} on {net or 'no net'}, the list has {listed}")
+            elif net is not None and direction == "INPUT" and re.match(r"^spare_g\d+_tie_", net):
+                wrong.append(f"{name}/{pin} is still on its tie {net}")
+            elif net is not None and direction == "OUTPUT" and len(nets[net]) < 2:
+                wrong.append(f"{name}/{pin} drives no cell")
+    report.result(not wrong, "used spares", "; ".join(wrong[:6]) if wrong else
+                  f"{len(used)} spares connected as the ECO's list has them, none on a tie")
+
+
 # =============================================================================
 # List
 # =============================================================================
 
-def write_list(path, source, groups, components, nets):
+def write_list(path, source, groups, components, nets, used):
     pin_net = {}
     for net, pins in nets.items():
         for instance, pin in pins:
@@ -332,7 +389,7 @@ def write_list(path, source, groups, components, nets):
     with open(path, "w") as listing:
         listing.write("# kingcup_obmc spare cells, written by scripts/spare_check.py from the final DEF\n")
         listing.write(f"# source {source}\n")
-        listing.write("# name cell group x_um y_um orient tie_net\n")
+        listing.write("# name cell group x_um y_um orient tie_net, and for a used spare its function and pin=net\n")
         for group, kinds in sorted(groups.items()):
             for kind, _, _ in GROUP:
                 for name in sorted(kinds.get(kind, [])):
@@ -344,7 +401,12 @@ def write_list(path, source, groups, components, nets):
                     else:
                         tie = sorted({net for (instance, pin), net in pin_net.items()
                                       if instance == name and pin != "CLK"} or {"-"})[0]
-                    listing.write(f"{name} {master} g{group:02d} {x:.3f} {y:.3f} {orient} {tie}\n")
+                    if name in used:
+                        _, function, pins = used[name]
+                        connections = " ".join(f"{pin}={net}" for pin, net in sorted(pins.items()))
+                        listing.write(f"{name} {master} g{group:02d} {x:.3f} {y:.3f} {orient} - used {function} {connections}\n")
+                    else:
+                        listing.write(f"{name} {master} g{group:02d} {x:.3f} {y:.3f} {orient} {tie}\n")
 
 
 # =============================================================================
@@ -359,6 +421,7 @@ def main():
     parser.add_argument("--distance", type=float, default=15.0, help="farthest logic cell from a group, um")
     parser.add_argument("--share", type=float, nargs=2, default=(0.5, 2.0), help="bounds of the area share, %%")
     parser.add_argument("--list", help="spare list to write")
+    parser.add_argument("--used", help="use list of an ECO: these spares are checked against it")
     parser.add_argument("--before-tree", action="store_true",
                         help="a placed design: the flops' clocks are still on core_clk")
     arguments = parser.parse_args()
@@ -368,6 +431,7 @@ def main():
         final, nets = read_def(arguments.final)
         placed, _ = read_def(arguments.placed)
         groups = spare_groups(final)
+        used = read_used(arguments.used) if arguments.used else {}
     except (LayoutError, OSError, ValueError, IndexError) as error:
         print(f"spare_check: {error}", file=sys.stderr)
         return 1
@@ -382,12 +446,14 @@ def main():
     report = Report()
     print(arguments.final)
     check_groups(report, groups, final)
-    check_ties(report, groups, final, nets, directions, arguments.before_tree)
-    check_coverage(report, groups, final, sizes, arguments.distance)
+    check_ties(report, groups, final, nets, directions, arguments.before_tree, used)
+    if used:
+        check_used(report, used, final, nets, directions)
+    check_coverage(report, groups, final, sizes, arguments.distance, used)
     check_share(report, final, sizes, *arguments.share)
     check_unchanged(report, placed, final)
     if arguments.list:
-        write_list(arguments.list, arguments.final, groups, final, nets)
+        write_list(arguments.list, arguments.final, groups, final, nets, used)
         print(f"spare list {arguments.list}")
     print(f"spare_check: {report.failed} failed")
     return 1 if report.failed else 0
