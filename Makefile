@@ -494,7 +494,8 @@ ECO_FINAL_V   := $(ECO_PNR)/8_final.v
 ECO_FINAL_DEF := $(ECO_PNR)/8_final.def
 ECO_FINAL_GDS := $(ECO_PNR)/8_final.gds
 
-$(eval $(call eco_stage,7_route,flow/eco_route.tcl,$(ECO_PATCH_DB),$(ECO_ROUTE_DB:.odb=.spef)))
+$(eval $(call eco_stage,7_hold,flow/eco_hold.tcl,$(ECO_PATCH_DB) $(SDC_FUNC)))
+$(eval $(call eco_stage,7_route,flow/eco_route.tcl,$(ECO_PATCH_DB) $(ECO_PNR)/7_hold.odb scripts/def_splice.py $(SDC_FUNC) $(SDC_SHIFT),$(ECO_ROUTE_DB:.odb=.spef)))
 $(eval $(call eco_stage,8_final,flow/eco_finish.tcl,$(ECO_ROUTE_DB),$(ECO_FINAL_V) $(ECO_FINAL_DB:.odb=.spef)))
 
 $(ECO_FINAL_GDS): $(ECO_FINAL_DEF) $(STREAM_LYT) flow/stream.py

@@ -489,9 +489,11 @@ to each.
        QN), that reading gives ``rst_cfg & decode & ~write_data[4]``, and
        the clear never pulses.
      - Medium
-     - Section 10.2 gives the wiring that the script makes:
-       ``NAND(~rst_cfg, decode)`` into ``NOR(that, write_data[4].QN)``,
-       which is ``~rst_cfg & decode & write_data[4]`` and 0 during reset.
+     - Section 10.2 gives the wiring that the script makes. In its final
+       form the ECO takes the configuration reset itself from a branch
+       below M6 (section 10.6): ``NOR(write_data[4].QN, rst_cfg)`` and an
+       AND of that with the decode, which is
+       ``~rst_cfg & decode & write_data[4]`` and 0 during reset.
      - Sign-off equiv and rtl; ``make eco-xcheck``
    * - E-3
      - An OAI22 with each signal on both pins of a pair is a NAND, not a
@@ -546,5 +548,5 @@ to each.
      - Low
      - The route stage reports the routed length of every net whose pins
        changed. The two nets between the groups are multi-pin nets of
-       26.6 and 22.5 um in all.
+       24.8 and 22.7 um in all.
      - Stage 7_route log

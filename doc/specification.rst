@@ -1281,10 +1281,12 @@ Release 1.4 adds bit 4 of ``STATUS``, ``RES_STALL`` (the Interface
 Specification, section 6). The latency bound of 24 cycles holds only while
 the result port is not stalled, and the bit tells software whether it was.
 The change is made on the routed database of release 1.3 with its spare
-cells alone: no cell is added, removed, resized or moved, so only the
-metal layers of the signal routing change. The RTL, testbench and model
-changes are patches in ``eco/``, and ``flow/eco_spares.tcl`` makes the edit
-on the database that the frozen files rebuild.
+cells alone: no cell is added, removed, resized or moved, so only metal and
+via masks change. The RTL and testbench changes are patches in ``eco/``. On
+the database that the frozen files rebuild, ``flow/eco_spares.tcl`` wires
+the spares, ``flow/eco_hold.tcl`` routes the nets whose pins changed while
+every other wire is held, and ``flow/eco_route.tcl`` puts those routes into
+the patched layout and checks it.
 
 10.1 Registers and cones
 ------------------------
@@ -1295,33 +1297,48 @@ set term of bit 4, and selects ``status_next[4]`` into bit 4 of the read
 data of word 3. The registers that change are listed below, with their next
 states in the names of the RTL.
 
-================================  ======  =======  ============================================================
-Register                          Domain  Change   Next state
-================================  ======  =======  ============================================================
-``u_regs.status[4]``              core    new      ``~rst & (stall | status[4] & ~(clear[4] & ~seen[4]))``
-``u_regs.status_clear_seen[4]``   core    new      ``~rst & clear[4]``
-``u_regs.status_clear[4]``        cfg     new      ``~rst_cfg & status_write & write_data[4]``
-``u_regs.s_axi_rdata[4]``         cfg     changed  release 1.3's next state, or ``status_next[4]`` in a
-                                                   transferred and mapped read of word 3
-================================  ======  =======  ============================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Domain
+     - Change
+     - Next state
+   * - ``u_regs.status[4]``
+     - core
+     - new
+     - ``~rst & (stall | status[4] & ~(clear[4] & ~seen[4]))``
+   * - ``u_regs.status_clear_seen[4]``
+     - core
+     - new
+     - ``~rst & clear[4]``
+   * - ``u_regs.status_clear[4]``
+     - cfg
+     - new
+     - ``~rst_cfg & status_write & write_data[4]``
+   * - ``u_regs.s_axi_rdata[4]``
+     - cfg
+     - changed
+     - release 1.3's next state, or ``status_next[4]`` in a transferred and mapped read of word 3
 
 Here ``stall`` is ``res_valid & ~res_ready``, ``clear`` is
 ``status_clear``, ``seen`` is ``status_clear_seen`` and ``status_write`` is
 a committed, mapped write of word 3 with ``WSTRB[0]`` at 1. Release 1.3's
 database already carries every term that these cones read from the rest of
-the design, as one net each: the stall term (the ``NOR2x1`` that the result
-queue's pop logic uses), the core reset, the configuration reset's
-inverse, the write decode that clears bits 0 to 3, the inverted output of
+the design, each as one net: the stall term (the ``NOR2x1`` that the result
+queue's pop logic uses), the inverted core reset, the configuration reset,
+the write decode that clears bits 0 to 3, the inverted output of
 ``write_data[4]``, and two terms of the read select of bit 3, the inverse of
-the read transfer and the inverse of a mapped read of word 3. In a read of
-word 3 release 1.3 returns 0 in bit 4, so the new read data is the old next
-state ORed with the read term, and one gate in front of the flop's D pin
-makes it.
+the read transfer and the inverse of a mapped read of word 3. Each of these
+nets is a branch whose wires in release 1.3 stay on M5 and below (section
+10.6). In a read of word 3 release 1.3 returns 0 in bit 4, so the new read
+data is the old next state ORed with the read term, and one gate in front of
+the flop's D pin makes it.
 
 10.2 Spare cells
 ----------------
 
-The cones take 10 gates and 3 flops from two groups at the east edge: group
+The cones take 12 gates and 3 flops from two groups at the east edge: group
 20 (x 164.0 um, y 51.6 um), 9 um below the status registers, and group 28
 (y 71.3 um), 9 um above them. Each flop has only QN, so the registers hold
 their true value like every other flop of the block, and the gates read the
@@ -1347,14 +1364,18 @@ cell whose output it reads or whose input it drives.
      - ``NOR2xp33``
      - inverse of ``status_next[4]``
      - 13.3 um
-   * - ``spare_g20_nor2_1``
-     - ``NOR2xp33``
-     - D of ``status[4]``, with the reset
-     - 10.6 um
    * - ``spare_g20_inv_1``
      - ``INVx1``
      - ``status_next[4]``
      - 2.9 um
+   * - ``spare_g20_nand2_0``
+     - ``NAND2xp33``
+     - inverse of D of ``status[4]``
+     - 9.5 um
+   * - ``spare_g20_nand2_1``
+     - ``NAND2xp33``
+     - D of ``status[4]``, both inputs on one net
+     - 0.3 um
    * - ``spare_g20_aoi22_0``
      - ``AOI22xp33``
      - read term, NOR of its two inputs
@@ -1363,22 +1384,26 @@ cell whose output it reads or whose input it drives.
      - ``AO22x1``
      - D of ``s_axi_rdata[4]``
      - 9.1 um
-   * - ``spare_g28_nand2_0``
-     - ``NAND2xp33``
-     - inverse of the STATUS write with no configuration reset
-     - 17.9 um
    * - ``spare_g28_nor2_0``
      - ``NOR2xp33``
-     - D of ``status_clear[4]``
-     - 12.2 um
+     - ``write_data[4] & ~rst_cfg``
+     - 13.5 um
+   * - ``spare_g28_ao22_0``
+     - ``AO22x1``
+     - D of ``status_clear[4]``, AND of two inputs
+     - 15.4 um
+   * - ``spare_g28_inv_0``
+     - ``INVx1``
+     - core reset, local copy
+     - 10.5 um
    * - ``spare_g28_nor2_1``
      - ``NOR2xp33``
      - D of ``status_clear_seen[4]``
-     - 9.2 um
+     - 1.5 um
    * - ``spare_g20_flop_0``
      - ``SDFHx1``
      - ``status[4]``
-     - 10.6 um
+     - 14.5 um
    * - ``spare_g28_flop_0``
      - ``SDFHx1``
      - ``status_clear[4]``
@@ -1389,30 +1414,27 @@ cell whose output it reads or whose input it drives.
      - 20.0 um
 
 The AOI22 serves as a NOR of two signals with each signal on both pins of a
-pair. The OAI22 forms the keep term with ``status[4]``'s QN on A1 and B1,
-``clear[4]`` on A2 and ``seen[4]``'s QN on B2, which gives
-``~((~status | clear) & (~status | ~seen))``. The AO22 is an OR of the old
-next state (both pins of one pair) with the read term. Each flop takes its
-reset on D. For the core flops the synchronous core reset enters the NOR
-that drives D. For ``status_clear[4]`` the inverse of the configuration
-reset enters the NAND2 with the write decode, and the NOR2 that drives D
-reads its output and ``write_data[4]``'s QN, so D is
-``~rst_cfg & status_write & write_data[4]``. Each D is then 0 during a
-reset whatever its other inputs are, and the register is 0 at the edge
-after the reset, as in the RTL. The 10.6 to 20.0 um
-reach of the flops and of the gates that read the other group is within the
-1.4 times 15 um that a route to a spare may take (section 9.2).
+pair, and the second AO22 as an AND in the same way. The OAI22 forms the
+keep term with ``status[4]``'s QN on A1 and B1, ``clear[4]`` on A2 and
+``seen[4]``'s QN on B2, which gives ``~((~status | clear) & (~status |
+~seen))``. The first AO22 is an OR of the old next state (both pins of one
+pair) with the read term. Each flop takes its reset on D. ``status[4]``'s D
+is the AND of the inverted core reset and ``status_next[4]``, made by two
+NAND2 gates. ``status_clear_seen[4]``'s D is a NOR of the core reset, which
+group 28's inverter makes from the same inverted reset net, and
+``status_clear[4]``'s QN. ``status_clear[4]``'s D is the AND of the write
+decode with a NOR of ``write_data[4]``'s QN and the configuration reset.
+Each D is then 0 during a reset whatever its other inputs are, and the
+register is 0 at the edge after the reset, as in the RTL. The 14.5 to 20.0
+um reach of the flops and of the gates that read the other group is within
+the 1.4 times 15 um that a route to a spare may take (section 9.2).
 
 10.3 Clocks and scan
 --------------------
 
 Each used flop leaves the leaf that the tree builder gave it in its group
 and moves to the leaf of the register beside it in function, so that its
-paths to and from that register see the same clock. It goes just ahead of
-that register in its chain. The link that fed the register, with any hold
-cell on it, then feeds the new flop, the new flop feeds the register on
-their shared leaf, and the register's own link to the next flop stays as
-release 1.3 has it.
+paths to and from that register see the same clock.
 
 .. list-table::
    :header-rows: 1
@@ -1432,7 +1454,7 @@ release 1.3 has it.
    * - ``status_clear[4]``
      - ``clknet_leaf_341_core_clk``
      - ``clknet_leaf_4__015611_``
-     - 10: ``s_axi_rdata[10]``, new, ``status_clear[3]``
+     - 10: ``status_clear[3]``, new, ``cfg_lambda[9]``
 
 ``status_clear[4]`` moves into the configuration branch, below the clock
 gate ``u_cfg_clock_gate`` whose enable is the registered ``cfg_clk_en``
@@ -1441,27 +1463,36 @@ gate ``u_cfg_clock_gate`` whose enable is the registered ``cfg_clk_en``
 enable gate of synthesis stands between it and the branch's root, so the new
 flop is clocked at every ``cfg_clk`` edge like the rest of
 ``status_clear``. Leaf 341 loses one sink net, leaves 343 and 4 gain one
-each and leaf 362 loses one, with no tree buffer changed. Each flop's SE
-joins the scan enable net of its neighbour (``scan_en_0_196``). Chain 9 grows
-from 622 to 624 flops and chain 10 from 127 to 128, within the bound of 650.
-Each flop inverts, so chain 10's output polarity changes, and the scan shift
-simulation takes each chain's polarity and length from the shifted pattern.
-The ECO writes its own chain list, a use list of the 13 spares with every
-pin's net, and a register map (RTL name, spare, QN) beside its database.
-Equivalence matches registers without their names, so the map is for the
-reader and for debug.
+each and leaf 362 loses one, with no tree buffer changed.
+
+Each flop's SE joins the scan enable net of its neighbour
+(``scan_en_0_196``). The two core flops go just ahead of their neighbour in
+its chain: the link that fed the neighbour, with any hold cell on it, feeds
+the new flop, the new flop feeds the neighbour on their shared leaf, and the
+neighbour's own link to the next flop stays as release 1.3 has it.
+``status_clear[4]`` goes after ``status_clear[3]`` instead, since the link
+into ``status_clear[3]`` comes from ``s_axi_rdata[10]``, whose output drives
+a port and would take 20 um more wire. Chain 9 grows from 622 to 624 flops
+and chain 10 from 127 to 128, within the bound of 650. Each flop inverts, so
+chain 10's output polarity changes, and the scan shift simulation takes each
+chain's polarity and length from the shifted pattern. The ECO writes its own
+chain list, a use list of the 15 spares with every pin's net, and a register
+map (RTL name, spare, QN) beside its database. Equivalence matches registers
+without their names, so the map is for the reader and for debug.
 
 10.4 Ties
 ---------
 
 Every input of a used spare leaves its tie net, and the pins of unused
 spares stay on it. Group 20 keeps both tie cells, with the gates'
-``TIELOx1`` driving the 2 BUF, 2 NAND2 and the XOR2 that are left and the
-flops' driving ``spare_g20_flop_1``. Group 28 keeps its gates' tie net with
-the 2 INV, 2 BUF, NAND2, AOI22, OAI22, XOR2 and AO22 that are left, while
-its flops' ``TIELOx1`` loses both loads and stays in place with an open
-output. Both ``TIEHIx1`` stay unused. Tie nets keep dont_touch, and the used
-cells lose it.
+``TIELOx1`` driving the 2 BUF and the XOR2 that are left and the flops'
+driving ``spare_g20_flop_1``. Group 28 keeps its gates' tie net with the
+INV, 2 BUF, 2 NAND2, AOI22, OAI22 and XOR2 that are left, while its flops'
+``TIELOx1`` loses both loads and stays in place with an open output. Both
+``TIEHIx1`` stay unused. Tie nets and the unused spares keep dont_touch, and
+the used cells lose it. Groups 20 and 28 are no longer complete, so the
+project's spare check reports the farthest logic cell from a complete group
+after the ECO, without holding it to 15 um.
 
 10.5 Timing
 -----------
@@ -1471,38 +1502,42 @@ The change reaches the endpoints below. All are single-cycle paths of
 
 - ``res_ready`` to ``status[4]``: the port's 425 ps outside budget leaves
   516 ps inside. The path runs through the input buffer, the existing stall
-  ``NOR2x1`` and two ``NOR2xp33`` gates, about 130 ps at SS with the 14 um
-  wire to group 20. The same term reaches ``s_axi_rdata[4]`` through the
-  inverter and the AO22.
+  ``NOR2x1``, a ``NOR2xp33``, an inverter and two ``NAND2xp33`` gates, about
+  150 ps at SS with the 14 um wire to group 20. The same term reaches
+  ``s_axi_rdata[4]`` through the inverter and the AO22.
 - The read select of bit 3 and ``status_next[4]`` to ``s_axi_rdata[4]``
   (configuration and core to configuration).
 - ``status_clear[4]`` to ``status_clear_seen[4]`` and ``status[4]``
   (configuration to core), with one NOR2 on the shortest path. The clear
   handshake flops of bits 0 to 3 have one AND2 there and meet hold at FF.
 - The write decode to ``status_clear[4]``, a ``cfg_clk`` path.
-- The three new shift links into the registers of bit 3, each between
-  flops on one leaf, and the three links into the new flops, which take
-  release 1.3's links into those registers with their capture leaves.
+- The three new shift links, each between flops on one leaf except the
+  link out of ``status_clear[4]``, which keeps release 1.3's leaf pair, and
+  the links into the two core flops, which keep release 1.3's capture leaf.
 - Paths through the nets that gain a load: the stall ``NOR2x1``, which also
-  feeds the result queue's pop logic, the core reset, the write decode,
-  ``write_data[4]``'s QN, the two read select terms, the old next state of
-  ``s_axi_rdata[4]``, the scan enable and the QN nets of the chain
-  neighbours.
+  feeds the result queue's pop logic, the inverted core reset, the
+  configuration reset, the write decode, ``write_data[4]``'s QN, the two
+  read select terms, the old next state of ``s_axi_rdata[4]``, the scan
+  enable and the QN nets of the chain neighbours.
 - Hold at FF on every path of the four leaves whose load changed, since a
   leaf that gains a sink arrives later (section 9.7).
 
-The stage reports the ends that the change reaches, and sign-off times
-every endpoint of the block in both modes at SS and FF.
-
-A hold miss is repaired with the spare buffers and inverters of group 20 or
-28, never with a new cell.
+The patch stage reports the ends that the change reaches, and sign-off
+times every endpoint of the block in both modes at SS and FF. A hold miss is
+repaired with the spare buffers and inverters of group 20 or 28, never with
+a new cell.
 
 10.6 Layers
 -----------
 
 No cell changes, so the base layers up to V0 and M1 inside the cells stay
-as they are. The rerouted nets use the signal layers M2 to M7, their vias
-V1 to V6, and the pins on M1. M8, M9 and the vias V7 and V8 carry only the
-upper power grid and the router does not use them, so their masks stay.
-``make eco-masks`` lists the layers whose shapes differ between the two
-GDS files.
+as they are. The router moves sound wires of other nets to make way and
+routes a net anew if it has wire above the top layer that it is given, so
+the ECO's nets are routed in a session of their own. There every net that
+the ECO did not touch becomes a special net whose shapes are fixed, and the
+35 touched nets, clock leaves included, are routed on M2 to M5. Their
+routes then replace the unrouted nets in the patched DEF, from which the
+layout is read again and checked. Since no touched net has wire above M5 in
+release 1.3, the masks of V5, M6, V6 and M7 keep their shapes with those of
+V7, M8, V8 and M9, and only M1 to M5 and V1 to V4 change. ``make eco-masks``
+lists the layers whose shapes differ between the two GDS files.

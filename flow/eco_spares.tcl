@@ -70,7 +70,6 @@ set placed_before {}
 foreach inst [$block getInsts] {
   dict set placed_before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
-global_route -start_incremental
 
 # =============================================================================
 # Nets of release 1.3
@@ -88,14 +87,16 @@ set reg(write_data4)  {u_regs.write_data\[4\]$_DFFE_PP_}
 set tap(rdata4_hold)  [[pin_net $reg(rdata4) D] getName]
 set tap(write_data4n) [[pin_net $reg(write_data4) QN] getName]
 
-# res_valid & ~res_ready, the core reset, ~(read transfer), ~(STATUS read
-# and mapped), the STATUS write with byte 0 and ~(configuration reset)
+# res_valid & ~res_ready, the inverted core reset, ~(read transfer),
+# ~(STATUS read and mapped), the STATUS write with byte 0 and the
+# configuration reset. Each is a branch whose wires in release 1.3 stay on
+# M5 and below, so that the masks above M5 keep their shapes.
 set tap(stall)        _016815_
-set tap(core_reset)   net1524
+set tap(core_run)     net1528
 set tap(read_idle)    net4255
 set tap(read_other)   _017458_
 set tap(write_status) _017760_
-set tap(cfg_run)      net670
+set tap(cfg_reset)    _017674_
 foreach name [array names tap] {
   net_of $tap($name)
 }
@@ -118,18 +119,20 @@ set flops {
   spare_g28_flop_1 {u_regs.status_clear_seen[4]} seen3   eco_status_clear_seen4_n ahead
 }
 
-# spare, then its pins and nets; a net in braces is a tap of release 1.3
+# spare, then its pins and nets; the short names are taps of release 1.3
 set gates {
   spare_g20_inv_0   {A eco_status_clear4_n Y eco_status_clear4}
   spare_g20_oai22_0 {A1 eco_status4_n A2 eco_status_clear4 B1 eco_status4_n B2 eco_status_clear_seen4_n Y eco_status4_keep}
   spare_g20_nor2_0  {A stall B eco_status4_keep Y eco_status4_next_n}
-  spare_g20_nor2_1  {A core_reset B eco_status4_next_n Y eco_status4_d}
   spare_g20_inv_1   {A eco_status4_next_n Y eco_status4_next}
+  spare_g20_nand2_0 {A core_run B eco_status4_next Y eco_status4_d_n}
+  spare_g20_nand2_1 {A eco_status4_d_n B eco_status4_d_n Y eco_status4_d}
   spare_g20_aoi22_0 {A1 read_idle A2 read_idle B1 read_other B2 read_other Y eco_status_read}
   spare_g20_ao22_0  {A1 eco_status_read A2 eco_status4_next B1 rdata4_hold B2 rdata4_hold Y eco_rdata4_d}
-  spare_g28_nand2_0 {A cfg_run B write_status Y eco_status_write_n}
-  spare_g28_nor2_0  {A write_data4n B eco_status_write_n Y eco_status_clear4_d}
-  spare_g28_nor2_1  {A core_reset B eco_status_clear4_n Y eco_status_clear_seen4_d}
+  spare_g28_nor2_0  {A write_data4n B cfg_reset Y eco_status_clear4_data}
+  spare_g28_ao22_0  {A1 eco_status_clear4_data A2 write_status B1 eco_status_clear4_data B2 write_status Y eco_status_clear4_d}
+  spare_g28_inv_0   {A core_run Y eco_core_reset}
+  spare_g28_nor2_1  {A eco_core_reset B eco_status_clear4_n Y eco_status_clear_seen4_d}
 }
 
 set flop_inputs {
@@ -390,7 +393,7 @@ proc report_reached {title} {
 }
 
 # =============================================================================
-# Global route
+# Changed nets
 # =============================================================================
 
 set changed {}
@@ -408,7 +411,6 @@ set channel [open $build_dir/7_patch_nets.txt w]
 puts $channel [join [lsort $changed] \n]
 close $channel
 puts "eco: [llength $changed] nets with changed pins lose their wires"
-global_route -end_incremental
 
 # No cell may have moved, changed or gone.
 set moved 0
@@ -427,9 +429,9 @@ if {$moved || [llength [$block getInsts]] != [dict size $placed_before]} {
 }
 
 connect_supplies
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 time_built_tree
-report_reached "ends reached by the change, global route"
+report_reached "ends reached by the change, placed"
 report_stage_timing
 
 # =============================================================================

@@ -232,9 +232,9 @@ needs   = ["build/pnr/4_place.odb", "build/eco/pnr/8_final.odb", "build/eco/pnr/
 # One input of an unused spare gate loses its tie in the ECO layout.
 [[fault]]
 name    = "spare_tie_lost"
-build   = "sed -i -f tests/cases/spare_tie_lost.sed build/eco/pnr/8_final.def"
+build   = "sed -i -f tests/cases/eco_spare_tie_lost.sed build/eco/pnr/8_final.def"
 command = "make eco-spare-check"
-says    = "spare_g20_nand2_0/B is not tied"
+says    = "spare_g21_nand2_0/B is not tied"
 needs   = ["build/eco/pnr/8_final.def", "build/pnr/4_place.def", "build/eco/pnr/eco_spares_used.txt"]
 
 # A used spare gate is left on its tie: one input of the read data term goes
