@@ -267,7 +267,7 @@ diff -ru a/tb/kingcup_obmc_tb.sv b/tb/kingcup_obmc_tb.sv
      configure_block(7);
  
      // The port rises at a master edge, where the read starts.
-@@ -1729,24 +1784,198 @@
+@@ -1729,24 +1784,238 @@
      @(posedge core_clk);
      core_reset_hold <= 1'b0;
      @(posedge axi_clk);
@@ -413,11 +413,17 @@ diff -ru a/tb/kingcup_obmc_tb.sv b/tb/kingcup_obmc_tb.sv
 +
 +  // Core reset alone in mid-block with RES_STALL set. A read transferred at
 +  // the first edge at which the reset acts still returns the bit, and one
-+  // transferred at the first edge after the reset returns 0. The hold
-+  // changes between two core edges, so that the core side takes it at the
-+  // next edge whatever order the simulator wakes its processes in.
++  // transferred at the first edge after the reset returns 0. A clear written
++  // while the reset is held must not take away the bit that the first result
++  // after the reset sets. The hold changes between two core edges, so that
++  // the core side takes it at the next edge whatever order the simulator
++  // wakes its processes in.
 +  task automatic stall_core_reset();
-+    int low_block;
++    int          low_block;
++    int          res_low;
++    int          stall_result;
++    int unsigned clear_edge;
++    int unsigned stall_edge;
 +
 +    while (!(cand_next < cand_total && cand_next > block_cand_first[beat_block[cand_next]]))
 +      @(posedge core_clk);
@@ -448,10 +454,23 @@ diff -ru a/tb/kingcup_obmc_tb.sv b/tb/kingcup_obmc_tb.sv
 +    while (configured_block != restart_block)
 +      @(posedge core_clk);
 +
-+    // The port rises after the next core edge and the reset acts for two
-+    // more edges, so the read is transferred at the first edge after it.
++    // The consumer holds res_ready low from the reset on, and random stalls
++    // pause, so the first result after the reset is the first to set the bit.
++    res_low         = res_low_percent;
++    res_low_percent = 0;
++    while (res_low_left > 0)
++      @(posedge core_clk);
++    res_stall <= 1'b1;
++
++    // The clear is written just before the release, and both of its core
++    // edges come before the port rises.
 +    axi_lock();
 +    @(posedge axi_clk);
++    write_expect(ADDR_STATUS, 32'h10, 4'hF, TOGETHER, OKAY);
++    clear_edge = write_done_edge;
++
++    // The port rises after the next core edge and the reset acts for two
++    // more edges, so the read is transferred at the first edge after it.
 +    fork
 +      begin
 +        @(negedge core_clk);
@@ -462,7 +481,28 @@ diff -ru a/tb/kingcup_obmc_tb.sv b/tb/kingcup_obmc_tb.sv
 +    if (read_edge != core_release_edge + 3)
 +      fail($sformatf("STATUS read placed at edge %0d, not at the first edge %0d after the core reset",
 +                     read_edge, core_release_edge + 3));
++    if (clear_edge < core_reset_edge || clear_edge + 2 > core_release_edge)
++      fail($sformatf("STATUS clear written at edge %0d, not while the core reset was held, edges %0d to %0d",
++                     clear_edge, core_reset_edge, core_release_edge));
 +    axi_unlock();
++
++    // The result waits from the edge after its load. Once it has been taken
++    // the bit is held by the register alone, where a clear still acting
++    // would show.
++    while (res_valid !== 1'b1)
++      @(posedge core_clk);
++    stall_result = res_next;
++    stall_edge   = cycle;
++    res_stall <= 1'b0;
++    $display("result %0d waits at edge %0d, %0d edges after the core reset, STATUS clear written at edge %0d",
++             stall_result, stall_edge, stall_edge - (core_release_edge + 2), clear_edge);
++    axi_lock();
++    read_status_exact(32'h10);
++    if (read_edge <= stall_edge + 1)
++      fail($sformatf("STATUS read placed at edge %0d, not after result %0d was taken at edge %0d",
++                     read_edge, stall_result, stall_edge + 2));
++    axi_unlock();
++    res_low_percent = res_low;
 +  endtask
 +
 +  // ==========================================================================
