@@ -461,12 +461,7 @@ eco-sim: $(ECO_RTL)
 	$(MAKE) --no-print-directory sim RTL_FILES="$(ECO_RTL)" BENCH_FILES="$(addprefix $(ECO_SRC)/,$(sort $(wildcard tb/*.sv)))" \
 	    SIM_DIR=$(ECO_DIR)/sim
 
-# Sign-off of the patched sources alone
-eco-signoff-function: $(ECO_RTL)
-	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
-	    --out build/signoff/eco-function
-
-.PHONY: eco-src eco-synth eco-sim eco-signoff-function
+.PHONY: eco-src eco-synth eco-sim
 
 # The ECO starts from the final database of release 1.3, which the frozen
 # files rebuild, and works in its own folder. Each step saves a database.
@@ -615,6 +610,12 @@ eco-views: $(ECO_HANDOFF_LEF) $(ECO_HANDOFF_LIBS) $(ECO_SPARE_LIST)
 eco-views-pins: $(ECO_HANDOFF_LEF) $(RELEASE_1_0_LEF)
 	python3 scripts/lef_compare.py $(RELEASE_1_0_LEF) $(ECO_HANDOFF_LEF)
 
+# Worst setup at SS and hold at FF of the ends that the ECO changed
+eco-ends: $(ECO_FINAL_DB)
+	BUILD_DIR=$(ECO_PNR) $(call PNR_CMD,flow/report_eco_ends.tcl,$(ECO_PNR)/eco_ends.log) || \
+	    { tail -20 $(ECO_PNR)/eco_ends.log; exit 1; }
+	@cat $(ECO_PNR)/reports/eco_ends.rpt
+
 # Drawn layers that differ between the GDS of release 1.3 and the ECO's
 eco-masks: $(FINAL_GDS) $(ECO_FINAL_GDS)
 	$${PYTHON_EXE:-python3} scripts/mask_diff.py $(FINAL_GDS) $(ECO_FINAL_GDS) | tee $(ECO_PNR)/masks.txt
@@ -624,7 +625,7 @@ eco-views-compare: $(ECO_HANDOFF_LIBS)
 	    --after $(ECO_HANDOFF_LIBS)
 
 .PHONY: eco-start eco-check-floorplan eco-scan-sim eco-xcheck eco-xcheck-rtl eco-xcheck-netlist eco-vt-share \
-        eco-clocks eco-spare-check eco-handoff eco-views eco-views-pins eco-views-compare eco-masks
+        eco-clocks eco-spare-check eco-handoff eco-views eco-views-pins eco-views-compare eco-masks eco-ends
 
 # ==============================================================================
 # Flow checks
@@ -703,8 +704,17 @@ model-test:
 
 # Sign-off of the sources alone: design rules, testbench runs, coverage and
 # mutants. The sign-off command judges these; the project only runs it.
-signoff-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
+# Release 1.3's sources and release 1.4's patched copy run side by side.
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+
+signoff-function: $(ECO_RTL)
+	signoff run signoff/$(DESIGN).toml --only $(FUNCTION_CHECKS) -j 7 --out build/signoff/function \
+	    > build/signoff_function.log 2>&1 & base=$$!; \
+	signoff run signoff/$(DESIGN)_eco.toml --only $(FUNCTION_CHECKS) -j 7 --out build/signoff/eco-function \
+	    > build/signoff_eco_function.log 2>&1; eco=$$?; \
+	wait $$base; base=$$?; \
+	cat build/signoff_function.log build/signoff_eco_function.log; \
+	[ $$base -eq 0 ] && [ $$eco -eq 0 ]
 
 # The simulation targets, sim among them, come from the testbench's include.
 -include tools/sim.mk
@@ -719,7 +729,7 @@ all: synth gds equiv
 CI_STEPS := cases model-test sim signoff-function ci-flow check-floorplan check-floorplan-bad \
             spare-check-placed spare-check-bad \
             scan-sim scan-sim-bad xcheck xcheck-bad vt-share vt-share-bad equiv early \
-            eco-sim eco-signoff-function
+            eco-sim
 
 # Whole sign-off from a clean checkout: release 1.3's layout to GDS, the
 # project's own checks on its final netlist and layout, its hand-off views
@@ -736,7 +746,7 @@ signoff: $(FINAL_GDS)
 	    views-pins views-compare
 	$(MAKE) --no-print-directory $(ECO_FINAL_GDS)
 	$(MAKE) --no-print-directory eco-check-floorplan eco-scan-sim eco-xcheck eco-vt-share eco-clocks eco-spare-check \
-	    eco-handoff eco-views-pins eco-views-compare eco-masks
+	    eco-handoff eco-views-pins eco-views-compare eco-masks eco-ends
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/signoff_base.log 2>&1 & base=$$!; \
 	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_THREADS) $(ECO_SIGNOFF_FLAGS) > build/signoff_eco.log 2>&1; eco=$$?; \
 	wait $$base; base=$$?; \
