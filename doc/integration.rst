@@ -19,7 +19,10 @@ The views are written from the routed block by ``make handoff`` into
 views and the spare list into ``views/release-1.3/``, where they are
 committed. The views of releases 1.1 and 1.2 stay in ``views/release-1.1/``
 and ``views/release-1.2/``, and are built from the checkouts of those
-releases. The views are listed below.
+releases. Release 1.4's views come from the final stage of its ECO: ``make
+eco-handoff`` writes them into ``build/eco/handoff/``, and ``make
+eco-views`` copies them into ``views/release-1.4/``, whose spare list marks
+each used spare with its function and nets. The views are listed below.
 
 =============  ============================  ==============================================
 View           File                          Content
@@ -510,3 +513,52 @@ Scan chains                        configuration chain 9     configuration chain
 Spare list                         --                        ``kingcup_obmc_``         keep it with the views for the
                                                              ``spares.txt``            next ECO
 =================================  ========================  ========================  ===============================
+
+12 Release 1.4 against release 1.3
+==================================
+
+Release 1.4 adds bit 4 of ``STATUS``, ``RES_STALL`` (Kingcup-OBMC interface,
+section 6), as a metal-only ECO on the routed database of release 1.3: 12
+spare gates and 3 spare flops of two groups were wired, and no cell was
+added, removed, resized or moved (Kingcup-OBMC specification, section 10).
+What changes for a chip that takes release 1.4 in place of release 1.3 is
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 34 26
+
+   * - Item
+     - Release 1.3
+     - Release 1.4
+     - For the chip
+   * - Masks
+     - --
+     - V1 to V4 and M1 to M5 on 35 nets; base layers, V5 to V8, M6 to M9 and the grid unchanged (make eco-masks)
+     - a metal-only mask change of nine layers
+   * - Register map and function
+     - ``STATUS`` bits [3:0]
+     - ``STATUS`` bits [4:0], bit 4 ``RES_STALL``
+     - software may read and clear ``RES_STALL``; other registers the same
+   * - Outline, pins, pin layers, supply straps
+     - 178.902 x 143.100 um, 1,410 pins
+     - the same (abstract compared by make eco-views-pins)
+     - nothing
+   * - Liberty views
+     - ``views/release-1.3/``
+     - ``views/release-1.4/``; at SS the setup of ``s_axi_arvalid`` grows by 51.4 ps and that of ``res_ready`` by 15.8 ps, the hold of ``res_ready`` by 7.6 ps, and no output moves by more than 3.5 ps (``s_axi_rdata[8]`` and ``[9]``)
+     - read the new views and time the AXI4-Lite and result ports again
+   * - Clock insertion and skew at SS
+     - ``core_clk`` 230.6 ps mean, 33.4 ps skew; ``cfg_clk`` 229.1 ps
+       mean, 1.5 ps skew
+     - ``core_clk`` the same to 0.1 ps; ``cfg_clk`` 229.6 ps mean, 3.5 ps
+       skew, with the new flop on leaf 4
+     - nothing
+   * - Scan chains
+     - chain 9: 622 flops, chain 10: 127
+     - chain 9: 624, chain 10: 128, whose output polarity flips
+     - take the chain list of the ECO
+   * - Spare list
+     - ``views/release-1.3/``
+     - ``views/release-1.4/``, with the 15 used spares and their nets
+     - keep it with the views for the next ECO

@@ -1541,3 +1541,12 @@ layout is read again and checked. Since no touched net has wire above M5 in
 release 1.3, the masks of V5, M6, V6 and M7 keep their shapes with those of
 V7, M8, V8 and M9, and only M1 to M5 and V1 to V4 change. ``make eco-masks``
 lists the layers whose shapes differ between the two GDS files.
+
+.. figure:: figures/kingcup_obmc_eco.png
+   :width: 420px
+
+   The east edge of the release 1.4 layout (run eco-5, ``make
+   picture-eco``), x 140 to 178.9 um and y 30 to 80 um: the 15 used spares of
+   group 28 (top) and group 20 (middle) in green, and the 35 nets whose pins
+   changed in yellow, the reset, scan enable and clock leaf branches among
+   them.
