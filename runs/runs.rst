@@ -66,6 +66,11 @@ cts-10       (q)       GDS          +20.0   0      +12.1   -- (r)    0      10,4
 route-18     883440e   GDS          +23.9   0      +12.1   -- (r)    0      10,434 (s)  53%
 signoff-7    7846f64   sign-off     +31.5   0      +10.4   --        0      10,434.5    52.7%
 release-1.3  7018c35   sign-off     +31.5   0      +10.4   --        0      10,434.5    52.7%
+eco-2        (t)       ECO, GDS     +31.5   0      +10.4   -- (u)    0      10,434.5    52.7%
+eco-3        e3767ca   ECO, GDS     +23.9   0      +11.9   -- (u)    0      10,434.5    52.7%
+eco-4        (t)       ECO, GDS     +23.9   0      +12.0   -- (u)    0      10,434.5    52.7%
+eco-5        3b8e7ba   ECO, GDS     +23.9   0      +11.9   -- (u)    0      10,434.5    52.7%
+signoff-8    (v)       sign-off     +31.5   0      +10.6   --        0      10,434.5    52.7%
 ===========  ========  ===========  ======  =====  ======  ========  =====  ==========  ======
 
 (a) A trial global route, not a stage of the flow.
@@ -139,6 +144,17 @@ and the tap cells (91.0 um2), spares included from cts-4 on. Signoff-6 was
 stopped once the clock pins of route-16 were found over 60 ps at TT; its
 slacks are those of its finished timing checks.
 
+(t) Scratch runs of the ECO scripts before and after commit e3767ca
+(runs/eco-2-5.rst). Eco-2 is timed by a partial sign-off, eco-3 to eco-5 by
+the flow's own extraction.
+
+(u) The ECO routes only the nets whose pins changed (33 in eco-2 to eco-4,
+35 in eco-5); its global routing has no overflow figure of its own, and
+detailed routing ended with 0 markers.
+
+(v) Eco-5's build, bench patch of 432b448, with --record: no cell added,
+removed, resized or moved, 35 nets rerouted.
+
 The area of route-3 grew over its stages as listed below, from the stage logs.
 The design area is the one each stage reports, with the macros and the 3,119
 tap and end cells (91.0 um2). Routing and fill add only fillers.
@@ -155,4 +171,5 @@ The records are synth-1, place-1-2, mutants-1, place-3, mutants-2,
 cts-1-3, route-1-2, route-3, signoff-1 (with signoff-2), route-4-6,
 views-1, signoff-3, release-1.0, power-1, synth-2, route-7-14, views-2,
 power-2, signoff-4, release-1.1, eco-1, signoff-5, release-1.2, synth-3,
-route-15-18, signoff-6-7 and release-1.3 in this folder.
+route-15-18, signoff-6-7, release-1.3 and eco-2-5 (with signoff-8) in this
+folder.
