@@ -733,8 +733,9 @@ CI_STEPS := cases model-test sim signoff-function ci-flow check-floorplan check-
 
 # Whole sign-off from a clean checkout: release 1.3's layout to GDS, the
 # project's own checks on its final netlist and layout, its hand-off views
-# and its start check, then the release 1.4 ECO to GDS with the same checks
-# and views, and both sign-off configurations side by side.
+# and its start check, then the release 1.4 ECO to GDS and the patched RTL's
+# netlist, which equivalence compares with, the same checks and views, and
+# both sign-off configurations side by side.
 # SIGNOFF_FLAGS passes --release or --record to the sign-off of release 1.3,
 # and ECO_SIGNOFF_FLAGS to that of release 1.4.
 SIGNOFF_FLAGS     ?=
@@ -744,7 +745,7 @@ SIGNOFF_THREADS   := 7
 signoff: $(FINAL_GDS)
 	$(MAKE) --no-print-directory eco-start check-floorplan scan-sim xcheck vt-share clocks spare-check handoff \
 	    views-pins views-compare
-	$(MAKE) --no-print-directory $(ECO_FINAL_GDS)
+	$(MAKE) --no-print-directory $(ECO_FINAL_GDS) $(ECO_NETLIST)
 	$(MAKE) --no-print-directory eco-check-floorplan eco-scan-sim eco-xcheck eco-vt-share eco-clocks eco-spare-check \
 	    eco-handoff eco-views-pins eco-views-compare eco-masks eco-ends
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/signoff_base.log 2>&1 & base=$$!; \
