@@ -389,7 +389,10 @@ def write_list(path, source, groups, components, nets, used):
     with open(path, "w") as listing:
         listing.write("# kingcup_obmc spare cells, written by scripts/spare_check.py from the final DEF\n")
         listing.write(f"# source {source}\n")
-        listing.write("# name cell group x_um y_um orient tie_net, and for a used spare its function and pin=net\n")
+        if used:
+            listing.write("# name cell group x_um y_um orient tie_net, and for a used spare its function and pin=net\n")
+        else:
+            listing.write("# name cell group x_um y_um orient tie_net\n")
         for group, kinds in sorted(groups.items()):
             for kind, _, _ in GROUP:
                 for name in sorted(kinds.get(kind, [])):
