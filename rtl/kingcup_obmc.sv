@@ -98,6 +98,9 @@ module kingcup_obmc (
   logic        err_size;
   logic        res_taken;
   logic        result_saturated;
+  logic        res_stall;
+
+  assign res_stall = res_valid & ~res_ready;
 
   axi_lite_regs u_regs (
     .clk           (core_clk),
@@ -129,7 +132,8 @@ module kingcup_obmc (
     .err_block_end (err_block_end),
     .err_orphan    (err_orphan),
     .err_size      (err_size),
-    .cost_ceiling  (result_saturated)
+    .cost_ceiling  (result_saturated),
+    .res_stall     (res_stall)
   );
 
   // ==========================================================================
