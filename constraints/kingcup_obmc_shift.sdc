@@ -106,7 +106,7 @@ set_input_delay -clock cfg_clk  0 [get_ports cfg_rst_n]
 # Both resets are asynchronous at the port and enter a two-flop synchronizer
 # of their own domain. Their paths keep the functional one-cycle bound on wire
 # and buffer delay.
-set_max_delay 941 -ignore_clock_latency -from $reset_inputs
+set_max_delay 833 -ignore_clock_latency -from $reset_inputs
 
 # The synchronizer takes the reset at any time, so no hold check applies.
 set_false_path -hold -from $reset_inputs

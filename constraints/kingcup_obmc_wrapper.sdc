@@ -8,7 +8,7 @@ set_units -time ps -capacitance fF
 # Clock
 # ==============================================================================
 
-set core_period 941
+set core_period 833
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
