@@ -8,7 +8,7 @@ BENCH_FILES ?= $(sort $(wildcard tb/*.sv))
 BENCH_TOP   ?= kingcup_obmc_tb
 SIM_DIR     ?= build/sim
 SIM_SEED    ?= 1
-SIM_PERIOD  ?= 0.941
+SIM_PERIOD  ?= 0.833
 SIM_RUNS    ?= sizes edges stalls sustained saturate core_reset cfg_reset \
                registers errors motion_ahead widths cost_sat
 

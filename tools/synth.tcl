@@ -39,13 +39,15 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Enables shared by 14 bits or more get a gate, with 64 bits at most behind
+# Enables shared by 14 bits or more get a gate, with 39 bits at most behind
 # one. The floor takes in the transpose tiles' entries, 14 bits each, which
 # are written one cycle in eight or so and were clocked every cycle behind a
 # multiplexer (runs/power-1.rst); it still keeps the tree builder to about
-# 330 gated nets in place of over 1,100 small ones. Inferred gates have SE
-# tied low here, and the layout flow joins every SE to scan_en.
-set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 14 -max_bits 64
+# 380 gated nets in place of over 1,100 small ones. The ceiling is the most
+# flops that the largest gate drives within the 60 ps clock slew at TT, so
+# that every gate is a leaf of the tree; wider enables are split. Inferred
+# gates have SE tied low here, and the layout flow joins every SE to scan_en.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 14 -max_bits 39
 
 # ==============================================================================
 # Design and constraints
