@@ -716,6 +716,67 @@ signoff-function: $(ECO_RTL)
 	cat build/signoff_function.log build/signoff_eco_function.log; \
 	[ $$base -eq 0 ] && [ $$eco -eq 0 ]
 
+# ------------------------------------------------------------------------------
+# STATUS mutants
+# ------------------------------------------------------------------------------
+
+# Each wrong form of the STATUS bits is a patch against rtl/, applied to a
+# copy of it. The testbench must fail every run that the list names for the
+# mutant, with the listed text in that run's log. A patch that does not apply
+# exactly or changes nothing fails the target as well.
+STATUS_MUTANT_CASES ?= tests/cases/status_mutants
+STATUS_MUTANT_LIST  ?= $(STATUS_MUTANT_CASES)/mutants.txt
+STATUS_MUTANT_DIR   := build/status-mutants
+STATUS_MUTANT_JOBS  := 4
+STATUS_MUTANTS      := $(shell awk '/^[a-z]/ && !seen[$$1]++ { print $$1 }' $(STATUS_MUTANT_LIST))
+STATUS_VERDICTS     := $(addsuffix /verdict.txt,$(addprefix $(STATUS_MUTANT_DIR)/,$(STATUS_MUTANTS)))
+
+# A mutant is caught when every listed run fails with its text, and has
+# survived when every listed run passes. Anything between is reported as
+# missed, with the run that fell short.
+$(STATUS_MUTANT_DIR)/%/verdict.txt: FORCE
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@cp -r rtl $(@D)/
+	@listed() { awk -v run=$$1 '$$1 == "$*" && $$2 == run { sub(/^[^ ]+ +[^ ]+ +/, ""); print }' $(STATUS_MUTANT_LIST); }; \
+	runs=$$(awk -v ORS=' ' '$$1 == "$*" { print $$2 }' $(STATUS_MUTANT_LIST)); \
+	says=$$(listed $$(echo $$runs | cut -d' ' -f1)); \
+	if ! { patch -p1 -s -F0 -d $(@D) < $(STATUS_MUTANT_CASES)/$*.patch; } > $(@D)/patch.log 2>&1; then \
+	    verdict="NOT APPLIED"; says="$$(head -n 1 $(@D)/patch.log)"; \
+	elif diff -rq rtl $(@D)/rtl > /dev/null; then \
+	    verdict="NO CHANGE"; says="the patch leaves rtl/ as it is"; \
+	else \
+	    $(MAKE) --no-print-directory sim RTL_FILES="$(addprefix $(@D)/,$(RTL_FILES))" SIM_DIR=$(@D)/sim \
+	        SIM_RUNS="$$runs" > $(@D)/sim.txt 2>&1; \
+	    caught=0; passed=0; missed=; \
+	    for run in $$runs; do \
+	        result=$$(awk -v run=$$run '$$1 == run && ($$2 == "pass" || $$2 == "FAIL") { print $$2, $$NF }' $(@D)/sim.txt); \
+	        case "$$result" in \
+	            pass*) passed=$$((passed + 1)); missed="$$run passed" ;; \
+	            FAIL*) if grep -Fq -- "$$(listed $$run)" $${result#FAIL }; then caught=$$((caught + 1)); \
+	                   else missed="$$run failed without \"$$(listed $$run)\""; fi ;; \
+	            *)     missed="$$run did not run" ;; \
+	        esac; \
+	    done; \
+	    count=$$(echo $$runs | wc -w); \
+	    if [ $$caught -eq $$count ]; then verdict=caught; \
+	    elif [ $$passed -eq $$count ]; then verdict=SURVIVED; says="passed every listed run"; \
+	    else verdict=MISSED; says="$$missed"; fi; \
+	fi; \
+	printf '%-15s %-11s %-26s %s\n' $* "$$verdict" "$$(echo $$runs | tr ' ' ,)" "$$says" > $@
+
+status-mutants:
+	@test -n "$(STATUS_MUTANTS)" || { echo "no mutants in $(STATUS_MUTANT_LIST)"; exit 1; }
+	@$(MAKE) --no-print-directory -j $(STATUS_MUTANT_JOBS) $(STATUS_VERDICTS)
+	@cat $(STATUS_VERDICTS); \
+	total=$$(cat $(STATUS_VERDICTS) | wc -l); \
+	caught=$$(awk '$$2 == "caught"' $(STATUS_VERDICTS) | wc -l); \
+	survived=$$(awk '$$2 == "SURVIVED"' $(STATUS_VERDICTS) | wc -l); \
+	echo "$$caught of $$total mutants caught, $$survived survived"; \
+	[ $$caught -eq $$total ]
+
+.PHONY: status-mutants
+
 # The simulation targets, sim among them, come from the testbench's include.
 -include tools/sim.mk
 -include tools/checks.mk
@@ -726,7 +787,7 @@ signoff-function: $(ECO_RTL)
 
 all: synth gds equiv
 
-CI_STEPS := cases model-test sim signoff-function ci-flow check-floorplan check-floorplan-bad \
+CI_STEPS := cases model-test sim status-mutants signoff-function ci-flow check-floorplan check-floorplan-bad \
             spare-check-placed spare-check-bad \
             scan-sim scan-sim-bad xcheck xcheck-bad vt-share vt-share-bad equiv early \
             eco-sim
