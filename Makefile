@@ -775,7 +775,25 @@ status-mutants:
 	echo "$$caught of $$total mutants caught, $$survived survived"; \
 	[ $$caught -eq $$total ]
 
-.PHONY: status-mutants
+# The target must fail on the late mutant with its patch emptied and on a
+# patch that edits only a comment, which it must report as survived.
+STATUS_BAD_DIR := build/status-mutants-bad
+
+status-mutants-bad:
+	rm -rf $(STATUS_BAD_DIR)
+	@mkdir -p $(STATUS_BAD_DIR)/cases
+	: > $(STATUS_BAD_DIR)/cases/late.patch
+	cp tests/cases/status_comment_only.patch $(STATUS_BAD_DIR)/cases/comment_only.patch
+	grep '^late ' $(STATUS_MUTANT_LIST) > $(STATUS_BAD_DIR)/cases/mutants.txt
+	sed -n 's/^late /comment_only /p' $(STATUS_MUTANT_LIST) >> $(STATUS_BAD_DIR)/cases/mutants.txt
+	@if $(MAKE) --no-print-directory status-mutants STATUS_MUTANT_CASES=$(STATUS_BAD_DIR)/cases \
+	        STATUS_MUTANT_DIR=$(STATUS_BAD_DIR) > $(STATUS_BAD_DIR)/status.log 2>&1; then \
+	    cat $(STATUS_BAD_DIR)/status.log; echo "status-mutants passed an emptied patch and an unchanged RTL"; exit 1; \
+	fi
+	grep -E '^late +NO CHANGE' $(STATUS_BAD_DIR)/status.log
+	grep -E '^comment_only +SURVIVED' $(STATUS_BAD_DIR)/status.log
+
+.PHONY: status-mutants status-mutants-bad
 
 # The simulation targets, sim among them, come from the testbench's include.
 -include tools/sim.mk
@@ -787,8 +805,8 @@ status-mutants:
 
 all: synth gds equiv
 
-CI_STEPS := cases model-test sim status-mutants signoff-function ci-flow check-floorplan check-floorplan-bad \
-            spare-check-placed spare-check-bad \
+CI_STEPS := cases model-test sim status-mutants status-mutants-bad signoff-function \
+            ci-flow check-floorplan check-floorplan-bad spare-check-placed spare-check-bad \
             scan-sim scan-sim-bad xcheck xcheck-bad vt-share vt-share-bad equiv early \
             eco-sim
 
