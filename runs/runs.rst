@@ -72,6 +72,7 @@ eco-4        (t)       ECO, GDS     +23.9   0      +12.0   -- (u)    0      10,4
 eco-5        3b8e7ba   ECO, GDS     +23.9   0      +11.9   -- (u)    0      10,434.5    52.7%
 signoff-8    (v)       sign-off     +31.5   0      +10.6   --        0      10,434.5    52.7%
 release-1.4  e724134   sign-off     +31.5   0      +10.6   --        0      10,434.5    52.7%
+mutants-3    c300451   simulation   --      --     --      --        --     --          --
 ===========  ========  ===========  ======  =====  ======  ========  =====  ==========  ======
 
 (a) A trial global route, not a stage of the flow.
@@ -172,5 +173,5 @@ The records are synth-1, place-1-2, mutants-1, place-3, mutants-2,
 cts-1-3, route-1-2, route-3, signoff-1 (with signoff-2), route-4-6,
 views-1, signoff-3, release-1.0, power-1, synth-2, route-7-14, views-2,
 power-2, signoff-4, release-1.1, eco-1, signoff-5, release-1.2, synth-3,
-route-15-18, signoff-6-7, release-1.3, eco-2-5 (with signoff-8) and
-release-1.4 in this folder.
+route-15-18, signoff-6-7, release-1.3, eco-2-5 (with signoff-8),
+release-1.4 and mutants-3 in this folder.
