@@ -316,6 +316,10 @@ foreach entry $ranked {
   lassign [centre [lindex $chain end]] x y
   new_cell BUFx2_ASAP7_75t_$vt scan_out_buffer_$index $previous $out_net $x $y
 
+  # Timing repair may otherwise replace the buffer, which the scan reorder of
+  # the clock tree stage moves behind the chain's new last flop.
+  set_dont_touch [get_cells scan_out_buffer_$index]
+
   puts $chain_file "chain $index scan_in\[$index\] scan_out\[$index\] $domain [llength $chain]"
   foreach inst $chain {
     puts $chain_file [$inst getName]

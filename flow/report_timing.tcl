@@ -165,6 +165,71 @@ foreach row [lsort -real -index 1 $rows] {
 }
 
 # =============================================================================
+# Setup by path class
+# =============================================================================
+
+# Each endpoint of the functional mode at SS goes to the first class whose
+# pattern matches its register, or its start or end when that is a port or a
+# macro pin. The classes follow the data flow from the ports to the result.
+set path_classes {
+  port        {^[^/]+$}                           "port paths"
+  macro       {\.u_macro/}                        "macro paths"
+  input       {^u_blend\.u_input\.}                "candidate input and blend setup"
+  buffer      {^u_blend\.u_buffer\.}               "neighbour buffer"
+  blend       {\.u_lane\.}                         "blend lane weighted sums"
+  row_first   {\.u_row\.level1}                    "residual and row level 1"
+  row         {\.u_row\.}                          "row levels 2 and 3"
+  transpose   {\.u_tile\.}                         "transpose writes"
+  col_first   {\.u_col\.level1}                    "column reads and level 1"
+  col         {\.u_col\.}                          "column levels 2 and 3"
+  reduce      {^u_satd\.u_reduce\.}                "SATD reduction"
+  cost        {^u_cost\.}                           "cost, accumulator and compare"
+  result      {^u_result\.}                         "result queue"
+  control     {.}                                  "registers and control"
+}
+
+proc class_of {path} {
+  set start [get_full_name [get_property $path startpoint]]
+  set end   [get_full_name [get_property $path endpoint]]
+  foreach {key pattern label} $::path_classes {
+    if {$key eq "port"} {
+      if {[regexp $pattern $start] || [regexp $pattern $end]} {
+        return $key
+      }
+    } elseif {$key eq "macro"} {
+      if {[regexp $pattern $start] || [regexp $pattern $end]} {
+        return $key
+      }
+    } elseif {[regexp $pattern $end]} {
+      return $key
+    }
+  }
+  return control
+}
+
+set class_margin 10.0
+title "Setup at SS by path class, func mode (ps)"
+set tallies {}
+foreach path [paths -scenes ss -path_delay max -slack_max $class_margin] {
+  set key [class_of $path]
+  set slack [get_property $path slack]
+  if {![dict exists $tallies $key]} {
+    dict set tallies $key [list $slack 0 0 [unit_of [get_property $path startpoint]]]
+  }
+  lassign [dict get $tallies $key] worst below failing start
+  dict set tallies $key [list $worst [incr below] [expr {$failing + ($slack < 0)}] $start]
+}
+puts $report [format "%-40s %9s %8s %8s  %s" class worst failing "< $class_margin" "worst start"]
+foreach {key pattern label} $path_classes {
+  if {[dict exists $tallies $key]} {
+    lassign [dict get $tallies $key] worst below failing start
+    puts $report [format "%-40s %9s %8d %8d  %s" $label [ps $worst] $failing $below $start]
+  } else {
+    puts $report [format "%-40s %9s %8d %8d" $label "-" 0 0]
+  }
+}
+
+# =============================================================================
 # Worst paths
 # =============================================================================
 

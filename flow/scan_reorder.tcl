@@ -381,6 +381,7 @@ proc reorder_stitch {index old_flops new_flops} {
   if {$buffer eq "NULL"} {
     error "scan reorder: no scan_out_buffer_$index"
   }
+  unset_dont_touch [get_cells scan_out_buffer_$index]
   reorder_join [$buffer findITerm A] $previous
   lassign [reorder_centre [lindex $new_flops end]] x y
   $buffer setLocation $x $y
