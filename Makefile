@@ -206,13 +206,6 @@ picture-spares:
 	    $(call PICTURE_GUI_CMD,flow/picture_spares.tcl,$(BUILD_DIR)/picture_spares.log)
 	@test -s doc/figures/kingcup_obmc_spares.png
 
-# The ECO layout's east edge with the used spares and the rerouted nets
-picture-eco:
-	PICTURE_DEF=$(ECO_FINAL_DEF) PICTURE_USED=$(ECO_USED) PICTURE_NETS=$(ECO_PNR)/7_patch_nets.txt \
-	    PICTURE_FILE=doc/figures/kingcup_obmc_eco.png \
-	    $(call PICTURE_GUI_CMD,flow/picture_eco.tcl,$(ECO_PNR)/picture_eco.log)
-	@test -s doc/figures/kingcup_obmc_eco.png
-
 # Hold repair cells of a stage by the kind of path they serve
 CENSUS_STAGE ?= 6_final
 
@@ -254,7 +247,7 @@ clocks-bad: $(FINAL_DB)
 flop-inverters:
 	python3 scripts/flop_inverters.py $(wildcard $(NETLIST) $(FINAL_V))
 
-.PHONY: picture-spares picture-eco hold-census report-final clocks clocks-bad power-breakdown flop-inverters
+.PHONY: picture-spares hold-census report-final clocks clocks-bad power-breakdown flop-inverters
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -419,215 +412,6 @@ views-compare: $(HANDOFF_LIBS)
 .PHONY: handoff views views-check views-pins views-pins-bad views-compare
 
 # ==============================================================================
-# Release 1.4 metal-only ECO
-# ==============================================================================
-
-# The change is kept as patches in eco/, applied to a copy of the sources
-# under build/eco/src, which eco/design.json lists. The copy is synthesized
-# with the same script into the netlist that equivalence compares with.
-ECO_DIR       := build/eco
-ECO_SRC       := $(ECO_DIR)/src
-ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
-ECO_COPIED    := $(RTL_FILES) $(MODEL_FILES) $(sort $(wildcard tb/*.sv model/*.py tests/cases/*.hex))
-ECO_RTL       := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_NETLIST   := $(ECO_SYNTH_DIR)/$(DESIGN).v
-
-$(ECO_SRC)/inputs.sha256: $(ECO_PATCHES) $(ECO_COPIED) FORCE
-	$(call stamp,patch,$(ECO_PATCHES) $(ECO_COPIED))
-
-$(ECO_RTL) &: $(ECO_SRC)/inputs.sha256
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests
-	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb model $(ECO_SRC)/
-	cp -r tests/cases $(ECO_SRC)/tests/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
-
-eco-src: $(ECO_RTL)
-
-$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_RTL) $(SDC_FUNC) $(SYNTH_SCRIPT) $(addprefix $(LIB_DIR)/,$(SYNTH_LIBS)) FORCE
-	$(call stamp,$(SYNTH_CMD) $(THREADS),$(ECO_RTL) $(SDC_FUNC) $(SYNTH_SCRIPT) $(addprefix $(LIB_DIR)/,$(SYNTH_LIBS)))
-
-$(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
-	rm -rf $(ECO_SYNTH_DIR)/stages $(ECO_SYNTH_DIR)/hints
-	RTL_FILES="$(ECO_RTL)" SYNTH_DIR=$(ECO_SYNTH_DIR) NETLIST=$@ \
-	    $(SYNTH_CMD) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
-	$(call LOG_CHECK,$(ECO_SYNTH_DIR)/synth.log)
-
-eco-synth: $(ECO_NETLIST)
-
-# The bench on the patched copy, in the simulator
-eco-sim: $(ECO_RTL)
-	$(MAKE) --no-print-directory sim RTL_FILES="$(ECO_RTL)" BENCH_FILES="$(addprefix $(ECO_SRC)/,$(sort $(wildcard tb/*.sv)))" \
-	    SIM_DIR=$(ECO_DIR)/sim
-
-.PHONY: eco-src eco-synth eco-sim
-
-# The ECO starts from the final database of release 1.3, which the frozen
-# files rebuild, and works in its own folder. Each step saves a database.
-ECO_PNR        := $(ECO_DIR)/pnr
-ECO_START      := $(FINAL_DB)
-ECO_VARS        = BUILD_DIR=$(ECO_PNR) ECO_START=$(ECO_START) ECO_CHAINS=$(CTS_CHAINS)
-ECO_PATCH_DB   := $(ECO_PNR)/7_patch.odb
-ECO_CHAIN_FILE := $(ECO_PNR)/scan_chains_eco.txt
-ECO_USED       := $(ECO_PNR)/eco_spares_used.txt
-
-# $(call eco_stage,stage,script,inputs,extra outputs)
-define eco_stage
-$(ECO_PNR)/$(1).sha256: $(2) $(3) $(FLOW_SHARED) $(FLOW_SCENES) FORCE | $(LIB_FILES)
-	$$(call stamp,$$(call PNR_CMD,$(2),$(1).log),$(2) $(3) $(FLOW_SHARED) $(FLOW_SCENES))
-
-$(ECO_PNR)/$(1).odb $(ECO_PNR)/$(1).def $(4) &: $(ECO_PNR)/$(1).sha256
-	$(ECO_VARS) $$(call PNR_CMD,$(2),$(ECO_PNR)/$(1).log) || { tail -20 $(ECO_PNR)/$(1).log; exit 1; }
-endef
-
-$(eval $(call eco_stage,7_patch,flow/eco_spares.tcl,$(ECO_START) $(CTS_CHAINS) $(SDC_FUNC) $(SDC_SHIFT),$(ECO_CHAIN_FILE) $(ECO_USED) $(ECO_PNR)/register_map.txt))
-
-ECO_ROUTE_DB  := $(ECO_PNR)/7_route.odb
-ECO_FINAL_DB  := $(ECO_PNR)/8_final.odb
-ECO_FINAL_V   := $(ECO_PNR)/8_final.v
-ECO_FINAL_DEF := $(ECO_PNR)/8_final.def
-ECO_FINAL_GDS := $(ECO_PNR)/8_final.gds
-
-$(eval $(call eco_stage,7_hold,flow/eco_hold.tcl,$(ECO_PATCH_DB) $(SDC_FUNC)))
-$(eval $(call eco_stage,7_route,flow/eco_route.tcl,$(ECO_PATCH_DB) $(ECO_PNR)/7_hold.odb scripts/def_splice.py $(SDC_FUNC) $(SDC_SHIFT),$(ECO_ROUTE_DB:.odb=.spef)))
-$(eval $(call eco_stage,8_final,flow/eco_finish.tcl,$(ECO_ROUTE_DB),$(ECO_FINAL_V) $(ECO_FINAL_DB:.odb=.spef)))
-
-$(ECO_FINAL_GDS): $(ECO_FINAL_DEF) $(STREAM_LYT) flow/stream.py
-	klayout -zz -rd tech_file=$(STREAM_LYT) -rd def_file=$(ECO_FINAL_DEF) -rd top=$(DESIGN) \
-	    -rd gds_files="$(STREAM_GDS)" -rd allow_empty="$(STREAM_EMPTY)" -rd out_file=$@ \
-	    -r flow/stream.py > $(ECO_PNR)/8_final_gds.log 2>&1 || { tail -20 $(ECO_PNR)/8_final_gds.log; exit 1; }
-	@grep '^stream:' $(ECO_PNR)/8_final_gds.log
-
-eco-patch: $(ECO_PATCH_DB)
-eco-route: $(ECO_ROUTE_DB)
-eco-final: $(ECO_FINAL_DB)
-eco-gds:   $(ECO_FINAL_GDS)
-
-.PHONY: eco-patch eco-route eco-final eco-gds
-
-# ------------------------------------------------------------------------------
-# ECO checks and views
-# ------------------------------------------------------------------------------
-
-# The release 1.3 layout that the ECO starts from, by the sum of its DEF
-# against that of the release 1.3 build.
-RELEASE_1_3_DEF_SHA256 := 1882044d405983e8553e8921d3c061f4833d99090de849f5881c60d420b5396b
-
-eco-start: $(FINAL_DB)
-	@echo "$(RELEASE_1_3_DEF_SHA256)  $(FINAL_DEF)" | sha256sum -c
-
-# The project's own checks on the ECO layout, with its chain list. The
-# floorplan check reads the floorplan of release 1.3.
-ECO_CHECK_DIR := $(ECO_DIR)/checks
-
-eco-check-floorplan: $(ECO_FINAL_DB)
-	PLACED_DEF=$(ECO_FINAL_DEF) SCAN_CHAINS=$(ECO_CHAIN_FILE) \
-	    $(call PNR_CMD,flow/check_floorplan.tcl,$(ECO_PNR)/check_floorplan.log) || \
-	    { grep FAIL $(ECO_PNR)/check_floorplan.log; exit 1; }
-	@grep 'scan chains\|check_floorplan:' $(ECO_PNR)/check_floorplan.log
-
-# Like their release 1.3 forms, the scan, four-state and SLVT checks take the
-# files as they find them, so that a fault can be put into a copy.
-eco-scan-sim:
-	$(MAKE) --no-print-directory scan-sim CHECK_NETLIST=$(ECO_FINAL_V) SCAN_CHAINS=$(ECO_CHAIN_FILE) \
-	    CHECK_DIR=$(ECO_CHECK_DIR)
-
-eco-xcheck: eco-xcheck-rtl eco-xcheck-netlist
-
-eco-xcheck-rtl: $(ECO_RTL)
-	$(MAKE) --no-print-directory xcheck-rtl RTL_FILES="$(ECO_RTL)" CHECK_DIR=$(ECO_CHECK_DIR) \
-	    XCHECK_BENCH=$(ECO_SRC)/tb/reset_x_tb.sv
-
-eco-xcheck-netlist: $(ECO_RTL)
-	$(MAKE) --no-print-directory xcheck-netlist CHECK_NETLIST=$(ECO_FINAL_V) CHECK_DIR=$(ECO_CHECK_DIR) \
-	    XCHECK_BENCH=$(ECO_SRC)/tb/reset_x_tb.sv
-
-eco-vt-share:
-	python3 scripts/vt_share.py $(ECO_FINAL_DEF) --slvt-limit $(SLVT_LIMIT)
-
-eco-clocks: $(ECO_FINAL_DB)
-	BUILD_DIR=$(ECO_PNR) STAGE=8_final $(call PNR_CMD,flow/clock_report.tcl,$(ECO_PNR)/clocks_8_final.log) || \
-	    { sed -n '/^clock tree of/,$$p' $(ECO_PNR)/clocks_8_final.log; exit 1; }
-	@sed -n '/^clock tree of/,/^PASS/p' $(ECO_PNR)/clocks_8_final.log
-
-# Unused spares against release 1.3's placement, and the used ones against
-# the ECO's own list.
-ECO_SPARE_LIST := $(ECO_DIR)/handoff/$(DESIGN)_spares.txt
-
-eco-spare-check:
-	@test -s $(ECO_FINAL_DEF) || { echo "ECO DEF $(ECO_FINAL_DEF) does not exist"; exit 1; }
-	$(SPARE_CHECK) $(ECO_FINAL_DEF) --placed $(PLACE_DB:.odb=.def) --lef $(STREAM_LEFS) --used $(ECO_USED)
-
-$(ECO_SPARE_LIST): $(ECO_FINAL_DB) $(PLACE_DB) $(ECO_USED) scripts/spare_check.py
-	@mkdir -p $(@D)
-	$(SPARE_CHECK) $(ECO_FINAL_DEF) --placed $(PLACE_DB:.odb=.def) --lef $(STREAM_LEFS) --used $(ECO_USED) --list $@
-
-# Hand-off views of the ECO layout, as make handoff builds those of release
-# 1.3. make eco-views copies the LEF, the Liberty views and the spare list
-# to views/release-1.4.
-ECO_HANDOFF       := $(ECO_DIR)/handoff
-ECO_HANDOFF_VARS   = BUILD_DIR=$(ECO_PNR) FINAL_STAGE=8_final HANDOFF_DIR=$(ECO_HANDOFF)
-ECO_HANDOFF_LEF   := $(ECO_HANDOFF)/$(DESIGN).lef
-ECO_HANDOFF_LIBS  := $(foreach corner,$(HANDOFF_CORNERS),$(ECO_HANDOFF)/$(DESIGN)_$(corner).lib)
-ECO_HANDOFF_SDCS  := $(foreach mode,func shift,$(ECO_HANDOFF)/$(DESIGN)_$(mode).sdc)
-ECO_HANDOFF_FILES := $(ECO_HANDOFF)/$(DESIGN).gds $(ECO_HANDOFF)/$(DESIGN).v $(ECO_HANDOFF_LEF) \
-                     $(ECO_HANDOFF_LIBS) $(ECO_HANDOFF_LIBS:.lib=.spef) $(ECO_HANDOFF_SDCS) $(ECO_SPARE_LIST)
-
-$(ECO_HANDOFF)/$(DESIGN).gds: $(ECO_FINAL_GDS)
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(ECO_HANDOFF)/$(DESIGN).v: $(ECO_FINAL_V)
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(ECO_HANDOFF)/$(DESIGN)_%.spef: $(ECO_FINAL_DB:.odb=.spef)
-	@mkdir -p $(@D)
-	{ echo '// $(@F) : parasitics of $(DESIGN) release 1.4, written by make eco-handoff'; \
-	  echo '// The kit has one set of extraction rules, so every corner takes this one extraction.'; \
-	  cat $<; } > $@
-
-$(ECO_HANDOFF_LEF): $(ECO_FINAL_DB) flow/handoff_lef.tcl $(FLOW_SHARED)
-	$(call pnr_job,flow/handoff_lef.tcl,$(ECO_HANDOFF)/logs/lef.log,$(ECO_HANDOFF_VARS))
-
-$(ECO_HANDOFF)/$(DESIGN)_%.lib: $(ECO_FINAL_DB) $(ECO_FINAL_DB:.odb=.spef) $(SDC_FUNC) flow/handoff_lib.tcl $(FLOW_SHARED) $(FLOW_SCENES)
-	$(call pnr_job,flow/handoff_lib.tcl,$(ECO_HANDOFF)/logs/lib_$*.log,$(ECO_HANDOFF_VARS) CORNER=$*)
-
-$(ECO_HANDOFF_SDCS) &: $(ECO_FINAL_DB) $(ECO_FINAL_DB:.odb=.spef) $(SDC_FUNC) $(SDC_SHIFT) flow/handoff_sdc.tcl $(FLOW_SHARED) $(FLOW_SCENES)
-	$(call pnr_job,flow/handoff_sdc.tcl,$(ECO_HANDOFF)/logs/sdc.log,$(ECO_HANDOFF_VARS))
-
-eco-handoff: $(ECO_HANDOFF_FILES)
-	@grep -h '^supply pin\|^signal pins\|^view .*insertion' $(ECO_HANDOFF)/logs/lef.log \
-	    $(foreach corner,$(HANDOFF_CORNERS),$(ECO_HANDOFF)/logs/lib_$(corner).log)
-
-eco-views: $(ECO_HANDOFF_LEF) $(ECO_HANDOFF_LIBS) $(ECO_SPARE_LIST)
-	@mkdir -p views/release-1.4
-	cp $^ views/release-1.4/
-
-# Outline and pins against release 1.0, and each corner's Liberty view
-# against release 1.3's.
-eco-views-pins: $(ECO_HANDOFF_LEF) $(RELEASE_1_0_LEF)
-	python3 scripts/lef_compare.py $(RELEASE_1_0_LEF) $(ECO_HANDOFF_LEF)
-
-# Worst setup at SS and hold at FF of the ends that the ECO changed
-eco-ends: $(ECO_FINAL_DB)
-	BUILD_DIR=$(ECO_PNR) $(call PNR_CMD,flow/report_eco_ends.tcl,$(ECO_PNR)/eco_ends.log) || \
-	    { tail -20 $(ECO_PNR)/eco_ends.log; exit 1; }
-	@cat $(ECO_PNR)/reports/eco_ends.rpt
-
-# Drawn layers that differ between the GDS of release 1.3 and the ECO's
-eco-masks: $(FINAL_GDS) $(ECO_FINAL_GDS)
-	$${PYTHON_EXE:-python3} scripts/mask_diff.py $(FINAL_GDS) $(ECO_FINAL_GDS) | tee $(ECO_PNR)/masks.txt
-
-eco-views-compare: $(ECO_HANDOFF_LIBS)
-	python3 scripts/lib_compare.py --before $(addprefix views/release-1.3/$(DESIGN)_,$(addsuffix .lib,$(HANDOFF_CORNERS))) \
-	    --after $(ECO_HANDOFF_LIBS)
-
-.PHONY: eco-start eco-check-floorplan eco-scan-sim eco-xcheck eco-xcheck-rtl eco-xcheck-netlist eco-vt-share \
-        eco-clocks eco-spare-check eco-handoff eco-views eco-views-pins eco-views-compare eco-masks eco-ends
-
-# ==============================================================================
 # Flow checks
 # ==============================================================================
 
@@ -704,17 +488,12 @@ model-test:
 
 # Sign-off of the sources alone: design rules, testbench runs, coverage and
 # mutants. The sign-off command judges these; the project only runs it.
-# Release 1.3's sources and release 1.4's patched copy run side by side.
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-signoff-function: $(ECO_RTL)
-	signoff run signoff/$(DESIGN).toml --only $(FUNCTION_CHECKS) -j 7 --out build/signoff/function \
-	    > build/signoff_function.log 2>&1 & base=$$!; \
-	signoff run signoff/$(DESIGN)_eco.toml --only $(FUNCTION_CHECKS) -j 7 --out build/signoff/eco-function \
-	    > build/signoff_eco_function.log 2>&1; eco=$$?; \
-	wait $$base; base=$$?; \
-	cat build/signoff_function.log build/signoff_eco_function.log; \
-	[ $$base -eq 0 ] && [ $$eco -eq 0 ]
+signoff-function:
+	signoff run signoff/$(DESIGN).toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_THREADS) --out build/signoff/function \
+	    > build/signoff_function.log 2>&1; status=$$?; \
+	cat build/signoff_function.log; exit $$status
 
 # The simulation targets, sim among them, come from the testbench's include.
 -include tools/sim.mk
@@ -728,31 +507,19 @@ all: synth gds equiv
 
 CI_STEPS := cases model-test sim signoff-function ci-flow check-floorplan check-floorplan-bad \
             spare-check-placed spare-check-bad \
-            scan-sim scan-sim-bad xcheck xcheck-bad vt-share vt-share-bad equiv early \
-            eco-sim
+            scan-sim scan-sim-bad xcheck xcheck-bad vt-share vt-share-bad equiv early
 
-# Whole sign-off from a clean checkout: release 1.3's layout to GDS, the
-# project's own checks on its final netlist and layout, its hand-off views
-# and its start check, then the release 1.4 ECO to GDS and the patched RTL's
-# netlist, which equivalence compares with, the same checks and views, and
-# both sign-off configurations side by side.
-# SIGNOFF_FLAGS passes --release or --record to the sign-off of release 1.3,
-# and ECO_SIGNOFF_FLAGS to that of release 1.4.
-SIGNOFF_FLAGS     ?=
-ECO_SIGNOFF_FLAGS ?=
-SIGNOFF_THREADS   := 7
+# Whole sign-off from a clean checkout: the layout to GDS, the project's own
+# checks on its final netlist and layout and its hand-off views, then the
+# sign-off configuration. SIGNOFF_FLAGS passes --release or --record to it.
+SIGNOFF_FLAGS   ?=
+SIGNOFF_THREADS := 7
 
 signoff: $(FINAL_GDS)
-	$(MAKE) --no-print-directory eco-start check-floorplan scan-sim xcheck vt-share clocks spare-check handoff \
+	$(MAKE) --no-print-directory check-floorplan scan-sim xcheck vt-share clocks spare-check handoff \
 	    views-pins views-compare
-	$(MAKE) --no-print-directory $(ECO_FINAL_GDS) $(ECO_NETLIST)
-	$(MAKE) --no-print-directory eco-check-floorplan eco-scan-sim eco-xcheck eco-vt-share eco-clocks eco-spare-check \
-	    eco-handoff eco-views-pins eco-views-compare eco-masks eco-ends
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/signoff_base.log 2>&1 & base=$$!; \
-	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_THREADS) $(ECO_SIGNOFF_FLAGS) > build/signoff_eco.log 2>&1; eco=$$?; \
-	wait $$base; base=$$?; \
-	cat build/signoff_base.log build/signoff_eco.log; \
-	[ $$base -eq 0 ] && [ $$eco -eq 0 ]
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/signoff.log 2>&1; status=$$?; \
+	cat build/signoff.log; exit $$status
 
 # Every step runs, and the last line counts the steps that passed and failed.
 ci:
