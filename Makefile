@@ -215,7 +215,7 @@ hold-census: $(BUILD_DIR)/$(CENSUS_STAGE).odb
 
 # Power of the last sign-off run by group, class and unit, from the sign-off
 # power check's table of instances and the final netlist of the same layout.
-POWER_RUN ?= build/signoff/$(DESIGN)
+POWER_RUN ?= build/signoff/$(DESIGN)_fast
 
 power-breakdown:
 	python3 scripts/power_breakdown.py $(POWER_RUN)/power/instances.tsv $(FINAL_V) \
@@ -306,8 +306,8 @@ handoff: $(HANDOFF_FILES)
 	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/lib_$(corner).log)
 
 views: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(DESIGN)_spares.txt
-	@mkdir -p views/release-1.3
-	cp $^ views/release-1.3/
+	@mkdir -p views/release-2.0
+	cp $^ views/release-2.0/
 
 # The views in use: a wrapper with a register at each port of the block,
 # synthesized with the block as a black box from its SS view, placed round
@@ -404,9 +404,9 @@ views-pins-bad: $(HANDOFF_LEF) $(RELEASE_1_0_LEF)
 	    echo "lef_compare.py passed a moved pin"; exit 1; \
 	fi
 
-# Each corner's Liberty view against release 1.2's
+# Each corner's Liberty view against release 1.4's
 views-compare: $(HANDOFF_LIBS)
-	python3 scripts/lib_compare.py --before $(addprefix views/release-1.2/$(DESIGN)_,$(addsuffix .lib,$(HANDOFF_CORNERS))) \
+	python3 scripts/lib_compare.py --before $(addprefix views/release-1.4/$(DESIGN)_,$(addsuffix .lib,$(HANDOFF_CORNERS))) \
 	    --after $(HANDOFF_LIBS)
 
 .PHONY: handoff views views-check views-pins views-pins-bad views-compare
@@ -474,7 +474,7 @@ equiv: $(EQUIV_DIR)/pass
 EARLY_INPUT := $(if $(wildcard flow/place.tcl),$(PLACE_DB:.odb=.def),$(NETLIST))
 
 early: $(EARLY_INPUT)
-	signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT)
+	signoff run signoff/$(DESIGN)_fast.toml --early $(EARLY_INPUT)
 
 # ==============================================================================
 # Model and simulation
@@ -491,7 +491,7 @@ model-test:
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 signoff-function:
-	signoff run signoff/$(DESIGN).toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_THREADS) --out build/signoff/function \
+	signoff run signoff/$(DESIGN)_fast.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_THREADS) --out build/signoff/function \
 	    > build/signoff_function.log 2>&1; status=$$?; \
 	cat build/signoff_function.log; exit $$status
 
@@ -509,17 +509,18 @@ CI_STEPS := cases model-test sim signoff-function ci-flow check-floorplan check-
             spare-check-placed spare-check-bad \
             scan-sim scan-sim-bad xcheck xcheck-bad vt-share vt-share-bad equiv early
 
-# Whole sign-off from a clean checkout: the layout to GDS, the project's own
-# checks on its final netlist and layout and its hand-off views, then the
-# sign-off configuration. SIGNOFF_FLAGS passes --release or --record to it.
+# Whole sign-off of release 2.0 from a clean checkout: the layout to GDS, the
+# project's own checks on its final netlist and layout and its hand-off
+# views, then the configuration of the 1.2 GHz grade. SIGNOFF_FLAGS passes
+# --release or --record to it.
 SIGNOFF_FLAGS   ?=
 SIGNOFF_THREADS := 7
 
 signoff: $(FINAL_GDS)
 	$(MAKE) --no-print-directory check-floorplan scan-sim xcheck vt-share clocks spare-check handoff \
 	    views-pins views-compare
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/signoff.log 2>&1; status=$$?; \
-	cat build/signoff.log; exit $$status
+	signoff run signoff/$(DESIGN)_fast.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/signoff_fast.log 2>&1; status=$$?; \
+	cat build/signoff_fast.log; exit $$status
 
 # Every step runs, and the last line counts the steps that passed and failed.
 ci:
