@@ -250,11 +250,34 @@ clocks-bad: $(FINAL_DB)
 	fi
 	grep -q 'FAIL  core_clk reaches .* straight from the port: no tree' $(BUILD_DIR)/bad/clocks.log
 
+# Flops and other loads behind each clock gate of the final layout; GATE_DEF
+# names an earlier stage's DEF with a tree. Like the other own checks, it
+# takes the file as it finds it.
+GATE_CHECK = python3 scripts/gate_check.py
+GATE_DEF  ?= $(FINAL_DEF)
+GATE_BAD  := $(BUILD_DIR)/bad/gates
+
+gate-check:
+	$(GATE_CHECK) $(GATE_DEF)
+
+# The check must fail on a copy with one gate's flops moved onto another.
+gate-check-bad:
+	@mkdir -p $(GATE_BAD)
+	sed -f tests/cases/clock_gate_over_count.sed $(GATE_DEF) > $(GATE_BAD)/clock_gate_over_count.def
+	@! cmp -s $(GATE_DEF) $(GATE_BAD)/clock_gate_over_count.def || \
+	    { echo "clock_gate_over_count.sed changed nothing"; exit 1; }
+	@if $(GATE_CHECK) $(GATE_BAD)/clock_gate_over_count.def > $(GATE_BAD)/clock_gate_over_count.log 2>&1; then \
+	    cat $(GATE_BAD)/clock_gate_over_count.log; echo "gate_check.py passed clock_gate_over_count"; exit 1; \
+	fi
+	@grep 'FAIL  clockgate\$$_11 drives [0-9]* flops on 2 nets, more than 39' $(GATE_BAD)/clock_gate_over_count.log || \
+	    { cat $(GATE_BAD)/clock_gate_over_count.log; exit 1; }
+
 # Inverters that read a flop's output, in the synthesized and final netlists
 flop-inverters:
 	python3 scripts/flop_inverters.py $(wildcard $(NETLIST) $(FINAL_V))
 
-.PHONY: picture-spares picture-eco hold-census report-final clocks clocks-bad power-breakdown flop-inverters
+.PHONY: picture-spares picture-eco hold-census report-final clocks clocks-bad gate-check gate-check-bad \
+        power-breakdown flop-inverters
 
 # ------------------------------------------------------------------------------
 # Hand-off views
