@@ -179,3 +179,11 @@ build   = "sed -i -f tests/cases/spare_tie_lost.sed build/pnr/6_final.def"
 command = "make spare-check"
 says    = "spare_g20_nand2_0/B is not tied"
 needs   = ["build/pnr/6_final.def", "build/pnr/4_place.def"]
+
+# The flops of one clock gate move onto another in the final layout.
+[[fault]]
+name    = "clock_gate_over_count"
+build   = "sed -i -f tests/cases/clock_gate_over_count.sed build/pnr/6_final.def"
+command = "make gate-check"
+says    = "clockgate$_11 drives 64 flops on 2 nets, more than 39"
+needs   = ["build/pnr/6_final.def"]
