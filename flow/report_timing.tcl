@@ -126,6 +126,66 @@ foreach pattern {cand_* nbr_* res_* s_axi_* cfg_clk_en} {
 }
 
 # =============================================================================
+# Clock depth of the worst setup paths
+# =============================================================================
+
+# Cells of a clock path from the register clock pin back to the clock port,
+# or "-" for a port's side, which has no tree of its own.
+proc clock_depth {pins} {
+  if {[llength $pins] < 2} {
+    return -
+  }
+  set cells 0
+  foreach pin [lrange $pins 1 end] {
+    if {[get_property $pin direction] eq "output"} {
+      incr cells
+    }
+  }
+  return $cells
+}
+
+title "Clock depth, func mode at SS, 200 worst setup endpoints"
+if {$tree_built} {
+  set worst_paths [lrange [paths -scenes ss -path_delay max -group_path_count 200] 0 199]
+  set counted 0
+  set differing {}
+  set histogram {}
+  foreach path $worst_paths {
+    # The launch path runs from the register output back through its clock
+    # pin, the capture path from the clock pin.
+    set launch [clock_depth [lrange [[[$path path] start_path] pins] 1 end]]
+    set target [$path target_clk_path]
+    set capture [expr {$target eq "NULL" ? "-" : [clock_depth [$target pins]]}]
+    if {$launch eq "-" || $capture eq "-"} {
+      continue
+    }
+    incr counted
+    dict incr histogram [expr {$capture - $launch}]
+    if {$capture != $launch} {
+      lappend differing [list [get_property $path slack] $launch $capture \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  puts $report "[llength $worst_paths] paths, $counted between registers, [expr {[llength $worst_paths] - $counted}] from or to a port"
+  puts $report "[llength $differing] of $counted with launch and capture clock paths of different depth\n"
+  puts $report [format "%-22s %6s" "capture minus launch" paths]
+  foreach difference [lsort -integer [dict keys $histogram]] {
+    set sign [expr {$difference > 0 ? "+" : ""}]
+    puts $report [format "%-22s %6d" $sign$difference [dict get $histogram $difference]]
+  }
+  if {[llength $differing]} {
+    puts $report "\nworst paths of different depth (ps)"
+    puts $report [format "%9s %6s %7s  %s" slack launch capture "start -> end"]
+    foreach entry [lrange [lsort -real -index 0 $differing] 0 4] {
+      lassign $entry slack launch capture start end
+      puts $report [format "%9s %6d %7d  %s -> %s" [ps $slack] $launch $capture $start $end]
+    }
+  }
+} else {
+  puts $report "no clock tree at $stage"
+}
+
+# =============================================================================
 # Setup by unit
 # =============================================================================
 
