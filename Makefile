@@ -87,6 +87,17 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 
 synth: $(NETLIST)
 
+# Cells and cell area of each unit of the synthesized netlist, each cell
+# counted with the registers it feeds. CELLS_BEFORE names another netlist to
+# compare it with.
+CELLS_BEFORE ?=
+
+cells-by-unit: | $(addprefix $(LIB_DIR)/,$(SYNTH_LIBS))
+	python3 scripts/cells_by_unit.py $(foreach lib,$(SYNTH_LIBS),--lib $(LIB_DIR)/$(lib)) \
+	    $(if $(CELLS_BEFORE),--before $(CELLS_BEFORE) --after $(NETLIST),$(NETLIST))
+
+.PHONY: cells-by-unit
+
 # ==============================================================================
 # Layout
 # ==============================================================================
