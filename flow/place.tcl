@@ -305,7 +305,7 @@ foreach entry $ranked {
   }
 
   # The port's old driver, a buffer of the tie-low net, is replaced by one
-  # behind the last flop.
+  # at the port behind the last flop.
   set port [$block findBTerm "scan_out\[$index\]"]
   set old_net [$port getNet]
   if {$old_net ne "NULL"} {
@@ -313,11 +313,14 @@ foreach entry $ranked {
   }
   set out_net [odb::dbNet_create $block "scan_out_$index"]
   $port connect $out_net
-  lassign [centre [lindex $chain end]] x y
+  set core [$block getCoreArea]
+  lassign [centre $port] x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1000)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1000)}]
   new_cell BUFx2_ASAP7_75t_$vt scan_out_buffer_$index $previous $out_net $x $y
 
   # Timing repair may otherwise replace the buffer, which the scan reorder of
-  # the clock tree stage moves behind the chain's new last flop.
+  # the clock tree stage joins to the chain's new last flop.
   set_dont_touch [get_cells scan_out_buffer_$index]
 
   puts $chain_file "chain $index scan_in\[$index\] scan_out\[$index\] $domain [llength $chain]"

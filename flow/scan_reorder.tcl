@@ -383,7 +383,13 @@ proc reorder_stitch {index old_flops new_flops} {
   }
   unset_dont_touch [get_cells scan_out_buffer_$index]
   reorder_join [$buffer findITerm A] $previous
-  lassign [reorder_centre [lindex $new_flops end]] x y
+
+  # The buffer sits at its port, so that the port sees a short wire and a
+  # sharp edge; the wire from the last flop is left to repair.
+  lassign [reorder_port_centre "scan_out\[$index\]"] x y
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
