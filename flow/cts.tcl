@@ -20,7 +20,7 @@ set trunk_vt      SL
 set tree_skew     40
 set trunk_layers  M6-M7
 set setup_margin  5
-set hold_margin   12
+set hold_margin   14
 set hold_cells    HB*xp67_ASAP7_75t_L
 
 # Levels of the register tree that the macros' clock is taken above the

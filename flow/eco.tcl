@@ -13,8 +13,10 @@ set block [ord::get_db_block]
 # Settings
 # =============================================================================
 
+# Sign-off read hold about 1.5 ps below this timer on the same layout (run
+# signoff-9), so the margin stands 4 ps above the 10 ps target.
 set setup_margin 0
-set hold_margin  12
+set hold_margin  14
 set hold_cells   HB*xp67_ASAP7_75t_L
 
 # =============================================================================

@@ -13,7 +13,7 @@ load_modes $build_dir/5_cts.odb $corners
 
 set layer_adjustment 0.25
 set setup_margin     3
-set hold_margin      12
+set hold_margin      14
 set hold_cells       HB*xp67_ASAP7_75t_L
 
 # =============================================================================
