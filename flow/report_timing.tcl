@@ -267,7 +267,7 @@ proc class_of {path} {
   return control
 }
 
-set class_margin 10.0
+set class_margin 50.0
 title "Setup at SS by path class, func mode (ps)"
 set tallies {}
 foreach path [paths -scenes ss -path_delay max -slack_max $class_margin] {
