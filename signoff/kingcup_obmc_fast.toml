@@ -77,6 +77,28 @@ from   = ["core_rst_n", "cfg_rst_n"]
 modes  = ["shift"]
 reason = "in shift mode each reset pin still enters its two-flop synchronizer, clocked by core_clk through the open clock gates"
 
+# Hand-off views and the spare list of release 2.0, built by make handoff
+# and committed by make views
+[[rebuilt]]
+committed = "views/release-2.0/kingcup_obmc.lef"
+built     = "build/handoff/kingcup_obmc.lef"
+
+[[rebuilt]]
+committed = "views/release-2.0/kingcup_obmc_ss.lib"
+built     = "build/handoff/kingcup_obmc_ss.lib"
+
+[[rebuilt]]
+committed = "views/release-2.0/kingcup_obmc_tt.lib"
+built     = "build/handoff/kingcup_obmc_tt.lib"
+
+[[rebuilt]]
+committed = "views/release-2.0/kingcup_obmc_ff.lib"
+built     = "build/handoff/kingcup_obmc_ff.lib"
+
+[[rebuilt]]
+committed = "views/release-2.0/kingcup_obmc_spares.txt"
+built     = "build/handoff/kingcup_obmc_spares.txt"
+
 # Release 2.0 targets
 [[goal]]
 figure = "setup_slack_func_SS_ns"
