@@ -266,7 +266,8 @@ patch, with only the requirements and that section to hand. The review
 worked the same-edge set and clear, each reset alone in mid-traffic, scan
 shift through the new flops, hold on the new links, the new flops' clock
 arrival and the new paths at SS. Its findings are listed below with the
-answer to each.
+answer to each. The ``eco-`` make targets named below are those of release
+1.2's checkout (commit 1518435).
 
 .. list-table::
    :header-rows: 1
@@ -459,6 +460,9 @@ recomputed the plan's counts, budgets and chain lengths. The reset, clear and
 read cases passed in its walk. Its findings are listed below with the answer
 to each.
 
+The ``eco-`` make targets named below are those of release 1.4's checkout
+(commit e724134).
+
 .. list-table::
    :header-rows: 1
    :widths: 6 40 8 30 16
@@ -550,3 +554,218 @@ to each.
        changed. The two nets between the groups are multi-pin nets of
        24.8 and 22.7 um in all.
      - Stage 7_route log
+
+6 Release 2.0 timing plan review
+================================
+
+The timing plan of release 2.0 (Kingcup-OBMC specification, section 11) was
+reviewed with only the requirements, the targets of the 1.2 GHz grade and
+that section to hand, after the first layout (run route-19) and before the
+sign-off runs. The review worked through the latency after a moved stage,
+back-pressure from ``res_ready`` with a stage added, the neighbour buffer's
+hand-over and the motion macro's read with a stage moved, the reset, clock
+gate and scan chain of every new register, power and hold at the new clock
+and the port budgets at 833 ps, and recomputed the section's tables. No
+stage was moved or added, so the first three cases held by construction, and
+most findings asked for a figure or a run that the section did not yet give.
+The findings are listed below with the answer to each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Item
+     - Finding
+     - Severity
+     - Answer
+     - Covered by
+   * - G-1
+     - No run of release 2.0 measured the latency, the throughput or the
+       costs, although each is a target.
+     - Medium
+     - Every testbench run checks each result's transfer within 24 cycles
+       of its candidate's last beat and every cost against the model, on
+       the RTL and on the final netlist. Section 11.6 gives the figures.
+     - Sign-off bench and gatesim; goal ``bench_pixels_per_cycle``
+   * - G-2
+     - "The spare cycle of latency, any stage" is wrong: the transpose and
+       the reduction cannot take another stage (requirements, known risks).
+     - Low
+     - Section 11.2 now names the stages ahead of the transpose (candidate
+       input, blend and row transform) as the only ones that could take it.
+       It was not spent.
+     - Text; latency in every bench run
+   * - G-3
+     - The section did not say whether synthesis retimed or copied
+       registers, which would change cycles, resets, scan and equivalence.
+     - Medium
+     - Synthesis keeps every register of the RTL under its own name
+       (register policy keep, no retiming): 15,067 flops in both releases
+       (run synth-4). The final netlist is proved equal to the synthesized
+       one register by register and matched against the RTL.
+     - Sign-off equiv and rtl; ``make equiv`` in CI
+   * - G-4
+     - Back-pressure from ``res_ready`` was given only as a timing figure,
+       with no queue depth or stall test for a stage added later.
+     - Low
+     - No stage was added, so the result queue and the credit limit are
+       those of release 1.4 (section 2.6). The ``stalls`` run fills the
+       result queue with long ``res_ready`` stalls and random gaps, and
+       checks that no result is lost, duplicated or late.
+     - ``stalls`` run in sign-off bench and gatesim
+   * - G-5
+     - The section applied each interface's delay to both directions,
+       including ``res_ready`` and the ready outputs, without saying so.
+     - Low
+     - Section 6.2 states it: a budget holds for both directions of its
+       interface, as the sign-off limits give it. Sign-off's port check
+       times every port against the limits.
+     - Sign-off slack and sdc (port budgets)
+   * - G-6
+     - The macro reads into the blend lanes and the sequencer and the
+       ``nbr_*`` inputs had no figure of their own in release 2.0.
+     - Medium
+     - Section 11.6 gives the class table of release 2.0's layout, in
+       which the macro paths and the neighbour buffer meet by more than
+       50 ps, and the ``nbr_*`` inputs meet by +98.8 ps. No
+       stage moved, so the bank hand-over is that of release 1.4, which the
+       ``edges``, ``widths`` and ``motion_ahead`` runs cover.
+     - ``make report-final``; bench runs
+   * - G-7
+     - The section did not say which SRAM models the macro figures rest on.
+     - Low
+     - The macros have a typical view only, taken at every corner with a
+       derate of 10% (section 3.3), so their paths and their power are
+       estimates, as section 11.6 now says.
+     - Sign-off slack note
+   * - G-8
+     - The reset, clock gate and scan chain of new registers and gates were
+       not followed, and the chain lengths were not reported.
+     - Medium
+     - No register is new. The ``RES_STALL`` registers of release 1.4 keep
+       their resets (core reset for ``status`` and ``status_clear_seen``,
+       configuration reset for ``status_clear``). Every inferred gate has
+       its SE on ``scan_en``. The 25 chains hold 128 to 623 flops, and every
+       chain is shifted in the scan shift simulation of the final netlist.
+     - ``make scan-sim``, ``make xcheck``; sign-off equiv
+   * - G-9
+     - Each split enable now drives two gates whose clock pins are earlier
+       than the flops', so enable paths have less time, and a compare into
+       a gate enable failed at 833 ps on release 1.4.
+     - Medium
+     - Sign-off times the clock gating checks of every gate with the setup
+       checks. The "registers and control" class, which holds the gate
+       enables, is in section 11.6's table.
+     - Sign-off slack (gating)
+   * - G-10
+     - "No clock gate with a tree buffer" may leave out the configuration
+       clock's gate.
+     - Low
+     - That gate makes ``cfg_clk`` and is the root of its tree of 128
+       flops, which no single gate drives within the clock slew. It is
+       listed apart by the gate check, with its tree of 13 cells, and the
+       target applies to the 373 gates of register enables.
+     - ``make gate-check``; fault ``clock_gate_over_count``
+   * - G-11
+     - No power figure, and leakage does not scale with the clock. 97.61 mW
+       times 1.2 / 1.0625 is 110.2 mW, not 110.3.
+     - Medium
+     - Corrected to 110.2 mW. Sign-off's power check gives the figure of
+       each run, with the split between macros, LVT and SLVT cells in
+       section 11.5.
+     - Sign-off power and goal ``power_mw``
+   * - G-12
+     - The macro power of run power-1 (60.47 mW) does not agree with the
+       1.2 and 0.6 mW per macro that the IR drop analysis takes.
+     - Low
+     - The power check takes the macros' typical Liberty tables with the
+       bench's activity and adds the planned macro power of the limits, and
+       the IR drop analysis takes the same sum. Run power-1's 60.47 mW was
+       that sum at 1.0625 GHz. Section 11.5 gives the parts at 1.2 GHz.
+     - Sign-off power and ir
+   * - G-13
+     - No static IR drop figure at 1.2 GHz.
+     - Medium
+     - Sign-off's IR check takes the macros at 1.36 and 0.68 mW and the
+       logic at the sustained workload's power. Section 11.6 gives the
+       drop of each rail.
+     - Sign-off ir
+   * - G-14
+     - The hold answer was a procedure only, with no hold cell count and no
+       check of hold cells on setup-critical paths.
+     - Low
+     - Sign-off read +10.6 ps on route-19, 1.5 ps below the flow's timer,
+       so the repair margin went from 12 to 14 ps (route-20, 4,264 hold
+       cells, 456 more than release 1.4). Sign-off times setup at SS on the
+       same netlist, so a hold cell that slows a setup path shows there.
+     - Sign-off slack; ``make hold-census``
+   * - G-15
+     - The minimum port delays were not stated.
+     - Low
+     - The constraints set every minimum input and output delay to 0 ps
+       from the mean clock arrival, as in release 1.4 (Kingcup-OBMC
+       integration, section 3).
+     - Sign-off slack and sdc
+   * - G-16
+     - The "share at 941 ps" column of the port table held the budgets, and
+       the ``s_axi_*`` one is at 1,882 ps. The text said the share grows.
+     - Low
+     - The column is now "budget in release 1.4" with each period, and the
+       text says the time inside the block shrinks by 108 ps (216 ps for
+       ``s_axi_*``).
+     - Text
+   * - G-17
+     - The results table did not name its timer. On release 1.4 at 833 ps
+       the two timers differed by 7.6 ps.
+     - Medium
+     - Section 11.6 gives sign-off's slacks beside the flow's. On route-19
+       sign-off read setup 6.3 ps above the flow's timer and hold 1.5 ps
+       below it. The flow's timer applies the derates without removing the
+       common clock path's pessimism, as its own log says, and each of the
+       two extracts its own parasitics from the layout. The hold margin takes the difference
+       (G-14).
+     - Sign-off slack
+   * - G-18
+     - The fixes table set expected gains against final slacks, so no fix's
+       own gain was shown.
+     - Low
+     - The synthesis change and the gate split were made together, so their
+       gains are shown by class and by clock depth (the 200 worst paths),
+       not one by one.
+     - ``make report-final`` (path classes, clock depth)
+   * - G-19
+     - Overflow, DRC count and utilization at 833 ps were not given, and
+       the wire-bound classes were not re-checked.
+     - Low
+     - The runs table gives them for every run. Route-19's global route
+       left 26 gcell edges over the adjusted capacity with free tracks, and
+       the detailed route ended with no violation.
+     - runs/runs.rst; sign-off routing and drc
+   * - G-20
+     - Cell area, IR drop, chain length, unknown outputs after reset,
+       equivalence and latency were not reported for release 2.0.
+     - Medium
+     - Section 11.6 lists every target of the grade with its figure and
+       the check that measures it.
+     - Sign-off run; own checks
+   * - G-21
+     - The stage budget left out the clock path derate and counted skew
+       inside the 637 ps.
+     - Low
+     - The budget is the planning figure of section 6.1 at the new period.
+       Sign-off times every path with the derate on both clock paths.
+     - Sign-off slack
+   * - G-22
+     - The scan shift slack of +760 ps in a 10 ns period names no path.
+     - Low
+     - The worst shift-mode setup end is the reset inputs' bound of one
+       core period (833 ps, section 4.4), not a scan link, which has over
+       9 ns.
+     - ``make report-final``
+   * - G-23
+     - The section does not describe ``RES_STALL``.
+     - Low
+     - ``RES_STALL`` is described in Kingcup-OBMC interface, section 6,
+       and its ECO in specification section 10. The register map is that of
+       release 1.4, and the bench checks the bit in every ``STATUS`` read.
+     - Bench; ``make status-mutants``

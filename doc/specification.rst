@@ -24,7 +24,10 @@ block is hardened on ASAP7 as one flat level with nine SRAM macros. Release
 1.1 synthesizes to about 52,000 standard cells, and layout brings the placed
 count to about 60,000 (section 5.1); release 1.0 had 56,000 and 68,000.
 
-The targets are listed below with the check that measures each one.
+The targets of the 1.0625 GHz grade are listed below with the check that
+measures each one. Release 2.0, the 1.2 GHz grade, keeps them but for the
+clocks, the macros' power in the IR drop analysis and the size (section
+11).
 
 =======================  ===============================================  ==============================
 Target                   Value                                            Checked by
@@ -396,6 +399,11 @@ Clock          Source                          Period     Edges of core_clk   In
 ``core_clk``   input pin                       941 ps     all                 350 ps
 ``cfg_clk``    output of ``clock_gate``        1,882 ps   1, 2, 5             420 ps
 =============  ==============================  =========  ==================  =========
+
+The periods are those of the 1.0625 GHz grade. Release 2.0, the 1.2 GHz
+grade, runs ``core_clk`` at 833 ps and ``cfg_clk`` at 1,666 ps with the same
+edges and insertion targets, and the functional mode of section 4.2 with
+them (section 11).
 
 ``cfg_clk`` is ``core_clk`` gated by the ICG in ``clock_gate``. Its enable is
 ``cfg_clk_en`` registered once on ``core_clk``, in a flop without reset so
@@ -1286,7 +1294,9 @@ via masks change. The RTL and testbench changes are patches in ``eco/``. On
 the database that the frozen files rebuild, ``flow/eco_spares.tcl`` wires
 the spares, ``flow/eco_hold.tcl`` routes the nets whose pins changed while
 every other wire is held, and ``flow/eco_route.tcl`` puts those routes into
-the patched layout and checks it.
+the patched layout and checks it. This section describes the ECO as commit e724134 holds it. From release
+2.0 the RTL and testbench hold the change themselves, and the patches, the
+ECO's scripts and their make targets are no longer in the tree.
 
 10.1 Registers and cones
 ------------------------
@@ -1546,7 +1556,254 @@ lists the layers whose shapes differ between the two GDS files.
    :width: 420px
 
    The east edge of the release 1.4 layout (run eco-5, ``make
-   picture-eco``), x 140 to 178.9 um and y 30 to 80 um: the 15 used spares of
+   picture-eco`` at commit e724134), x 140 to 178.9 um and y 30 to 80 um: the 15 used spares of
    group 28 (top) and group 20 (middle) in green, and the 35 nets whose pins
    changed in yellow, the reset, scan enable and clock leaf branches among
    them.
+
+11 Release 2.0 speed grade
+==========================
+
+Release 2.0 is the same block closed at 1.2 GHz: ``core_clk`` at 833 ps,
+``cfg_clk`` at 1,666 ps divided 2:1 from it, and scan shift at 100 MHz. It
+drops into the place of releases 1.0 to 1.4 on the chip, with the same
+outline, pins, abstract, register map and function as release 1.4, the same
+latency of 23 cycles and 32 pixels per cycle. Uncertainty, OCV, the port
+delays in picoseconds, the clock, threshold voltage, IR drop, layer and scan
+targets are those of section 1. Release 1.4's ``RES_STALL`` is part of the
+RTL and testbench from this release on. The 1.0625 GHz grade stays at
+release 1.4 and builds from its own checkout.
+
+11.1 Release 1.4 at 833 ps
+--------------------------
+
+Release 1.4's final database and parasitics were timed with the 833 ps
+constraints. Sign-off's slack check found -76.5 ps at SS in the functional
+mode, with 453 of 30,996 endpoints failing and -15.49 ns in all. The flow's
+timer found -84.1 ps, 517 endpoints and -20.17 ns, and its path classes are
+listed below (``make report-final``, section "Setup at SS by path class").
+A class is taken from the capturing register, or from the port or macro pin
+at either end. Hold, scan shift and every ``cfg_clk`` path met.
+
+======================================  =======  =======  =============================================
+Class                                   Worst    Failing  Worst path
+======================================  =======  =======  =============================================
+Blend lane weighted sums                -84.1    208      13 full adders and a majority cell in series
+                                                          into ``above_mix``
+Column levels 2 and 3                   -80.2    104      13 full adders and 3 majority cells into
+                                                          ``out_coef``
+Column reads and level 1                -69.7    92       entry select of the transpose (6 cells), then
+                                                          13 full adder and majority cells
+SATD reduction                          -68.9    28       absolute value, then 9 full adders into
+                                                          ``column_sum``
+Row levels 2 and 3                      -66.5    53       13 full adders into ``out_coef``
+Candidate input and blend setup         -59.6    23       rate term of ``meta_e1``, 6 AO21 cells and 6
+                                                          full adders
+Port paths                              -21.8    1        ``res_ready`` to the result queue count, 5
+                                                          full adders
+Registers and control                   -12.0    1        ``u_cost.cost`` compare into a clock gate
+                                                          enable, 17 cells
+Residual and row level 1                -11.4    6        blend output through the residual and level 1
+Cost, accumulator and compare           -2.9     1        band sum into the 32-bit saturating add
+Neighbour buffer, transpose writes,     met      0        --
+result queue, macro paths
+======================================  =======  =======  =============================================
+
+Every failing class ends in a long carry chain. Release 1.4 was synthesized
+for 941 ps, where a carry chain of FAx1 cells fits, and synthesis then spends
+nothing on a faster carry. At SS a full adder costs 30 to 50 ps, so a chain
+of 13 takes about 500 ps of the 637 ps that a stage has at 833 ps (section
+11.3). Of the 200 worst paths, 12 have launch and capture clock paths one
+level apart in depth. In release 1.3, five of the six tree clusters that
+hang register subtrees a level deep held the buffered clock gates of 49 to
+64 flops (section 11.4).
+
+11.2 Fixes
+----------
+
+The fixes weighed for each class are listed below with the gain expected
+before the layout and what was found in the layout of release 2.0 (run
+route-20, section 11.6).
+
+=====================================  ==========================================  ============  ===============
+Fix                                    Classes                                     Expected      Found
+=====================================  ==========================================  ============  ===============
+Synthesis for 833 ps                   every adder class                           80 to 100 ps  every class met
+Clock gates of at most 39 flops        paths behind the cascades                   5 to 10 ps    no gate cascade
+SLVT on the worst cones                every class, by repair                      share < 25%   14.0%
+Hand-built adder or multiplier         blend lanes, butterflies                    not needed    not made
+Logic moved across a stage boundary    column reads, blend setup                   not needed    not made
+The spare cycle of latency             candidate input, blend, row transform       not needed    kept
+Useful skew in the tree builder        any stage                                   not needed    not used
+=====================================  ==========================================  ============  ===============
+
+Synthesized for 833 ps, the same RTL takes SLVT cells on the critical cones
+and breaks the longest carry chains with AOI22, OA22 and majority cells. The
+worst blend path of the estimate has 8 full adders in series, all but one
+SLVT, where release 1.4's had 13, most of them LVT. Synthesis estimated the
+worst register path at +5.6 ps at 833 ps, where release 1.4's netlist was
+estimated at -5.9 ps at 941 ps. The netlist has 54,059 cells, 2,189 more
+than release 1.4's, most of them in the blend lanes and the butterflies (run
+synth-4). Placement at SS with scan flops, clock gates, OCV and uncertainty
+met 833 ps by +14.4 ps (run place-4), so no RTL change was needed for
+timing, and the RTL of release 2.0 is release 1.4's RTL with ``RES_STALL``
+folded in (commit d569e42). The synthesis change and the gate split were
+made together, so their gains show by class and by clock depth, not one by
+one.
+
+The hand-built structures, the stage moves and useful skew stay available
+for a later change. The spare cycle of latency could go only to a stage
+ahead of the transpose (the candidate input, the blend or the row
+transform), because the transpose and the reduction cannot be spread over
+more stages and the per-block SATD accumulator stays a one-cycle 32-bit
+saturating add. Its class met by more than 50 ps.
+
+11.3 Budgets
+------------
+
+The time left for logic and wire in one stage at 833 ps is derived below at
+the SS corner, with the flop figures of section 6.1.
+
+================================================================  ========
+Item                                                              ps
+================================================================  ========
+Period                                                            833
+Setup uncertainty                                                 -28
+Clock to output of the launching flop (estimate)                  -85
+Setup of the capturing flop (estimate)                            -45
+Left after the fixed terms                                        675
+Derate of 5% on clock to output and data (5% of 760)              -38
+Left for logic, wire and skew                                     637
+================================================================  ========
+
+The port delays keep their values in picoseconds, since the logic beside
+the block is not assumed to speed up, so the time left inside the block
+shrinks by the whole 108 ps of the period (216 ps for ``s_axi_*``). A
+budget is the period less the external delay and the 28 ps setup
+uncertainty, and it counts from the mean clock arrival at the registers, as
+in section 6.2. The budgets are listed below.
+
+=============  ==============  ==========  ==========  ====================
+Interface      External delay  Period      Budget      Budget in release
+                                                       1.4
+=============  ==============  ==========  ==========  ====================
+``cand_*``     376 ps          833 ps      429 ps      537 ps (941 ps)
+``nbr_*``      470 ps          833 ps      335 ps      443 ps (941 ps)
+``res_*``      425 ps          833 ps      380 ps      488 ps (941 ps)
+``s_axi_*``    1,035 ps        1,666 ps    603 ps      819 ps (1,882 ps)
+=============  ==============  ==========  ==========  ====================
+
+The worst port path is that of ``res_ready``, which reaches the result
+queue's count and pop logic. It failed by 21.8 ps at 833 ps on release 1.4
+and meets by +21.5 ps in release 2.0 (+21.6 ps by sign-off's timer).
+
+11.4 Clock gates
+----------------
+
+Release 1.3 made every clock gate of up to 39 flops a leaf gate of the tree
+that drives its flops without a tree buffer (section 5.5). The 50 gates of
+49 to 64 flops (the result and cost queues' words, the neighbour buffer's
+staging and hold words, the sequencer's plan entries and the candidate
+block tag) kept a tree buffer under the gate for the 60 ps clock slew at
+TT. In release 2.0 synthesis puts at most 39 flops behind one gate, so the
+flops of each of these enables sit behind two or three gates (run synth-4).
+The RTL is unchanged: each of these words has one enable signal, and the
+synthesis limit splits its gates without a second copy of the enable logic
+in the RTL. The layout has 373
+inferred gates of 14 to 39 flops, every one a leaf gate with no other load
+(``make gate-check``), besides the configuration clock's gate.
+
+11.5 Power and hold
+-------------------
+
+Release 1.4 took 97.61 mW at 1.0625 GHz on the sustained workload at TT,
+which is 110.2 mW at 1.2 GHz for the same energy per cycle. The target of
+113 mW allows 2.5% more for the added cells and SLVT. Sign-off's power
+check takes the macros' typical Liberty tables with the bench's activity and
+adds the planned macro power of the limits, 1.36 mW for each
+``fakeregfile_64x64`` and 0.68 mW for the ``fakeram7_256x34`` at 1.2 GHz, so
+the macro figure is an estimate. Release 2.0's power is listed below by
+group (run signoff-10).
+
+=================  ===========
+Group              mW
+=================  ===========
+Macros             68.21
+Sequential         20.53
+Combinational      15.27
+Clock              7.81
+Total              111.83
+=================  ===========
+
+Of the total, 81.72 mW is internal power, 17.24 mW switching power and
+1.30 mW leakage. The SLVT cells, 14.0% of the cells, take
+4.00 mW and the LVT cells 39.62 mW of what the cells' Liberty
+tables give.
+
+Hold was repaired to 12 ps at FF in release 1.4 (section 6.3), and sign-off
+read +10.6 ps at FF on route-19 with the same margin, where the flow's timer
+read +12.1 ps. Release 2.0 repairs to 14 ps at the clock tree, the global
+route and the ECO stage, which costs 4,264 hold cells in all, 456 more than
+release 1.4.
+
+11.6 Results
+------------
+
+The figures of release 2.0 are listed below, from sign-off's run on route-20
+(run signoff-10) and the project's own checks on the same layout. Slacks are
+on the extracted parasitics of the routed block. The flow's own timer read
++17.2 ps of setup and +14.0 ps of hold on the same layout. Figures that
+rest on the macros' timing or power are estimates.
+
+=================================  =======================  ===================
+Figure                             Target                   Release 2.0
+=================================  =======================  ===================
+Setup at SS, functional mode       at least +10 ps          +21.6 ps
+Setup at SS, scan shift            at least +25 ps          +615.5 ps
+Hold at FF, both modes             at least +10 ps          +12.2 ps
+Power at TT, sustained workload    at most 113 mW           111.83 mW
+Static IR drop                     3% per rail              2.70%
+Cell area                          at most 11,200 um2       10,747.8 um2
+Placed cells                       at most 66,000           63,477
+SLVT share                         at most 25%              14.0%
+Skew and insertion, ``core_clk``   80 ps, 350 ps            34.7, 240.4 ps
+Skew and insertion, ``cfg_clk``    80 ps, 420 ps            5.0, 229.3 ps
+Clock gates with a tree buffer     none                     none
+Scan chains                        at most 650 flops        25, 128 to 623
+Latency                            at most 24 cycles        23 cycles
+Throughput, sustained              32 pixels per cycle      32
+Bit-exact costs                    every result             12 runs, RTL and
+                                                            netlists
+Unknown control outputs after      none                     none, RTL and
+either reset                                                final netlist
+Equivalence with the RTL           proved                   proved (a)
+=================================  =======================  ===================
+
+(a) Sign-off proves the final netlist equal to the synthesized one, and
+proves 45,721 of the RTL check's 46,506 compare points against the RTL. The
+other 785, the bits of the blend lanes' ``above_mix`` registers, rest on
+20,000 random cycles of that check, as 786 of 46,497 did in release 1.3.
+
+The worst setup path of the functional mode ends at ``u_result.queue_count[4]``, from the ``res_ready`` port (+21.6 ps), and the
+worst hold path at ``u_blend.u_input.e2_pred[38]`` from ``e1_pred[38]`` in both modes (+12.2 ps). The worst setup slack of each path class on
+route-20 by the flow's timer is listed below, against release 1.4 at 833
+ps. No class fails, and the cost, accumulator and compare class, the result
+queue, the neighbour buffer, the transpose writes and the macro paths meet
+by more than 50 ps.
+
+=====================================  ===========  ===========
+Class                                  Release 1.4  Release 2.0
+=====================================  ===========  ===========
+Blend lane weighted sums               -84.1        +18.8
+Column levels 2 and 3                  -80.2        +17.2
+Column reads and level 1               -69.7        +36.6
+SATD reduction                         -68.9        +25.9
+Row levels 2 and 3                     -66.5        +23.0
+Candidate input and blend setup        -59.6        +30.0
+Port paths (``res_ready``)             -21.8        +21.5
+Residual and row level 1               -11.4        +39.6
+=====================================  ===========  ===========
+
+Of the 200 worst setup paths, 4 of the 198 between registers have launch and
+capture clock paths of different depth, one level apart and none through a
+clock gate, against 12 on release 1.4 at 833 ps.
