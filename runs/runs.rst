@@ -73,6 +73,13 @@ eco-5        3b8e7ba   ECO, GDS     +23.9   0      +11.9   -- (u)    0      10,4
 signoff-8    (v)       sign-off     +31.5   0      +10.6   --        0      10,434.5    52.7%
 release-1.4  e724134   sign-off     +31.5   0      +10.6   --        0      10,434.5    52.7%
 mutants-3    c300451   simulation   --      --     --      --        --     --          --
+timing-1     (w)       timing       -84.1   -20.2  +11.9   --        --     10,434.5    52.7%
+synth-4      014003a   synthesis    +5.6    --     --      --        --     8,708.3     --
+place-4      281a779   placement    +14.4   0      --      --        --     10,165 (s)  52%
+route-19     281a779   GDS          +16.7   0      +12.1   -- (x)    0      10,686 (s)  54%
+signoff-9    e63d19d   sign-off     +23.0   0      +10.6   --        0      10,686.1    54%
+route-20     c61f28c   GDS          +17.2   0      +14.0   -- (x)    0      10,747 (s)  54%
+signoff-10   4c53745   sign-off     +21.6   0      +12.2   --        0      10,747.8    54.0%
 ===========  ========  ===========  ======  =====  ======  ========  =====  ==========  ======
 
 (a) A trial global route, not a stage of the flow.
@@ -157,6 +164,15 @@ detailed routing ended with 0 markers.
 (v) Eco-5's build, bench patch of 432b448, with --record: no cell added,
 removed, resized or moved, 35 nets rerouted.
 
+(w) Release 1.4's final database from a clean build of e724134, timed by
+the flow's timer with the 833 ps constraints of 58c2070; TNS in ns. Sign-off's
+slack check on it read -76.5 ps (runs/route-19-20.rst). Runs timing-1 to
+signoff-10 are at 833 ps, with synthesis's estimate for synth-4.
+
+(x) Global routing left 26 (route-19) and 28 (route-20) gcell edges over
+the adjusted capacity, all with free tracks, and detailed routing ended with
+0 violations.
+
 The area of route-3 grew over its stages as listed below, from the stage logs.
 The design area is the one each stage reports, with the macros and the 3,119
 tap and end cells (91.0 um2). Routing and fill add only fillers.
@@ -174,4 +190,5 @@ cts-1-3, route-1-2, route-3, signoff-1 (with signoff-2), route-4-6,
 views-1, signoff-3, release-1.0, power-1, synth-2, route-7-14, views-2,
 power-2, signoff-4, release-1.1, eco-1, signoff-5, release-1.2, synth-3,
 route-15-18, signoff-6-7, release-1.3, eco-2-5 (with signoff-8),
-release-1.4 and mutants-3 in this folder.
+release-1.4, mutants-3, synth-4, route-19-20 (with timing-1 and place-4)
+and signoff-9-10 in this folder.
