@@ -630,8 +630,8 @@ SIGNOFF_FLAGS   ?=
 SIGNOFF_THREADS := 7
 
 signoff: $(FINAL_GDS)
-	$(MAKE) --no-print-directory check-floorplan scan-sim xcheck vt-share clocks spare-check handoff \
-	    views-pins views-compare
+	$(MAKE) --no-print-directory check-floorplan scan-sim xcheck vt-share clocks gate-check spare-check \
+	    report-final handoff views-pins views-compare
 	signoff run signoff/$(DESIGN)_fast.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/signoff_fast.log 2>&1; status=$$?; \
 	cat build/signoff_fast.log; exit $$status
 

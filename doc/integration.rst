@@ -5,8 +5,9 @@ Kingcup-OBMC integration
 Kingcup-OBMC is the overlapped-block motion compensation cost unit of the
 AV1 encoder, and the chip holds eight instances of it, one in each encoder
 pipeline. The block is hardened on ASAP7 as one flat level of 178.902 x
-143.100 um with nine SRAM macros, and it runs ``core_clk`` at 941 ps at the
-SS corner. It is handed to the chip as a hard macro. The ports, words,
+143.100 um with nine SRAM macros, and it runs ``core_clk`` at 833 ps at the
+SS corner in release 2.0, the 1.2 GHz grade (941 ps in releases 1.0 to 1.4,
+the 1.0625 GHz grade). It is handed to the chip as a hard macro. The ports, words,
 registers and ordering rules are given in Kingcup-OBMC interface, and the
 implementation in Kingcup-OBMC specification. This document gives what the
 chip needs to place, clock, time, power and test the block.
@@ -16,13 +17,12 @@ chip needs to place, clock, time, power and test the block.
 
 The views are written from the routed block by ``make handoff`` into
 ``build/handoff/``, and ``make views`` copies the abstract, the Liberty
-views and the spare list into ``views/release-1.3/``, where they are
-committed. The views of releases 1.1 and 1.2 stay in ``views/release-1.1/``
-and ``views/release-1.2/``, and are built from the checkouts of those
-releases. Release 1.4's views come from the final stage of its ECO: ``make
-eco-handoff`` writes them into ``build/eco/handoff/``, and ``make
-eco-views`` copies them into ``views/release-1.4/``, whose spare list marks
-each used spare with its function and nets. The views are listed below.
+views and the spare list into ``views/release-2.0/``, where they are
+committed. The views of releases 1.1 to 1.4 stay in ``views/release-1.1/``
+to ``views/release-1.4/``, and are built from the checkouts of those
+releases. Release 1.4's views came from the final stage of its ECO, and its
+spare list marks each used spare with its function and nets. The views are
+listed below.
 
 =============  ============================  ==============================================
 View           File                          Content
@@ -60,18 +60,17 @@ out. The chip must therefore apply its own derates and uncertainty to the
 block's arcs as it does to those of any cell.
 
 Each view carries the insertion delay of ``core_clk`` as the clock tree path
-of its clock pin. The paths of the views of run route-18 (release 1.3) are
-listed below in ps, for the rising edge at the smallest clock slew of the
-tables (0 ps), with those of release 1.1 (run route-14) beside them. The
-minimum is the macros' clock, which is taken a level above the flops'
-leaves.
+of its clock pin. The paths of the views of run route-20 (release 2.0) are
+listed below in ps, with those of run route-18 (release 1.3, the same in
+release 1.4) beside them. The minimum is the macros' clock, which is taken a
+level above the flops' leaves.
 
 ======  =====  =====  =============
-Corner  Min    Max    Release 1.1
+Corner  Min    Max    Release 1.3
 ======  =====  =====  =============
-SS      179.9  237.9  169.9 - 250.4
-TT      140.7  181.7  132.2 - 191.8
-FF      118.1  152.0  111.8 - 160.2
+SS      172.1  228.7  179.9 - 237.9
+TT      134.1  175.0  140.7 - 181.7
+FF      113.5  145.6  118.1 - 152.0
 ======  =====  =====  =============
 
 The kit has one set of extraction rules, so one extraction serves all three
@@ -111,28 +110,29 @@ them. ``cfg_clk`` has no pin.
 
 The arrivals of the rising edge at the register clock pins, counted from
 the ``core_clk`` pin, are listed below in ps. They are the figures of run
-route-18 (release 1.3), on extracted parasitics, taken midway between early
+route-20 (release 2.0), on extracted parasitics, taken midway between early
 and late timing so that the derates count in neither the insertion nor the
-skew, with the mean of release 1.1 (run route-14) beside them. The skew is
+skew, with the mean of release 1.3 (run route-18) beside them. The skew is
 the spread of these arrivals over every register of the clock
 (``make clocks``), which is not the figure that sign-off reports under
 that name. The macro clock pins are not among them, and the registers
 include the 106 spare flops.
 
 ==========  ======  =========  =====  =====  =====  =====  ===========
-Clock       Corner  Registers  Min    Mean   Max    Skew   1.1 mean
+Clock       Corner  Registers  Min    Mean   Max    Skew   1.3 mean
 ==========  ======  =========  =====  =====  =====  =====  ===========
-core_clk    SS      15,043     214.4  230.6  247.8  33.4   235.9
-core_clk    TT      15,043     163.6  175.3  188.2  24.7   179.0
-core_clk    FF      15,043     134.6  144.9  156.2  21.6   147.6
-cfg_clk     SS      127        228.4  229.1  229.9  1.5    238.9
-cfg_clk     TT      127        171.8  172.4  173.7  1.9    181.4
-cfg_clk     FF      127        140.1  140.9  142.0  1.8    149.5
+core_clk    SS      15,045     205.6  219.7  240.4  34.7   230.6
+core_clk    TT      15,045     155.2  167.2  182.5  27.3   175.3
+core_clk    FF      15,045     126.6  138.3  150.6  24.0   144.9
+cfg_clk     SS      128        224.3  228.1  229.3  5.0    229.1
+cfg_clk     TT      128        169.8  172.7  173.9  4.1    172.4
+cfg_clk     FF      128        139.4  141.9  143.1  3.7    140.9
 ==========  ======  =========  =====  =====  =====  =====  ===========
 
-The mean insertion of ``core_clk`` is 2.7 to 5.3 ps earlier than in release
-1.1 and 1.2, and that of ``cfg_clk`` 8.6 to 9.8 ps earlier, so a chip that
-moves to release 1.3 moves its balance points by that much (section 11).
+The mean insertion of ``core_clk`` is 6.6 to 10.9 ps earlier than in
+releases 1.3 and 1.4, and that of ``cfg_clk`` within 1 ps of theirs, so a
+chip that moves to release 2.0 moves its ``core_clk`` balance points by that
+much (section 13).
 
 The chip must bring ``core_clk`` to the pin earlier than to the chip
 registers that exchange data with the block, by the mean insertion of
@@ -173,13 +173,17 @@ functional mode are listed below, in ps.
 =================================  ======  ========  ======  ========  ======
 Ports                              Side    Clock     Period  External  Block
 =================================  ======  ========  ======  ========  ======
-``cand_*``                         north   core_clk  941     376       537
-``nbr_*``                          south   core_clk  941     470       443
-``res_*``                          east    core_clk  941     425       488
-``s_axi_*``                        east    cfg_clk   1,882   1,035     819
-``cfg_clk_en``, ``scan_in``,       west    core_clk  941     376       537
+``cand_*``                         north   core_clk  833     376       429
+``nbr_*``                          south   core_clk  833     470       335
+``res_*``                          east    core_clk  833     425       380
+``s_axi_*``                        east    cfg_clk   1,666   1,035     603
+``cfg_clk_en``, ``scan_in``,       west    core_clk  833     376       429
 ``scan_out``
 =================================  ======  ========  ======  ========  ======
+
+The external delays are those of the 1.0625 GHz grade in picoseconds, so
+the block's part of each period is 108 ps smaller than in releases 1.0 to
+1.4 (216 ps for ``s_axi_*``).
 
 The minimum external delay is 0 ps on all ports. The two resets are
 asynchronous and have no budget. Their wire and buffer delay from the pin
@@ -190,7 +194,8 @@ The constraints refer each delay to a port register whose clock arrives at
 the mean, so the spread of the port registers about the mean counts against
 the block's part. In run signoff-4 (release 1.1) the port registers lay
 within 22.9 ps of the mean for ``core_clk`` and 4.7 ps for ``cfg_clk`` at SS,
-against a window of 47.1 ps; release 1.0 had 10.3 and 5.2 ps. Sign-off found
+against a window of 47.1 ps; release 1.0 had 10.3 and 5.2 ps. In run
+signoff-10 (release 2.0) sign-off's port register figure was 19.6 ps. Sign-off found
 the same means as section 2.2 to within 2.3 ps.
 
 With its tree balanced as section 2.2 asks, the chip has the external delay
@@ -198,10 +203,10 @@ for the clock-to-output delay of its launching register and the wire to an
 input pin, at SS. For an output it has the same figure for the wire from the
 pin and the setup time of its capturing register. Because the minimum delays
 are 0 ps, the shortest path from a chip register to an input must not arrive
-before the block's mean clock edge. The block keeps +12.2 ps of hold at FF
-on its worst group of inputs (``cand_*``, run route-14; release 1.0 kept
-+13.4 ps on ``s_axi_*``). A chip register clocked earlier than the balance
-point must make up the difference, less those 12.2 ps, with its own
+before the block's mean clock edge. The block keeps +14.2 ps of hold at FF
+on its worst group of inputs (``cand_*``, run route-20; release 1.1 kept
++12.2 ps on the same group). A chip register clocked earlier than the
+balance point must make up the difference, less those 14.2 ps, with its own
 clock-to-output and wire delay at FF.
 
 The inputs were timed as driven by a ``BUFx4_ASAP7_75t_L``, and all pins
@@ -249,7 +254,7 @@ a block's motion beats first.
 5 Scan
 ======
 
-All 15,064 flops of the function are scan flops, stitched into 25 chains on
+All 15,067 flops of the function are scan flops, stitched into 25 chains on
 ``scan_in[24:0]`` and ``scan_out[24:0]``. Each core chain takes one
 horizontal band of flops and walks the flops of one clock gate in turn, to
 keep shift links between gated branches few; once the clock tree stands,
@@ -257,7 +262,7 @@ each chain is stitched again in the same band, with the flops of each leaf
 net in a row. The configuration domain's
 flops form a chain of their own, so no chain passes between the
 ``core_clk`` and ``cfg_clk`` trees and no lockup latch is needed. The 106
-spare flops of release 1.3 are on no chain. The chains of run route-18 are
+spare flops are on no chain. The chains of run route-20 (release 2.0) are
 listed below. They take their port numbers in order of their mean height, so
 the numbering follows that run's placement; the flops of each chain are
 listed in the clock tree stage's chain list, ``build/pnr/scan_chains_cts.txt``.
@@ -265,16 +270,18 @@ listed in the clock tree stage's chain list, ``build/pnr/scan_chains_cts.txt``.
 =====================  =============  ===============================================
 Chains                 Domain         Flops
 =====================  =============  ===============================================
-0 to 9, 11 to 24       core           622, or 623 on chains 2, 5, 7, 11, 14, 16, 19,
-                                      22 and 24
-10                     configuration  127
+0 to 8, 10 to 24       core           622, or 623 on chains 2, 4, 6, 8, 11, 14, 16,
+                                      18, 20, 22 and 24
+9                      configuration  128
 =====================  =============  ===============================================
 
-In release 1.1 the configuration chain is chain 9 with 126 flops, and in
-release 1.2 chain 6 holds 625 flops and chain 9 127.
+In release 1.1 the configuration chain is chain 9 with 126 flops, in
+release 1.2 chain 6 holds 625 flops and chain 9 127, in release 1.3 the
+configuration chain is chain 10 with 127 flops, and release 1.4's ECO added
+a flop each to chains 9 and 10.
 
 Shift is timed as a separate mode with ``core_clk`` at 10 ns (100 MHz).
-``scan_en`` at 1 selects the scan input of each flop and forces all 330
+``scan_en`` at 1 selects the scan input of each flop and forces all 374
 clock gates on, so ``cfg_clk`` follows ``core_clk`` edge for edge. Every
 port but the two resets takes 3,000 ps outside the block, which is 30% of
 the shift period, counted from the mean clock arrival as in section 3. This
@@ -283,16 +290,13 @@ ports alike. The resets keep the bound of section 3. Because ``scan_en``
 reaches every flop, all flops are port registers in shift, and in run
 signoff-3 their clocks arrived within 18.2 ps of the mean at SS.
 
-``scan_en`` has no port buffer. It drives a buffer tree of three levels to
-15,391 loads, the SE pins of the 15,061 flops and the 330 clock gates, and
-the timing repair put one more buffer between the pin and one of the three
-top branches. The functional mode holds ``scan_en`` at 0 by case analysis,
-and the chip must hold it at 0 in functional operation. The shift mode
-times it as an input with the budget above, so its tree to the SE pins has
-setup and hold checks like the other inputs. In run
-route-14 its worst setup slack was +6,482 ps at SS, at the SE pin of a
-clock gate, and its worst hold slack +33.4 ps at FF (release 1.0: +6,433
-and +96.1 ps).
+``scan_en`` has no port buffer. It drives a buffer tree to the SE pins of
+the 15,067 flops of the function and the 374 clock gates. The functional mode holds ``scan_en`` at 0 by case analysis, and the
+chip must hold it at 0 in functional operation. The shift mode times it as
+an input with the budget above, so its tree to the SE pins has setup and
+hold checks like the other inputs. In run route-20 its worst setup slack was
++6,512.7 ps at SS, at the SE pin of a clock gate, and its worst hold slack
++50.8 ps at FF (release 1.1: +6,482 and +33.4 ps).
 
 6 Supplies
 ==========
@@ -318,45 +322,49 @@ supply pins on M4 are reached by M5 straps over each macro.
 6.2 Power
 ---------
 
-Run signoff-4 measured the power of release 1.1's final netlist with
-extracted parasitics at TT, in the functional mode with ``core_clk`` at 941
-ps, as run signoff-3 did for release 1.0. The
-activity came from the testbench run ``sustained`` over 1,088 ns, which
-sends 64 blocks of 16x16 with two candidates each back to back at the full
-rate. The sign-off configuration names this run as the power workload. The
-figures are listed below.
+Run signoff-10 measured the power of release 2.0's final netlist with
+extracted parasitics at TT, in the functional mode with ``core_clk`` at 833
+ps, as runs signoff-4 and signoff-3 did for releases 1.1 and 1.0 at 941 ps.
+The activity came from the testbench run ``sustained``, which sends 64
+blocks of 16x16 with two candidates each back to back at the full rate
+(968 ns at 833 ps, 1,088 ns at 941 ps). The sign-off configuration names
+this run as the power workload. The figures are listed below in mW.
 
-=================  ===========  ===========
-Group              Release 1.1  Release 1.0
-=================  ===========  ===========
-Macros             60.5         60.5
-Sequential         18.1         21.0
-Combinational      12.7         12.9
-Clock              6.5          7.4
-Total              97.7         101.8
-=================  ===========  ===========
+=================  ===========  ===========  ===========
+Group              Release 2.0  Release 1.1  Release 1.0
+=================  ===========  ===========  ===========
+Macros             68.2         60.5         60.5
+Sequential         20.5         18.1         21.0
+Combinational      15.3         12.7         12.9
+Clock              7.8          6.5          7.4
+Total              111.8        97.7         101.8
+=================  ===========  ===========  ===========
 
-Of release 1.1's total, 71.6 mW is internal power, 14.6 mW switching power
-and 1.3 mW leakage (runs/power-2.rst). The other 10.2 mW was added for the macros, 1.2 mW for each
-``fakeregfile_64x64`` and 0.6 mW for the ``fakeram7_256x34``, on top of what
-their typical Liberty view gives, so the macro power is an estimate. Glitch
+Of release 2.0's total, 81.7 mW is internal power, 17.2 mW switching power
+and 1.3 mW leakage. The other 11.56 mW was added for the macros, 1.36 mW for
+each ``fakeregfile_64x64`` and 0.68 mW for the ``fakeram7_256x34`` at 1.2
+GHz (1.2 and 0.6 mW at 1.0625 GHz), on top of what their typical Liberty
+view gives, so the macro power is an estimate. Glitch
 power is not counted, because the activity comes from a run without cell
 delays.
 
 6.3 Static IR drop
 ------------------
 
-The drop inside the block was analysed in run signoff-4 at the power of
-section 6.2 and a supply of 0.7 V. The analysis fed each net over its 16
-M9 pin straps, held ideal along their whole length, and took no other
-source. The results are listed below.
+The drop inside the block was analysed in run signoff-10 at the power of
+section 6.2 and a supply of 0.7 V, as run signoff-4 did for release 1.1.
+The analysis fed each net over its 16 M9 pin straps, held ideal along their
+whole length, and took no other source. The results are listed below.
 
-=====  ==============  ===========================================
-Net    Drop            Worst place
-=====  ==============  ===========================================
-VDD    2.27%, 15.9 mV  prediction macro 7, at (172.552, 16.08) um
-VSS    2.39%, 16.7 mV  prediction macro 7, at (172.552, 16.08) um
-=====  ==============  ===========================================
+=====  ==============  ==============
+Net    Release 2.0     Release 1.1
+=====  ==============  ==============
+VDD    2.56%, 18.0 mV  2.27%, 15.9 mV
+VSS    2.70%, 18.9 mV  2.39%, 16.7 mV
+=====  ==============  ==============
+
+In release 1.1 the worst place of both nets was prediction macro 7, at
+(172.552, 16.08) um.
 
 The estimate of the layout flow in run route-6, at SS (0.63 V) with
 153 mW and the planned macro power, gave 2.42% on VDD and 2.79% on VSS.
@@ -561,4 +569,70 @@ listed below.
    * - Spare list
      - ``views/release-1.3/``
      - ``views/release-1.4/``, with the 15 used spares and their nets
+     - keep it with the views for the next ECO
+
+13 Release 2.0 against release 1.4
+==================================
+
+Release 2.0 is the 1.2 GHz grade of the block: the function, register map,
+latency in cycles, outline and pins of release 1.4, closed at 833 ps on a
+new layout (Kingcup-OBMC specification, section 11). What changes for a
+chip that takes release 2.0 in place of release 1.4 is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 32 26
+
+   * - Item
+     - Release 1.4
+     - Release 2.0
+     - For the chip
+   * - Clocks
+     - ``core_clk`` 941 ps, ``cfg_clk`` 1,882 ps
+     - ``core_clk`` 833 ps, ``cfg_clk`` 1,666 ps, scan shift at 10 ns as
+       before
+     - run the block's clock and its ``cfg_clk_en`` divider at the new
+       rates
+   * - Port budgets
+     - external delays in ps as section 3 gives them
+     - the same external delays, so the block's part of each period is
+       108 ps smaller (216 ps for ``s_axi_*``)
+     - nothing, if the chip's side keeps its delays
+   * - Liberty views
+     - ``views/release-1.4/``
+     - ``views/release-2.0/``; at SS the largest change of a setup or hold
+       constraint is 106.2 ps (``s_axi_araddr[4]``), of a clock to output
+       84.2 ps (``scan_out[10]``), and the minimum period of ``core_clk``
+       falls by 101.3 ps; no pin is lost or new (``make views-compare``)
+     - read the new views and time every port again
+   * - Clock insertion at SS
+     - ``core_clk`` 230.6 ps mean, ``cfg_clk`` 229.6 ps mean
+     - ``core_clk`` 219.7 ps mean, 34.7 ps skew; ``cfg_clk`` 228.1 ps mean
+     - move the ``core_clk`` balance point (section 2.2)
+   * - Power at TT, sustained workload
+     - 97.61 mW at 1.0625 GHz
+     - 111.83 mW at 1.2 GHz
+     - budget the supply and the chip grid's drop for the new figure
+   * - Static IR drop inside the block
+     - 2.39%
+     - 2.70%
+     - add the chip grid's drop on top (section 6.3)
+   * - Scan chains
+     - 25 chains; chain 9: 624 flops, chain 10 (configuration): 128
+     - 25 chains of 622 or 623 flops; chain 9 is the configuration chain
+       with 128 flops (section 5)
+     - take the new chain list with the netlist; each chain's polarity
+       follows its length
+   * - Clock gates
+     - 330 inferred gates, 50 of them with a tree buffer
+     - 373 inferred gates of 14 to 39 flops, none with a tree buffer
+     - nothing
+   * - Outline, pins, pin layers, supply straps, register map
+     - 178.902 x 143.100 um, 1,410 pins
+     - the same (abstract compared by ``make views-pins``; ``STATUS``
+       bits [4:0] as in release 1.4)
+     - nothing
+   * - Spare list
+     - ``views/release-1.4/``, 15 spares used
+     - ``views/release-2.0/``, 901 spares, none used
      - keep it with the views for the next ECO
