@@ -467,7 +467,8 @@ gates and three scan flops were added, one gate was removed, and no cell of
 release 1.1 moved. Release 1.1 has no spare cells, so the ECO changes base
 layers where the new cells stand, besides the wires of the changed nets. What
 changes for a chip that takes release 1.2 in place of release 1.1 is listed
-below.
+below. The ``eco-`` make targets named in it are those of release 1.2's
+checkout (commit 1518435).
 
 =================================  ========================  ========================  ===============================
 Item                               Release 1.1               Release 1.2               For the chip
@@ -530,7 +531,8 @@ section 6), as a metal-only ECO on the routed database of release 1.3: 12
 spare gates and 3 spare flops of two groups were wired, and no cell was
 added, removed, resized or moved (Kingcup-OBMC specification, section 10).
 What changes for a chip that takes release 1.4 in place of release 1.3 is
-listed below.
+listed below. The ``eco-`` make targets named in it are those of release
+1.4's checkout (commit e724134).
 
 .. list-table::
    :header-rows: 1
