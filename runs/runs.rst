@@ -81,6 +81,7 @@ signoff-9    e63d19d   sign-off     +23.0   0      +10.6   --        0      10,6
 route-20     c61f28c   GDS          +17.2   0      +14.0   -- (x)    0      10,747 (s)  54%
 signoff-10   4c53745   sign-off     +21.6   0      +12.2   --        0      10,747.8    54.0%
 release-2.0  08f8e45   sign-off     +21.6   0      +12.2   --        0      10,747.8    54.0%
+views-3      4d014a2   hand-off     --      --     --      --        --     --          --
 ===========  ========  ===========  ======  =====  ======  ========  =====  ==========  ======
 
 (a) A trial global route, not a stage of the flow.
@@ -192,4 +193,4 @@ views-1, signoff-3, release-1.0, power-1, synth-2, route-7-14, views-2,
 power-2, signoff-4, release-1.1, eco-1, signoff-5, release-1.2, synth-3,
 route-15-18, signoff-6-7, release-1.3, eco-2-5 (with signoff-8),
 release-1.4, mutants-3, synth-4, route-19-20 (with timing-1 and place-4),
-signoff-9-10 and release-2.0 in this folder.
+signoff-9-10, release-2.0 and views-3 in this folder.

@@ -93,5 +93,5 @@ mutant draw caught 29 of 30, and the survivor is the one of release 1.2
 
 Sign-off's antenna check is not applicable on ASAP7, and its DRC deck ran
 on a sample of the die's windows. The views were compared with release
-1.4's by the project's own check, not read back in a wrapper (``make
-views-check`` was not run for release 2.0).
+1.4's by the project's own check; they were read back in a wrapper after
+the release run (run views-3).
