@@ -2,7 +2,9 @@
 // axi_lite_regs.sv : AXI4-Lite register slave, status and counters
 // ============================================================================
 
-module axi_lite_regs (
+module axi_lite_regs #(
+  parameter logic [31:0] ID_VALUE = 32'h4B43_4F31
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        clk_cfg,
@@ -42,8 +44,6 @@ module axi_lite_regs (
   // ==========================================================================
   // Register map
   // ==========================================================================
-
-  localparam logic [31:0] ID_VALUE     = 32'h4B43_4F31;
 
   localparam logic [2:0]  WORD_ID      = 3'd0;
   localparam logic [2:0]  WORD_CTRL    = 3'd1;

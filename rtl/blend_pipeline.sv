@@ -2,7 +2,9 @@
 // blend_pipeline.sv : candidate intake, neighbour buffers and 32-lane blend
 // ============================================================================
 
-module blend_pipeline (
+module blend_pipeline #(
+    parameter int PRED_SLOTS = 2
+) (
     input  logic         clk,
     input  logic         rst,
 
@@ -57,10 +59,10 @@ module blend_pipeline (
     logic [7:0]   plan_above_units;
     logic [7:0]   plan_left_units;
     logic         plan_pop;
-    logic [1:0]   slot_full;
+    logic [PRED_SLOTS-1:0] slot_full;
 
     logic         e0_valid;
-    logic         e0_slot;
+    logic [$clog2(PRED_SLOTS)-1:0] e0_slot;
     logic [4:0]   e0_beat;
     logic         e0_block_last;
     logic [4:0]   e1_beat;
@@ -78,7 +80,9 @@ module blend_pipeline (
     logic [319:0] e2_pred;
     logic [319:0] e2_src;
 
-    cand_input u_input (
+    cand_input #(
+        .PRED_SLOTS (PRED_SLOTS)
+    ) u_input (
         .clk              (clk),
         .rst              (rst),
         .cand_valid       (cand_valid),
@@ -135,7 +139,9 @@ module blend_pipeline (
     logic [159:0] e2_above_weight;
     logic [159:0] e2_left_weight;
 
-    nbr_buffer u_buffer (
+    nbr_buffer #(
+        .PRED_SLOTS (PRED_SLOTS)
+    ) u_buffer (
         .clk              (clk),
         .rst              (rst),
         .nbr_valid        (nbr_valid),

@@ -2,7 +2,9 @@
 // cand_input.sv : candidate input register, block tracking, rate term
 // ============================================================================
 
-module cand_input (
+module cand_input #(
+    parameter int PRED_SLOTS = 2
+) (
     input  logic         clk,
     input  logic         rst,
 
@@ -26,10 +28,10 @@ module cand_input (
     input  logic [7:0]   plan_above_units,
     input  logic [7:0]   plan_left_units,
     output logic         plan_pop,
-    input  logic [1:0]   slot_full,
+    input  logic [PRED_SLOTS-1:0] slot_full,
 
     output logic         e0_valid,
-    output logic         e0_slot,
+    output logic [$clog2(PRED_SLOTS)-1:0] e0_slot,
     output logic [4:0]   e0_beat,
     output logic         e0_block_last,
 
@@ -68,8 +70,8 @@ module cand_input (
     logic [23:0] block_tag;
     logic [7:0]  block_above_units;
     logic [7:0]  block_left_units;
-    logic        block_slot;
-    logic        next_slot;
+    logic [$clog2(PRED_SLOTS)-1:0] block_slot;
+    logic [$clog2(PRED_SLOTS)-1:0] next_slot;
 
     logic [4:0]  beat;
     logic [6:0]  candidate;
@@ -109,7 +111,7 @@ module cand_input (
     always_ff @(posedge clk) begin
         if (rst) begin
             block_valid <= 1'b0;
-            next_slot   <= 1'b0;
+            next_slot   <= '0;
             plan_pop    <= 1'b0;
             beat        <= 5'd0;
             candidate   <= 7'd0;
@@ -117,7 +119,7 @@ module cand_input (
             block_valid <= block_valid_next;
             plan_pop    <= promote;
             if (promote) begin
-                next_slot <= ~next_slot;
+                next_slot <= next_slot + 1'b1;
             end
             if (accept) begin
                 if (last_beat) begin

@@ -2,7 +2,14 @@
 // kingcup_obmc.sv : OBMC candidate cost unit, top level
 // ============================================================================
 
+// The deep-buffer derivative is the same source built with KINGCUP_DEEP
+// defined. It has a cell name of its own, so that both can sit in one chip
+// library.
+`ifdef KINGCUP_DEEP
+module kingcup_obmc_deep (
+`else
 module kingcup_obmc (
+`endif
   input  logic         core_clk,
   input  logic         cfg_clk_en,
   input  logic         core_rst_n,
@@ -47,6 +54,19 @@ module kingcup_obmc (
   input  logic [24:0]  scan_in,
   output logic [24:0]  scan_out
 );
+
+  // ==========================================================================
+  // Configuration
+  // ==========================================================================
+
+  // Prediction buffer slots and the ID register
+`ifdef KINGCUP_DEEP
+  localparam int          PRED_SLOTS = 4;
+  localparam logic [31:0] ID_VALUE   = 32'h4B43_4F44;
+`else
+  localparam int          PRED_SLOTS = 2;
+  localparam logic [31:0] ID_VALUE   = 32'h4B43_4F31;
+`endif
 
   // ==========================================================================
   // Clocks and resets
@@ -102,7 +122,9 @@ module kingcup_obmc (
 
   assign res_stall = res_valid & ~res_ready;
 
-  axi_lite_regs u_regs (
+  axi_lite_regs #(
+    .ID_VALUE (ID_VALUE)
+  ) u_regs (
     .clk           (core_clk),
     .rst           (core_rst),
     .clk_cfg       (cfg_clk),
@@ -153,7 +175,9 @@ module kingcup_obmc (
   logic         meta_block_first;
   logic [31:0]  meta_term;
 
-  blend_pipeline u_blend (
+  blend_pipeline #(
+    .PRED_SLOTS (PRED_SLOTS)
+  ) u_blend (
     .clk              (core_clk),
     .rst              (core_rst),
     .cand_valid       (cand_valid),

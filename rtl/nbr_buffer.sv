@@ -2,7 +2,9 @@
 // nbr_buffer.sv : neighbour port, motion store and prediction buffer
 // ============================================================================
 
-module nbr_buffer (
+module nbr_buffer #(
+    parameter int PRED_SLOTS = 2
+) (
     input  logic         clk,
     input  logic         rst,
 
@@ -12,7 +14,7 @@ module nbr_buffer (
     input  logic [511:0] nbr_data,
 
     input  logic         e0_valid,
-    input  logic         e0_slot,
+    input  logic [$clog2(PRED_SLOTS)-1:0] e0_slot,
     input  logic [4:0]   e0_beat,
     input  logic         e0_block_last,
     input  logic [4:0]   e1_beat,
@@ -21,7 +23,7 @@ module nbr_buffer (
     input  logic [7:0]   e1_left_units,
     input  logic         e1_above_en,
     input  logic         e1_left_en,
-    output logic [1:0]   slot_full,
+    output logic [PRED_SLOTS-1:0] slot_full,
 
     output logic [319:0] e2_above_pred,
     output logic [319:0] e2_left_pred,
@@ -40,7 +42,8 @@ module nbr_buffer (
     output logic         err_size
 );
 
-    localparam int LANES = 32;
+    localparam int LANES     = 32;
+    localparam int SLOT_BITS = $clog2(PRED_SLOTS);
 
     function automatic logic [4:0] words_m1(input logic [1:0] size);
         case (size)
@@ -208,7 +211,9 @@ module nbr_buffer (
 
     assign head_header = header_queue[start_slot];
 
-    nbr_sequencer u_sequencer (
+    nbr_sequencer #(
+        .PLAN_DEPTH (PRED_SLOTS)
+    ) u_sequencer (
         .clk              (clk),
         .rst              (rst),
         .block_ready      (ready_blocks != 5'd0),
@@ -241,7 +246,7 @@ module nbr_buffer (
     logic [3:0] queue_tail;
     logic [4:0] queued_blocks;
 
-    logic       write_slot;
+    logic [SLOT_BITS-1:0] write_slot;
     logic [4:0] write_beat;
     logic       write_last;
     logic       word_write;
@@ -264,9 +269,9 @@ module nbr_buffer (
             queue_head    <= 4'd0;
             queue_tail    <= 4'd0;
             queued_blocks <= 5'd0;
-            write_slot    <= 1'b0;
+            write_slot    <= '0;
             write_beat    <= 5'd0;
-            slot_full     <= 2'b00;
+            slot_full     <= '0;
             err_orphan    <= 1'b0;
         end else begin
             queue_tail    <= queue_tail + {3'd0, left_drain};
@@ -276,15 +281,15 @@ module nbr_buffer (
             if (word_write) begin
                 if (write_last) begin
                     write_beat <= 5'd0;
-                    write_slot <= ~write_slot;
+                    write_slot <= write_slot + 1'b1;
                 end else begin
                     write_beat <= write_beat + 5'd1;
                 end
             end
-            for (int s = 0; s < 2; s++) begin
-                if (word_done && write_slot == s[0]) begin
+            for (int s = 0; s < PRED_SLOTS; s++) begin
+                if (word_done && write_slot == SLOT_BITS'(s)) begin
                     slot_full[s] <= 1'b1;
-                end else if (slot_clear && e0_slot == s[0]) begin
+                end else if (slot_clear && e0_slot == SLOT_BITS'(s)) begin
                     slot_full[s] <= 1'b0;
                 end
             end
@@ -314,8 +319,8 @@ module nbr_buffer (
     logic       motion_left_next;
     logic       stage_free_next;
     logic [4:0] queued_next;
-    logic       write_slot_next;
-    logic [1:0] slot_full_next;
+    logic [SLOT_BITS-1:0]  write_slot_next;
+    logic [PRED_SLOTS-1:0] slot_full_next;
     logic       motion_ok_next;
     logic       word_ok_next;
     logic       keep;
@@ -325,14 +330,14 @@ module nbr_buffer (
     assign motion_left_next = motion_left ^ motion_drain;
     assign stage_free_next  = ~motion_drain & (~stage_busy | stage_done | (stage_unit + 3'd1 == stage_last));
     assign queued_next      = queued_blocks + {4'd0, left_drain} - {4'd0, word_done};
-    assign write_slot_next  = write_slot ^ word_done;
+    assign write_slot_next  = write_slot + SLOT_BITS'(word_done);
 
     always_comb begin
         slot_full_next = slot_full;
-        for (int s = 0; s < 2; s++) begin
-            if (word_done && write_slot == s[0]) begin
+        for (int s = 0; s < PRED_SLOTS; s++) begin
+            if (word_done && write_slot == SLOT_BITS'(s)) begin
                 slot_full_next[s] = 1'b1;
-            end else if (slot_clear && e0_slot == s[0]) begin
+            end else if (slot_clear && e0_slot == SLOT_BITS'(s)) begin
                 slot_full_next[s] = 1'b0;
             end
         end
@@ -375,7 +380,9 @@ module nbr_buffer (
     logic [511:0] read_word;
 
     for (genvar m = 0; m < 8; m++) begin : g_pred
-        nbr_pred_ram u_pred (
+        nbr_pred_ram #(
+            .ADDRESS_BITS (SLOT_BITS + 5)
+        ) u_pred (
             .clk           (clk),
             .write_enable  (word_write),
             .write_address ({write_slot, write_beat}),

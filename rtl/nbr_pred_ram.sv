@@ -1,18 +1,26 @@
 // ============================================================================
-// nbr_pred_ram.sv : one 64x64 slice of the prediction buffer
+// nbr_pred_ram.sv : one 64-bit slice of the prediction buffer
 // ============================================================================
 
-module nbr_pred_ram (
-    input  logic        clk,
-    input  logic        write_enable,
-    input  logic [5:0]  write_address,
-    input  logic [63:0] write_data,
-    input  logic        read_enable,
-    input  logic [5:0]  read_address,
-    output logic [63:0] read_data
+module nbr_pred_ram #(
+    parameter int ADDRESS_BITS = 6
+) (
+    input  logic                    clk,
+    input  logic                    write_enable,
+    input  logic [ADDRESS_BITS-1:0] write_address,
+    input  logic [63:0]             write_data,
+    input  logic                    read_enable,
+    input  logic [ADDRESS_BITS-1:0] read_address,
+    output logic [63:0]             read_data
 );
 
+    // The master is chosen by the configuration, so that the instance keeps
+    // its name in both.
+`ifdef KINGCUP_DEEP
+    fakeregfile_128x64 u_macro (
+`else
     fakeregfile_64x64 u_macro (
+`endif
         .wclk      (clk),
         .wen_in    (write_enable),
         .waddr_in  (write_address),

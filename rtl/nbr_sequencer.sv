@@ -2,7 +2,9 @@
 // nbr_sequencer.sv : edge walk of each block and the plan queue
 // ============================================================================
 
-module nbr_sequencer (
+module nbr_sequencer #(
+    parameter int PLAN_DEPTH = 2
+) (
     input  logic        clk,
     input  logic        rst,
 
@@ -84,8 +86,10 @@ module nbr_sequencer (
     logic        read_final;
     logic        final_grant;
 
-    logic [1:0]  plan_count;
-    logic [1:0]  in_flight;
+    localparam int PLAN_BITS = $clog2(PLAN_DEPTH);
+
+    logic [PLAN_BITS:0] plan_count;
+    logic [PLAN_BITS:0] in_flight;
     logic        walk_valid;
 
     always_comb begin
@@ -103,13 +107,13 @@ module nbr_sequencer (
 
     // A block starts only with a plan entry reserved for it, so that the walk
     // never has to wait and the entry registers are never held.
-    assign block_start = block_ready & (~reading | final_grant) & ({1'b0, plan_count} + {1'b0, in_flight} < 3'd2);
+    assign block_start = block_ready & (~reading | final_grant) & ({1'b0, plan_count} + {1'b0, in_flight} < (PLAN_BITS + 2)'(PLAN_DEPTH));
 
     always_ff @(posedge clk) begin
         if (rst) begin
             reading    <= 1'b0;
             start_slot <= 4'd0;
-            in_flight  <= 2'd0;
+            in_flight  <= '0;
         end else begin
             if (block_start) begin
                 reading    <= 1'b1;
@@ -117,7 +121,7 @@ module nbr_sequencer (
             end else if (final_grant) begin
                 reading <= 1'b0;
             end
-            in_flight <= in_flight + {1'b0, block_start} - {1'b0, walk_valid};
+            in_flight <= in_flight + (PLAN_BITS + 1)'(block_start) - (PLAN_BITS + 1)'(walk_valid);
         end
     end
 
@@ -199,8 +203,8 @@ module nbr_sequencer (
     // Plan queue
     // ------------------------------------------------------------------------
 
-    logic [48:0] plan_entry [2];
-    logic        plan_head;
+    logic [48:0]          plan_entry [PLAN_DEPTH];
+    logic [PLAN_BITS-1:0] plan_head;
     logic [48:0] walk_plan;
 
     assign walk_plan = {walk_tag, walk_size, walk_count_m1,
@@ -211,23 +215,23 @@ module nbr_sequencer (
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            plan_head  <= 1'b0;
-            plan_count <= 2'd0;
+            plan_head  <= '0;
+            plan_count <= '0;
         end else begin
             if (plan_pop) begin
-                plan_head <= ~plan_head;
+                plan_head <= plan_head + 1'b1;
             end
-            plan_count <= plan_count + {1'b0, walk_valid} - {1'b0, plan_pop};
+            plan_count <= plan_count + (PLAN_BITS + 1)'(walk_valid) - (PLAN_BITS + 1)'(plan_pop);
         end
     end
 
     always_ff @(posedge clk) begin
         if (walk_valid) begin
-            plan_entry[plan_head ^ plan_count[0]] <= walk_plan;
+            plan_entry[plan_head + plan_count[PLAN_BITS-1:0]] <= walk_plan;
         end
     end
 
-    assign plan_valid = (plan_count != 2'd0);
+    assign plan_valid = (plan_count != '0);
     assign {plan_tag, plan_size, plan_count_m1, plan_above_units, plan_left_units} = plan_entry[plan_head];
 
 endmodule
