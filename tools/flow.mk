@@ -77,7 +77,7 @@ endef
 define EQUIV_CMD
 	rm -rf $(2)/in $(2)/report.json $(2)/equiv.log $(2)/run.log
 	mkdir -p $(2)/in
-	$(SYNTH_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(addprefix $(LIB_DIR)/,$(SYNTH_LIBS))) \
+	$(SYNTH_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(addprefix $(LIB_DIR)/,$(SYNTH_LIBS))) $(addprefix -D ,$(RTL_DEFINES)) \
 	    --remove-port scan_out --findings $(2)/in/reference.findings \
 	    -o $(2)/in/reference.v $(RTL_FILES) > $(2)/reference.log 2>&1 || { tail -20 $(2)/reference.log; exit 1; }
 	python3 tools/drop_ports.py scan_out < $(1) > $(2)/in/netlist.v

@@ -53,7 +53,13 @@ set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 14 -max_bits 39
 # Design and constraints
 # ==============================================================================
 
-read_rtl -top $top {*}$::env(RTL_FILES)
+# The configuration's defines pick the top and the prediction buffer's depth.
+set defines {}
+foreach name $::env(RTL_DEFINES) {
+    lappend defines -define $name=1
+}
+
+read_rtl -top $top {*}$defines {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 
 synthesize -stages [file join $synth_dir stages]
