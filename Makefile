@@ -2,24 +2,28 @@
 # Makefile : synthesis, layout, checks and simulation of the block
 # ==============================================================================
 
-DESIGN       := kingcup_obmc
+# The configuration to build: fast (release 2.0) or deep (the deep-buffer
+# derivative of release 3.0). Each has its own settings file in config/.
+CONFIG ?= fast
+include config/$(CONFIG).mk
+
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 THREADS      := 8
 
 RTL_FILES   := $(sort $(wildcard rtl/*.sv))
 MODEL_FILES := $(sort $(wildcard tb/models/*.sv))
-SDC_FUNC    := constraints/$(DESIGN)_func.sdc
-SDC_SHIFT   := constraints/$(DESIGN)_shift.sdc
+SDC_FUNC    := constraints/kingcup_obmc_func.sdc
+SDC_SHIFT   := constraints/kingcup_obmc_shift.sdc
 
 LIB_DIR     := build/lib
-SYNTH_DIR   := build/synth
-BUILD_DIR   := build/pnr
-EQUIV_DIR   := build/equiv
+SYNTH_DIR   := $(BUILD_ROOT)/synth
+BUILD_DIR   := $(BUILD_ROOT)/pnr
+EQUIV_DIR   := $(BUILD_ROOT)/equiv
 NETLIST     := $(SYNTH_DIR)/$(DESIGN).v
 
-export DESIGN PLATFORM_DIR THREADS RTL_FILES SDC_FUNC SDC_SHIFT
-export LIB_DIR SYNTH_DIR BUILD_DIR NETLIST
+export DESIGN PLATFORM_DIR THREADS RTL_FILES RTL_DEFINES SDC_FUNC SDC_SHIFT
+export LIB_DIR SYNTH_DIR BUILD_DIR NETLIST PRED_MACRO PRED_BAND PRED_MACRO_W
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
@@ -29,11 +33,13 @@ export LIB_DIR SYNTH_DIR BUILD_DIR NETLIST
 # ==============================================================================
 
 # Run-time copies of the kit's views, unpacked. LVT and SLVT at all three
-# corners, and the two macros, which have a typical view only.
+# corners, and the macros of both configurations, which have a typical view
+# only.
 LIB_SOURCE := $(PLATFORM_DIR)/lib/NLDM
 LIB_PACKED := $(wildcard $(LIB_SOURCE)/asap7sc7p5t_*_LVT_*_nldm_*.lib.gz $(LIB_SOURCE)/asap7sc7p5t_*_SLVT_*_nldm_*.lib.gz)
 LIB_PLAIN  := $(wildcard $(LIB_SOURCE)/asap7sc7p5t_SEQ_*LVT_*_nldm_*.lib) \
-              $(LIB_SOURCE)/fakeregfile_64x64.lib $(LIB_SOURCE)/fakeram7_256x34.lib
+              $(LIB_SOURCE)/fakeregfile_64x64.lib $(LIB_SOURCE)/fakeregfile_128x64.lib \
+              $(LIB_SOURCE)/fakeram7_256x34.lib
 LIB_NAMES  := $(sort $(notdir $(LIB_PACKED:.gz=) $(LIB_PLAIN)))
 LIB_FILES  := $(addprefix $(LIB_DIR)/,$(LIB_NAMES))
 
@@ -41,7 +47,7 @@ LIB_FILES  := $(addprefix $(LIB_DIR)/,$(LIB_NAMES))
 lib_group = $(filter asap7sc7p5t_$(1)_$(2)_SS_%,$(LIB_NAMES))
 SYNTH_LIBS := $(foreach group,AO INVBUF OA SIMPLE SEQ,$(call lib_group,$(group),LVT)) \
               $(foreach group,AO INVBUF OA SIMPLE,$(call lib_group,$(group),SLVT)) \
-              fakeregfile_64x64.lib fakeram7_256x34.lib
+              $(PRED_MACRO).lib fakeram7_256x34.lib
 export SYNTH_LIBS
 
 $(LIB_DIR)/%.lib: $(LIB_SOURCE)/%.lib.gz
@@ -76,8 +82,8 @@ include tools/flow.mk
 # Synthesis
 # ==============================================================================
 
-$(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) $(addprefix $(LIB_DIR)/,$(SYNTH_LIBS)) FORCE
-	$(call stamp,$(SYNTH_CMD) $(THREADS),$(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) $(addprefix $(LIB_DIR)/,$(SYNTH_LIBS)))
+$(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) $(addprefix $(LIB_DIR)/,$(SYNTH_LIBS)) config/$(CONFIG).mk FORCE
+	$(call stamp,$(SYNTH_CMD) $(THREADS),$(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) $(addprefix $(LIB_DIR)/,$(SYNTH_LIBS)) config/$(CONFIG).mk)
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
@@ -92,8 +98,12 @@ synth: $(NETLIST)
 # compare it with.
 CELLS_BEFORE ?=
 
-cells-by-unit: | $(addprefix $(LIB_DIR)/,$(SYNTH_LIBS))
-	python3 scripts/cells_by_unit.py $(foreach lib,$(SYNTH_LIBS),--lib $(LIB_DIR)/$(lib)) \
+# Both configurations' macros are read, so that either netlist can be the
+# one compared.
+UNIT_LIBS := $(SYNTH_LIBS) $(filter-out $(SYNTH_LIBS),$(filter fake%,$(LIB_NAMES)))
+
+cells-by-unit: | $(addprefix $(LIB_DIR)/,$(UNIT_LIBS))
+	python3 scripts/cells_by_unit.py $(foreach lib,$(UNIT_LIBS),--lib $(LIB_DIR)/$(lib)) \
 	    $(if $(CELLS_BEFORE),--before $(CELLS_BEFORE) --after $(NETLIST),$(NETLIST))
 
 .PHONY: cells-by-unit
@@ -107,7 +117,7 @@ cells-by-unit: | $(addprefix $(LIB_DIR)/,$(SYNTH_LIBS))
 # scan-stitched netlist of global placement (3_place_gp), where the CI flow
 # ends. Every stage also reads the shared settings, while the kit's views are
 # taken as fixed and are not summed into the stamps.
-FLOW_SHARED := flow/common.tcl
+FLOW_SHARED := flow/common.tcl config/$(CONFIG).mk
 
 FLOORPLAN_DB := $(BUILD_DIR)/1_floorplan.odb
 PDN_DB       := $(BUILD_DIR)/2_pdn.odb
@@ -169,7 +179,7 @@ $(eval $(call pnr_stage,6_final,flow/finish.tcl,$(ECO_DB),$(FINAL_V) $(FINAL_DB:
 STREAM_VTS   := L SL
 STREAM_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(foreach vt,$(STREAM_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-                $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
+                $(PLATFORM_DIR)/lef/$(PRED_MACRO).lef $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
 STREAM_GDS   := $(foreach vt,$(STREAM_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 STREAM_EMPTY := fake.*
 STREAM_LYT   := $(BUILD_DIR)/stream.lyt
@@ -226,7 +236,7 @@ hold-census: $(BUILD_DIR)/$(CENSUS_STAGE).odb
 
 # Power of the last sign-off run by group, class and unit, from the sign-off
 # power check's table of instances and the final netlist of the same layout.
-POWER_RUN ?= build/signoff/$(DESIGN)_fast
+POWER_RUN ?= build/signoff/$(SIGNOFF_NAME)
 
 power-breakdown:
 	python3 scripts/power_breakdown.py $(POWER_RUN)/power/instances.tsv $(FINAL_V) \
@@ -294,7 +304,7 @@ flop-inverters:
 # rules, so the final stage's one extraction serves all three corners, each
 # copy under its own name. make views copies the LEF and the Liberty views
 # into views/, where they are committed.
-HANDOFF_DIR     := build/handoff
+HANDOFF_DIR     := $(BUILD_ROOT)/handoff
 HANDOFF_CORNERS := ss tt ff
 FINAL_SPEF      := $(FINAL_DB:.odb=.spef)
 HANDOFF_LEF     := $(HANDOFF_DIR)/$(DESIGN).lef
@@ -340,15 +350,15 @@ handoff: $(HANDOFF_FILES)
 	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/lib_$(corner).log)
 
 views: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(DESIGN)_spares.txt
-	@mkdir -p views/release-2.0
-	cp $^ views/release-2.0/
+	@mkdir -p views/$(VIEWS_RELEASE)
+	cp $^ views/$(VIEWS_RELEASE)/
 
 # The views in use: a wrapper with a register at each port of the block,
 # synthesized with the block as a black box from its SS view, placed round
 # its abstract with a tree from the tree builder, and timed at SS and FF,
 # each in a session with that corner alone. Each corner's port figures are
 # compared with the routed block's own under the same slews and loads.
-VIEWS_CHECK_DIR     := build/views-check
+VIEWS_CHECK_DIR     := $(BUILD_ROOT)/views-check
 VIEWS_CHECK_CORNERS := ss ff
 VIEWS_WRAPPER       := tests/cases/$(DESIGN)_wrapper.sv
 VIEWS_SDC           := constraints/$(DESIGN)_wrapper.sdc
@@ -392,7 +402,7 @@ SPARE_BAD  := $(BUILD_DIR)/bad/spares
 
 $(SPARE_LIST): $(FINAL_DB) $(PLACE_DB) scripts/spare_check.py
 	@mkdir -p $(@D)
-	$(SPARE_CHECK) $(FINAL_DEF) --placed $(PLACE_DB:.odb=.def) --lef $(STREAM_LEFS) --list $@
+	$(SPARE_CHECK) $(FINAL_DEF) --placed $(PLACE_DB:.odb=.def) --lef $(STREAM_LEFS) --design $(DESIGN) --list $@
 
 spare-check:
 	@test -s $(FINAL_DEF) || { echo "final DEF $(FINAL_DEF) does not exist"; exit 1; }
@@ -426,7 +436,7 @@ RELEASE_1_0_LEF := $(HANDOFF_DIR)/$(DESIGN)_release-1.0.lef
 
 $(RELEASE_1_0_LEF):
 	@mkdir -p $(@D)
-	git show 1dab5c3:views/$(DESIGN).lef > $@
+	git show 1dab5c3:views/kingcup_obmc.lef > $@
 
 views-pins: $(HANDOFF_LEF) $(RELEASE_1_0_LEF)
 	python3 scripts/lef_compare.py $(RELEASE_1_0_LEF) $(HANDOFF_LEF)
@@ -438,9 +448,9 @@ views-pins-bad: $(HANDOFF_LEF) $(RELEASE_1_0_LEF)
 	    echo "lef_compare.py passed a moved pin"; exit 1; \
 	fi
 
-# Each corner's Liberty view against release 1.4's
+# Each corner's Liberty view against the release named in the settings
 views-compare: $(HANDOFF_LIBS)
-	python3 scripts/lib_compare.py --before $(addprefix views/release-1.4/$(DESIGN)_,$(addsuffix .lib,$(HANDOFF_CORNERS))) \
+	python3 scripts/lib_compare.py --before $(addprefix $(VIEWS_BEFORE)_,$(addsuffix .lib,$(HANDOFF_CORNERS))) \
 	    --after $(HANDOFF_LIBS)
 
 .PHONY: handoff views views-check views-pins views-pins-bad views-compare
@@ -508,7 +518,7 @@ equiv: $(EQUIV_DIR)/pass
 EARLY_INPUT := $(if $(wildcard flow/place.tcl),$(PLACE_DB:.odb=.def),$(NETLIST))
 
 early: $(EARLY_INPUT)
-	signoff run signoff/$(DESIGN)_fast.toml --early $(EARLY_INPUT)
+	signoff run signoff/$(SIGNOFF_NAME).toml --early $(EARLY_INPUT) --out build/signoff/early-$(CONFIG)
 
 # ==============================================================================
 # Model and simulation
@@ -525,9 +535,10 @@ model-test:
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 signoff-function:
-	signoff run signoff/$(DESIGN)_fast.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_THREADS) --out build/signoff/function \
-	    > build/signoff_function.log 2>&1; status=$$?; \
-	cat build/signoff_function.log; exit $$status
+	@mkdir -p $(BUILD_ROOT)
+	signoff run signoff/$(SIGNOFF_NAME).toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_THREADS) \
+	    --out build/signoff/function-$(CONFIG) > $(BUILD_ROOT)/signoff_function.log 2>&1; status=$$?; \
+	cat $(BUILD_ROOT)/signoff_function.log; exit $$status
 
 # ------------------------------------------------------------------------------
 # STATUS mutants
@@ -539,7 +550,7 @@ signoff-function:
 # exactly or changes nothing fails the target as well.
 STATUS_MUTANT_CASES ?= tests/cases/status_mutants
 STATUS_MUTANT_LIST  ?= $(STATUS_MUTANT_CASES)/mutants.txt
-STATUS_MUTANT_DIR   := build/status-mutants
+STATUS_MUTANT_DIR   := $(BUILD_ROOT)/status-mutants
 STATUS_MUTANT_JOBS  := 4
 STATUS_MUTANTS      := $(shell awk '/^[a-z]/ && !seen[$$1]++ { print $$1 }' $(STATUS_MUTANT_LIST))
 STATUS_VERDICTS     := $(addsuffix /verdict.txt,$(addprefix $(STATUS_MUTANT_DIR)/,$(STATUS_MUTANTS)))
@@ -590,7 +601,7 @@ status-mutants:
 
 # The target must fail on the late mutant with its patch emptied and on a
 # patch that edits only a comment, which it must report as survived.
-STATUS_BAD_DIR := build/status-mutants-bad
+STATUS_BAD_DIR := $(BUILD_ROOT)/status-mutants-bad
 
 status-mutants-bad:
 	rm -rf $(STATUS_BAD_DIR)
@@ -618,35 +629,79 @@ status-mutants-bad:
 
 all: synth gds equiv
 
-CI_STEPS := cases model-test sim status-mutants status-mutants-bad signoff-function \
-            ci-flow check-floorplan check-floorplan-bad spare-check-placed spare-check-bad \
-            scan-sim scan-sim-bad xcheck xcheck-bad vt-share vt-share-bad equiv early
+# ------------------------------------------------------------------------------
+# One configuration
+# ------------------------------------------------------------------------------
 
-# Whole sign-off of release 2.0 from a clean checkout: the layout to GDS, the
-# project's own checks on its final netlist and layout and its hand-off
-# views, then the configuration of the 1.2 GHz grade. SIGNOFF_FLAGS passes
+# Steps that do not depend on the configuration run once, in ci.
+CI_SHARED := cases model-test
+CI_STEPS  := sim status-mutants status-mutants-bad signoff-function \
+             ci-flow check-floorplan check-floorplan-bad spare-check-placed spare-check-bad \
+             scan-sim scan-sim-bad xcheck xcheck-bad vt-share vt-share-bad equiv early
+
+# Whole sign-off of one configuration from a clean checkout: the layout to
+# GDS, the project's own checks on its final netlist and layout and its
+# hand-off views, then its sign-off configuration. SIGNOFF_FLAGS passes
 # --release or --record to it.
 SIGNOFF_FLAGS   ?=
 SIGNOFF_THREADS := 7
+OWN_CHECKS      := check-floorplan scan-sim xcheck vt-share clocks gate-check spare-check \
+                   report-final handoff views-pins views-compare $(EXTRA_CHECKS)
 
-signoff: $(FINAL_GDS)
-	$(MAKE) --no-print-directory check-floorplan scan-sim xcheck vt-share clocks gate-check spare-check \
-	    report-final handoff views-pins views-compare
-	signoff run signoff/$(DESIGN)_fast.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/signoff_fast.log 2>&1; status=$$?; \
-	cat build/signoff_fast.log; exit $$status
+signoff-config: $(FINAL_GDS)
+	$(MAKE) --no-print-directory $(OWN_CHECKS)
+	signoff run signoff/$(SIGNOFF_NAME).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BUILD_ROOT)/signoff.log 2>&1; \
+	status=$$?; cat $(BUILD_ROOT)/signoff.log; exit $$status
 
 # Every step runs, and the last line counts the steps that passed and failed.
-ci:
+# $(call run_steps,steps)
+define run_steps
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    echo "=== make $$step"; \
+	for step in $(1); do \
+	    echo "=== make CONFIG=$(CONFIG) $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else echo "=== FAILED: make $$step"; failed=$$((failed + 1)); fi; \
+	    else echo "=== FAILED: make CONFIG=$(CONFIG) $$step"; failed=$$((failed + 1)); fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$(CONFIG): $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+endef
+
+ci-shared:
+	$(call run_steps,$(CI_SHARED))
+
+ci-config:
+	$(call run_steps,$(CI_STEPS))
+
+# ------------------------------------------------------------------------------
+# Both configurations
+# ------------------------------------------------------------------------------
+
+# The two configurations build side by side, each into its own folder and
+# log, and the logs are printed once both have ended.
+# $(call both,target)
+define both
+	@mkdir -p build/deep
+	@$(MAKE) --no-print-directory CONFIG=fast $(1) > build/$(1).log 2>&1 & fast=$$!; \
+	$(MAKE) --no-print-directory CONFIG=deep $(1) > build/deep/$(1).log 2>&1 & deep=$$!; \
+	wait $$fast; fast_status=$$?; wait $$deep; deep_status=$$?; \
+	echo "=== fast: make $(1)"; cat build/$(1).log; \
+	echo "=== deep: make $(1)"; cat build/deep/$(1).log; \
+	echo "fast: exit $$fast_status, deep: exit $$deep_status"; \
+	[ $$fast_status -eq 0 ] && [ $$deep_status -eq 0 ]
+endef
+
+signoff:
+	$(call both,signoff-config)
+
+ci:
+	@$(MAKE) --no-print-directory ci-shared; shared=$$?; \
+	$(MAKE) --no-print-directory ci-both; both=$$?; \
+	[ $$shared -eq 0 ] && [ $$both -eq 0 ]
+
+ci-both:
+	$(call both,ci-config)
 
 clean:
 	rm -rf build/*
 
-.PHONY: bands signoff all ci libs synth floorplan pdn place report picture ci-flow check-floorplan check-floorplan-bad equiv early cases model-test signoff-function clean FORCE
+.PHONY: bands signoff signoff-config all ci ci-shared ci-config ci-both libs synth floorplan pdn place report picture ci-flow check-floorplan check-floorplan-bad equiv early cases model-test signoff-function clean FORCE

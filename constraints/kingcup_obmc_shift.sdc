@@ -32,10 +32,10 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The two SRAM macros have a typical view only, so their own delays are
+# The SRAM macros have a typical view only, so their own delays are
 # derated by 10% in place of 5%.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeram7_256x34}]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeram7_256x34}]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_* */fakeram7_256x34}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeregfile_* */fakeram7_256x34}]
 
 # ==============================================================================
 # Port drivers and loads

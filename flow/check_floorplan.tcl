@@ -9,7 +9,7 @@ set target_aspect      1.25
 set aspect_margin      0.005
 set target_chains      25
 set target_chain_flops 650
-set band_height        30.0
+set band_height        $::env(PRED_BAND)
 set motion_region      45.0
 set min_row_length     14.0
 set tap_reach          30.0
@@ -116,7 +116,14 @@ result [expr {$macro_halo > 0}] "setting keep-out" "$macro_halo um around each m
 # =============================================================================
 
 read_timing_views ss
+# Both configurations' prediction macros are known, so that a macro of the
+# other one reads in and fails the macro count.
 read_physical_views
+foreach name {fakeregfile_64x64 fakeregfile_128x64} {
+  if {$name ni $macro_masters} {
+    read_lef [macro_view $name lef]
+  }
+}
 read_def $placed_def
 read_sdc -mode func $::env(SDC_FUNC)
 
@@ -176,11 +183,14 @@ check "utilization" {
     error "no components in $floorplan_def"
   }
   # The outline was sized for the target with release 1.0's netlist and is
-  # frozen since, so a smaller netlist starts below it.
+  # frozen since, so a smaller netlist starts below it. The configuration's
+  # settings give its own target, which for the deep configuration adds the
+  # area of its taller macros.
   set utilization [expr {100.0 * $cell_area / $core_area}]
-  result [expr {$utilization <= $target_utilization + $utilization_margin}] "utilization" \
+  set limit $::env(UTILIZATION_TARGET)
+  result [expr {$utilization <= $limit + $utilization_margin}] "utilization" \
     [format "%.2f %% of %.1f um2 at the floorplan, %d cells and macros, target at most %.1f %%" \
-      $utilization $core_area $counted $target_utilization]
+      $utilization $core_area $counted $limit]
 }
 
 # =============================================================================
@@ -204,16 +214,25 @@ proc order_by_index {insts} {
 
 set pred_rams {}
 set motion_rams {}
+set other_macros {}
 foreach inst [$block getInsts] {
-  switch [[$inst getMaster] getName] {
-    fakeregfile_64x64 {lappend pred_rams $inst}
-    fakeram7_256x34   {lappend motion_rams $inst}
+  set master_name [[$inst getMaster] getName]
+  if {$master_name eq $pred_macro} {
+    lappend pred_rams $inst
+  } elseif {$master_name eq "fakeram7_256x34"} {
+    lappend motion_rams $inst
+  } elseif {[[$inst getMaster] isBlock]} {
+    lappend other_macros "[$inst getName] ($master_name)"
   }
 }
 
 check "macro count" {
-  result [expr {[llength $pred_rams] == 8 && [llength $motion_rams] == 1}] "macro count" \
-    "[llength $pred_rams] fakeregfile_64x64, [llength $motion_rams] fakeram7_256x34"
+  set counts "[llength $pred_rams] $pred_macro, [llength $motion_rams] fakeram7_256x34"
+  if {[llength $other_macros]} {
+    append counts ", and macros of no place in this configuration: [join $other_macros {, }]"
+  }
+  result [expr {[llength $pred_rams] == 8 && [llength $motion_rams] == 1 && ![llength $other_macros]}] \
+    "macro count" $counts
 }
 
 proc macro_place {inst expected_orient band} {

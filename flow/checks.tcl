@@ -18,7 +18,7 @@ set failures {}
 foreach path [lsort [glob [file join $::env(LIB_DIR) asap7sc7p5t_*_SS_nldm_*.lib]]] {
     read_liberty $path
 }
-foreach name {fakeregfile_64x64 fakeram7_256x34} {
+foreach name [list $::env(PRED_MACRO) fakeram7_256x34] {
     read_liberty [file join $::env(LIB_DIR) $name.lib]
 }
 

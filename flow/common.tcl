@@ -23,8 +23,8 @@ set max_signal_layer     M7
 set min_clock_layer      M4
 set top_supply_layer     M9
 
-# power
-set macro_power          {fakeregfile_64x64 1.2e-3 fakeram7_256x34 0.6e-3}
+# power: the configuration's prediction macro, then the motion macro
+set macro_power          [list $::env(PRED_MACRO) $::env(PRED_MACRO_W) fakeram7_256x34 0.6e-3]
 
 # placement
 set place_density        0.62
@@ -42,11 +42,12 @@ set scan_chain_length    650
 # Environment
 # =============================================================================
 
-set top          kingcup_obmc
+set top          $::env(DESIGN)
 set build_dir    $::env(BUILD_DIR)
 set platform_dir $::env(PLATFORM_DIR)
 set lib_dir      $::env(LIB_DIR)
-set macro_masters {fakeregfile_64x64 fakeram7_256x34}
+set pred_macro   $::env(PRED_MACRO)
+set macro_masters [list $pred_macro fakeram7_256x34]
 file mkdir $build_dir/reports
 if {[info exists ::env(THREADS)]} {
   set_thread_count $::env(THREADS)

@@ -123,10 +123,10 @@ proc order_by_index {insts} {
   error "no index tells the macros [lmap inst $insts {$inst getName}] apart"
 }
 
-set pred_rams   [order_by_index [find_macros fakeregfile_64x64]]
+set pred_rams   [order_by_index [find_macros $pred_macro]]
 set motion_rams [find_macros fakeram7_256x34]
 if {[llength $pred_rams] != 8 || [llength $motion_rams] != 1} {
-  error "expected 8 fakeregfile_64x64 and 1 fakeram7_256x34"
+  error "expected 8 $pred_macro and 1 fakeram7_256x34"
 }
 set motion_ram [lindex $motion_rams 0]
 
@@ -179,6 +179,52 @@ set channels [linsert $channels 0 [list $motion_edge \
 set halo [expr {round($macro_halo * $dbu)}]
 foreach inst [concat $motion_ram $pred_rams] {
   odb::dbBox_create $inst $halo $halo $halo $halo
+}
+
+# A register file whose M4 supply straps start close to its pin edge leaves
+# no room for a via on a pin: the via's M4 pad comes within the end-of-line
+# space of the strap (fakeregfile_128x64: straps 0.024 um beyond the pins,
+# against 0.072 um for fakeregfile_64x64). There, an M5 blockage over the pin
+# edge makes the router enter each pin on M4 from the channel.
+set pred_master [[lindex $pred_rams 0] getMaster]
+set pin_reach   0.0
+set strap_start $pred_width
+foreach mterm [$pred_master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[[$shape getTechLayer] getName] ne $pin_layer_horizontal} {
+        continue
+      }
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        set strap_start [expr {min($strap_start, [microns [$shape xMin]])}]
+      } else {
+        set pin_reach [expr {max($pin_reach, [microns [$shape xMax]])}]
+      }
+    }
+  }
+}
+
+# Half the M4 pad of a VIA45 and the end-of-line space of M4
+set via_clearance [expr {0.023 + 0.040}]
+set pin_blockages 0
+if {$strap_start - $pin_reach < $via_clearance} {
+  set tech_m5 [[ord::get_db_tech] findLayer M5]
+  # from a track outside the pins to where the macro's own M4 obstruction
+  # begins
+  set outside [expr {round(0.024 * $dbu)}]
+  set inside  [expr {round(0.100 * $dbu)}]
+  foreach inst $pred_rams {
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+      set x0 [expr {[$box xMax] - $inside}]
+      set x1 [expr {[$box xMax] + $outside}]
+    } else {
+      set x0 [expr {[$box xMin] - $outside}]
+      set x1 [expr {[$box xMin] + $inside}]
+    }
+    odb::dbObstruction_create $block $tech_m5 $x0 [$box yMin] $x1 [$box yMax]
+    incr pin_blockages
+  }
 }
 
 # =============================================================================
@@ -263,7 +309,9 @@ foreach port [$block getBTerms] {
 set axi_ports [lsort -dictionary $axi_ports]
 set result_ports [concat res_valid res_ready [bus res_data 0 63]]
 set wide_pitch [expr {2 * $pin_pitch}]
-set result_start [expr {$core_y0 + $pred_height + 4.0}]
+# The pins keep release 1.0's places in every configuration, whatever the
+# height of the macro band.
+set result_start [expr {$core_y0 + 32.0}]
 put_pins $result_ports right \
   [expr {$result_start + [llength $result_ports] * $wide_pitch / 2.0}] $wide_pitch
 set axi_start [expr {$result_start + [llength $result_ports] * $wide_pitch + 4.0}]
@@ -304,6 +352,7 @@ puts $report [format "%-22s %10.1f um2" macros $macro_area]
 puts $report [format "%-22s %10.2f %%" utilization \
   [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 puts $report [format "%-22s %10.3f um" "macro channel" $channel]
+puts $report [format "%-22s %10d" "pin edge blockages" $pin_blockages]
 close $report
 puts [read [open $build_dir/reports/floorplan.rpt]]
 

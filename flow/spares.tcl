@@ -232,20 +232,43 @@ proc spare_pieces {y} {
 }
 
 # A grid row whose rows the macros cut into channels takes one group at the
-# middle of each channel in place of its columns.
+# middle of each channel in place of its columns. Where the band of register
+# files is tall enough to hold two grid rows, as in the deep configuration,
+# the cells just above it would lie more than a pitch from a full row of
+# groups, so a row of columns is added on the first pair of rows above the
+# band.
+set band_top $core_y0
+foreach inst [$spare_block getInsts] {
+  if {[[$inst getMaster] getName] eq $pred_macro} {
+    set band_top [expr {max($band_top, [[$inst getBBox] yMax] + round($macro_halo * $spare_dbu))}]
+  }
+}
+
+proc spare_columns_at {y} {
+  set points {}
+  for {set column 0} {$column < $::spare_columns} {incr column} {
+    lappend points [list [expr {$::core_x0 + ($column + 0.5) * $::pitch_x}] $y]
+  }
+  return $points
+}
+
 set spare_points {}
+set band_rows 0
 for {set row 0} {$row < $spare_grid_rows} {incr row} {
   set y [expr {$core_y0 + ($row + 0.5) * $pitch_y}]
   set pieces [spare_pieces $y]
   if {[llength $pieces] > 1} {
+    incr band_rows
     foreach piece $pieces {
       lappend spare_points [list [expr {([lindex $piece 0] + [lindex $piece 1]) / 2.0}] $y]
     }
-  } else {
-    for {set column 0} {$column < $spare_columns} {incr column} {
-      lappend spare_points [list [expr {$core_x0 + ($column + 0.5) * $pitch_x}] $y]
-    }
+    continue
   }
+  if {$band_rows > 1} {
+    lappend spare_points {*}[spare_columns_at [expr {$band_top + 2 * $spare_row_height}]]
+    set band_rows 0
+  }
+  lappend spare_points {*}[spare_columns_at $y]
 }
 
 set spare_clock [[$spare_block findBTerm core_clk] getNet]

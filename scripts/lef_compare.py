@@ -5,9 +5,10 @@
 #
 # A chip built on one release of the block takes another without a change to
 # its floorplan only if the abstract's outline and pins are the same. This
-# compares the CLASS, ORIGIN, SIZE and SYMMETRY of the macro and every PIN
-# statement (name, direction, use, layers, shapes and places) of two LEF
-# files, and prints each difference. Obstructions and antenna figures are
+# compares the CLASS, ORIGIN, SIZE and SYMMETRY of the macro, the origin of
+# its FOREIGN statement, and every PIN statement (name, direction, use,
+# layers, shapes and places) of two LEF files, and prints each difference.
+# The cell's own name may differ, as it does between the two configurations. Obstructions and antenna figures are
 # left out, since they follow the routing inside the block.
 
 import argparse
@@ -24,13 +25,18 @@ def read_macro(path):
     outline = {}
     pins = {}
     macros = 0
+    cell = None
     index = 0
     while index < len(lines):
         line = lines[index]
         if line.startswith("MACRO "):
             macros += 1
+            cell = line.split()[1]
         elif macros and not pins and line.split(" ")[0] in OUTLINE_KEYS:
-            outline[line.split(" ")[0]] = line
+            words = line.split()
+            if words[0] == "FOREIGN" and len(words) > 1 and words[1] == cell:
+                words[1] = "(cell)"
+            outline[words[0]] = " ".join(words)
         elif line.startswith("PIN "):
             name = line.split()[1]
             body = []

@@ -381,13 +381,13 @@ def check_used(report, used, components, nets, directions):
 # List
 # =============================================================================
 
-def write_list(path, source, groups, components, nets, used):
+def write_list(path, design, source, groups, components, nets, used):
     pin_net = {}
     for net, pins in nets.items():
         for instance, pin in pins:
             pin_net[(instance, pin)] = net
     with open(path, "w") as listing:
-        listing.write("# kingcup_obmc spare cells, written by scripts/spare_check.py from the final DEF\n")
+        listing.write(f"# {design} spare cells, written by scripts/spare_check.py from the final DEF\n")
         listing.write(f"# source {source}\n")
         if used:
             listing.write("# name cell group x_um y_um orient tie_net, and for a used spare its function and pin=net\n")
@@ -424,6 +424,7 @@ def main():
     parser.add_argument("--distance", type=float, default=15.0, help="farthest logic cell from a group, um")
     parser.add_argument("--share", type=float, nargs=2, default=(0.5, 2.0), help="bounds of the area share, %%")
     parser.add_argument("--list", help="spare list to write")
+    parser.add_argument("--design", default="kingcup_obmc", help="block named in the list's first line")
     parser.add_argument("--used", help="use list of an ECO: these spares are checked against it")
     parser.add_argument("--before-tree", action="store_true",
                         help="a placed design: the flops' clocks are still on core_clk")
@@ -456,7 +457,7 @@ def main():
     check_share(report, final, sizes, *arguments.share)
     check_unchanged(report, placed, final)
     if arguments.list:
-        write_list(arguments.list, arguments.final, groups, final, nets, used)
+        write_list(arguments.list, arguments.design, arguments.final, groups, final, nets, used)
         print(f"spare list {arguments.list}")
     print(f"spare_check: {report.failed} failed")
     return 1 if report.failed else 0

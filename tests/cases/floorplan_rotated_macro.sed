@@ -2,4 +2,4 @@
 # floorplan_rotated_macro.sed : first prediction macro turned upside down
 # =============================================================================
 
-0,/\( fakeregfile_64x64 + FIXED ( [0-9]* [0-9]* )\) F\{0,1\}N /s//\1 S /
+0,/\( fakeregfile_[0-9]*x64 + FIXED ( [0-9]* [0-9]* )\) F\{0,1\}N /s//\1 S /
