@@ -1,8 +1,8 @@
 # ==============================================================================
-# checks.mk : scan shift, four-state reset and SLVT share checks
+# checks.mk : scan shift, reset, netlist runs and SLVT share checks
 # ==============================================================================
 
-CHECK_DIR     := build/checks
+CHECK_DIR     := $(BUILD_ROOT)/checks
 CHECK_THREADS := 4
 CHECK_SEED    ?= 1
 CHECK_TIMEOUT ?= 600
@@ -32,7 +32,7 @@ SCAN_CHAINS ?= $(if $(filter $(BUILD_DIR)/3_place_gp.v,$(CHECK_NETLIST)),$(BUILD
 CELL_LIBS  := $(foreach lib,$(LIB_FILES),$(if $(findstring _TT_,$(lib)),$(lib)))
 KIT_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 
-.PHONY: scan-sim scan-sim-bad xcheck xcheck-rtl xcheck-netlist xcheck-bad vt-share vt-share-bad
+.PHONY: scan-sim scan-sim-bad xcheck xcheck-rtl xcheck-netlist xcheck-bad netlist-runs vt-share vt-share-bad
 
 # ==============================================================================
 # Simulator runs
@@ -73,7 +73,7 @@ define gate_sources
 	    --output $(2)/cells.v --kit $(KIT_MODELS) --compare $(2)/models/cell_compare_tb.sv
 	printf '%s\n' $(2)/cells.v $(KIT_MODELS) $(2)/models/cell_compare_tb.sv > $(2)/models/sources.f
 	@$(call poppy_run,cell_compare_tb,$(2)/models/sources.f,$(2)/models)
-	printf '%s\n' $(2)/cells.v $(MODEL_FILES) $(1) $(3) > $(2)/sources.f
+	printf '%s\n' $(SIM_DEFINES) $(2)/cells.v $(MODEL_FILES) $(1) $(3) > $(2)/sources.f
 endef
 
 # ==============================================================================
@@ -129,7 +129,7 @@ xcheck: xcheck-rtl xcheck-netlist
 
 xcheck-rtl:
 	@mkdir -p $(XCHECK_RTL_DIR)
-	printf '%s\n' $(RTL_FILES) $(MODEL_FILES) $(XCHECK_BENCH) > $(XCHECK_RTL_DIR)/sources.f
+	printf '%s\n' $(SIM_DEFINES) $(RTL_FILES) $(MODEL_FILES) $(XCHECK_BENCH) > $(XCHECK_RTL_DIR)/sources.f
 	@$(call poppy_run,reset_x_tb,$(XCHECK_RTL_DIR)/sources.f,$(XCHECK_RTL_DIR))
 
 xcheck-netlist: $(CELL_LIBS)
@@ -145,12 +145,47 @@ xcheck-bad:
 	@mkdir -p $(XCHECK_BAD_DIR)/rtl
 	cp $(RTL_FILES) $(XCHECK_BAD_DIR)/rtl/
 	patch -p1 --quiet -d $(XCHECK_BAD_DIR) < tests/cases/xcheck_lost_reset.patch
-	printf '%s\n' $(addprefix $(XCHECK_BAD_DIR)/,$(RTL_FILES)) $(MODEL_FILES) tb/reset_x_tb.sv \
+	printf '%s\n' $(SIM_DEFINES) $(addprefix $(XCHECK_BAD_DIR)/,$(RTL_FILES)) $(MODEL_FILES) tb/reset_x_tb.sv \
 	    > $(XCHECK_BAD_DIR)/sources.f
 	@if $(call poppy_run,reset_x_tb,$(XCHECK_BAD_DIR)/sources.f,$(XCHECK_BAD_DIR)); then \
 	    echo "four-state reset passed an unreset s_axi_bvalid"; exit 1; \
 	fi
 	grep -q '^s_axi_bvalid .* UNKNOWN' $(XCHECK_BAD_DIR)/sim.log
+
+# ==============================================================================
+# Testbench runs on a netlist
+# ==============================================================================
+
+# Sign-off runs the design list's runs on the netlists. This target runs the
+# others, or those that NETLIST_RUNS names, on the final netlist or on
+# RUNS_NETLIST. The bench holds scan_en at 0, and all runs share one build.
+DESIGN_RUNS      := $(shell sed -n 's/^ *"+test=\([a-z_]*\)".*/\1/p' $(DESIGN_JSON))
+NETLIST_RUNS     ?= $(filter-out $(DESIGN_RUNS),$(SIM_RUNS))
+RUNS_NETLIST     ?= $(BUILD_DIR)/6_final.v
+RUNS_BENCH       := tb/axi_lite_monitor.sv tb/core_port_monitor.sv tb/kingcup_obmc_tb.sv
+NETLIST_RUNS_DIR := $(CHECK_DIR)/netlist-runs
+
+netlist-runs: $(CELL_LIBS)
+	@echo "testbench runs $(NETLIST_RUNS) on $(RUNS_NETLIST)"
+	@test -n "$(NETLIST_RUNS)" || { echo "no runs given"; exit 1; }
+	$(call require,$(RUNS_NETLIST),netlist)
+	$(call gate_sources,$(RUNS_NETLIST),$(NETLIST_RUNS_DIR),$(RUNS_BENCH))
+	@failed=0; \
+	for run in $(NETLIST_RUNS); do \
+	  log=$(NETLIST_RUNS_DIR)/$$run.log; \
+	  start=$$(date +%s%N); \
+	  timeout $(CHECK_TIMEOUT) poppy sim -f $(NETLIST_RUNS_DIR)/sources.f --top kingcup_obmc_tb --seed $(CHECK_SEED) \
+	    -nospecify --timescale 1ns/1ps --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
+	    --cache $(NETLIST_RUNS_DIR)/poppy +test=$$run +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	  status=$$?; milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	    printf '%-16s pass  %6s ms\n' $$run $$milliseconds; \
+	  else \
+	    grep -E 'FAIL|Error|error:' $$log | head -n 10; \
+	    printf '%-16s FAIL  %6s ms  see %s\n' $$run $$milliseconds $$log; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
 
 # ==============================================================================
 # SLVT share

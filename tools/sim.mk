@@ -6,12 +6,16 @@ RTL_FILES   ?= $(sort $(wildcard rtl/*.sv))
 MODEL_FILES ?= $(sort $(wildcard tb/models/*.sv))
 BENCH_FILES ?= $(sort $(wildcard tb/*.sv))
 BENCH_TOP   ?= kingcup_obmc_tb
-SIM_DIR     ?= build/sim
+SIM_DIR     ?= $(BUILD_ROOT)/sim
 SIM_SEED    ?= 1
 SIM_PERIOD  ?= 0.833
 SIM_RUNS    ?= sizes edges stalls sustained saturate core_reset cfg_reset \
-               registers errors motion_ahead widths cost_sat
+               registers errors motion_ahead widths cost_sat fetch_gap buffer_full
 
+SIM_THREADS ?= 8
+
+# The configuration's macros, each defined as 1, for the RTL and the bench
+SIM_DEFINES := $(foreach name,$(RTL_DEFINES),+define+$(name)=1)
 SIM_SOURCES := $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
 SIM_BINARY  := $(SIM_DIR)/verilator/V$(BENCH_TOP)
 
@@ -21,9 +25,12 @@ SIM_BINARY  := $(SIM_DIR)/verilator/V$(BENCH_TOP)
 # Source list
 # ==============================================================================
 
-$(SIM_DIR)/sources.f: $(SIM_SOURCES)
+# The list is rewritten only when its text changes, so that a change of
+# defines alone rebuilds the Verilator binary.
+$(SIM_DIR)/sources.f: $(SIM_SOURCES) FORCE
 	@mkdir -p $(@D)
-	printf '%s\n' $(SIM_SOURCES) > $@
+	printf '%s\n' $(SIM_DEFINES) $(SIM_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # ==============================================================================
 # Runs
@@ -52,8 +59,8 @@ sim: $(SIM_DIR)/sources.f
 	done; \
 	exit $$failed
 
-$(SIM_BINARY): $(SIM_DIR)/sources.f
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 8 \
+$(SIM_BINARY): $(SIM_DIR)/sources.f $(SIM_SOURCES)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS) \
 	  --top-module $(BENCH_TOP) -Mdir $(SIM_DIR)/verilator -f $(SIM_DIR)/sources.f \
 	  > $(SIM_DIR)/verilator_build.log 2>&1 || { tail -n 20 $(SIM_DIR)/verilator_build.log; exit 1; }
 
