@@ -10,7 +10,7 @@ import sys
 IDENTIFIER = re.compile(r"[A-Za-z_][A-Za-z0-9_]*")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
 MODULE = re.compile(r"^\s*module\s+([A-Za-z_][A-Za-z0-9_$]*)", re.MULTILINE)
-CELL = re.compile(r"^\s*cell\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)\s*\{", re.MULTILINE)
+CELL = re.compile(r"^[ \t]*cell\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)\s*\{", re.MULTILINE)
 GROUP = re.compile(r"^\s*(\w+)\s*\(([^)]*)\)\s*\{")
 ATTRIBUTE = re.compile(r"^\s*(\w+)\s*:\s*(.*?)\s*;")
 BRACE = re.compile(r"[{}]")
@@ -264,6 +264,8 @@ def model(name, cell):
             raise ModelError(f"{name}: {kind} groups are not modelled")
 
     pins = [pin for pin in cell["pins"] if pin.get("direction") in ("input", "output", "inout")]
+    if not pins:
+        raise ModelError(f"{name}: no signal pins read from Liberty")
     lines = [f"module {name} ({', '.join(pin['name'] for pin in pins)});"]
     for pin in pins:
         lines.append(f"  {pin['direction']} {pin['name']};")

@@ -34,7 +34,6 @@ module kingcup_obmc_tb;
   localparam logic [11:0] ADDR_CAND_COUNT   = 12'h010;
   localparam logic [11:0] ADDR_RESULT_COUNT = 12'h014;
 
-  localparam logic [31:0] ID_VALUE          = 32'h4B434F31;
   localparam logic [31:0] CTRL_RESET        = 32'h00000003;
   localparam logic [31:0] LAMBDA_RESET      = 32'h00000000;
   localparam logic [1:0]  OKAY              = 2'b00;
@@ -45,6 +44,21 @@ module kingcup_obmc_tb;
   localparam int W_FIRST  = 2;
 
   localparam logic [511:0] STRAY_WORD = {16{32'h5A0F_C3E1}};
+
+  // Configuration: ID register and prediction buffer slots
+`ifdef KINGCUP_DEEP
+  localparam logic [31:0] ID_VALUE   = 32'h4B434F44;
+  localparam int          PRED_SLOTS = 4;
+`else
+  localparam logic [31:0] ID_VALUE   = 32'h4B434F31;
+  localparam int          PRED_SLOTS = 2;
+`endif
+
+  // Neighbour sender pause of the fetch_gap run, and the cycles of refusal
+  // after which a full buffer is taken as settled
+  localparam int GAP_BLOCKS  = 4;
+  localparam int GAP_CYCLES  = 16;
+  localparam int FULL_SETTLE = 48;
 
   localparam logic [11:0] BAD_ADDRESSES [0:7] = '{12'h001, 12'h002, 12'h007, 12'h00D,
                                                   12'h018, 12'h01C, 12'h400, 12'hFFC};
@@ -178,7 +192,11 @@ module kingcup_obmc_tb;
   assign #DRIVE_SKEW s_axi_araddr   = drive_s_axi_araddr;
   assign #DRIVE_SKEW s_axi_rready   = drive_s_axi_rready;
 
+`ifdef KINGCUP_DEEP
+  kingcup_obmc_deep dut (
+`else
   kingcup_obmc dut (
+`endif
     .core_clk       (core_clk),
     .cfg_clk_en     (cfg_clk_en),
     .core_rst_n     (core_rst_n),
@@ -319,6 +337,7 @@ module kingcup_obmc_tb;
   bit          beat_first      [0:MAX_CAND-1];
   bit          beat_last       [0:MAX_CAND-1];
   int          result_block    [0:MAX_RES-1];
+  int          record_block    [0:MAX_NBR-1];
 
   // neighbour send order: record numbers, -1 for a stray word
   int          nbr_order       [0:MAX_ORDER-1];
@@ -413,6 +432,8 @@ module kingcup_obmc_tb;
         result               = res_sum + c;
         result_block[result] = b;
       end
+      for (int k = 0; k < 2 + block_beats[b]; k++)
+        record_block[nbr_sum + k] = b;
 
       nbr_sum  += 2 + block_beats[b];
       cand_sum += block_candidates[b] * block_beats[b];
@@ -481,6 +502,7 @@ module kingcup_obmc_tb;
   int bad_end_set         = -1;
   int bad_end_clear       = -1;
   int cfg_reset_block     = -1;
+  int gap_blocks          = 0;
 
   // one candidate beat held back until a chosen edge
   int          held_beat        = -1;
@@ -539,6 +561,15 @@ module kingcup_obmc_tb;
   logic [63:0] cand_events       = '0;
   logic [63:0] result_events     = '0;
 
+  // candidate sender stopped before this block, neighbour sender quiet up to
+  // this edge
+  int          cand_hold_block   = -1;
+  int unsigned nbr_quiet_until   = 0;
+
+  // refusals of a word while every slot holds a stored block
+  bit          count_full        = 1'b0;
+  int          full_refusals     = 0;
+
   function automatic bit may_offer_candidate(input int beat);
     int block;
 
@@ -546,6 +577,8 @@ module kingcup_obmc_tb;
       return 1'b0;
     block = beat_block[beat];
     if (beat == block_cand_first[block] && configured_block != block)
+      return 1'b0;
+    if (beat == block_cand_first[block] && block == cand_hold_block)
       return 1'b0;
     if (beat == held_beat && cycle + 1 < held_until)
       return 1'b0;
@@ -555,7 +588,29 @@ module kingcup_obmc_tb;
   function automatic bit may_offer_neighbour(input int position);
     if (!traffic_go || position >= nbr_order_total)
       return 1'b0;
+    if (cycle < nbr_quiet_until)
+      return 1'b0;
     return $urandom_range(99) >= nbr_gap_percent;
+  endfunction
+
+  function automatic bit is_last_word(input int record);
+    int block;
+
+    block = record_block[record];
+    return record == block_nbr_first[block] + 1 + block_beats[block];
+  endfunction
+
+  // Blocks since the last restart whose words have all been taken and whose
+  // last beat has not. This holds only for the normal neighbour order.
+  function automatic int blocks_stored();
+    int stored;
+
+    stored = 0;
+    for (int b = restart_block; b < block_total; b++)
+      if (block_order_start[b] + 2 + block_beats[b] <= nbr_next &&
+          block_cand_first[b] + block_candidates[b] * block_beats[b] > cand_next)
+        stored++;
+    return stored;
   endfunction
 
   always @(posedge core_clk) begin : core_side
@@ -667,8 +722,16 @@ module kingcup_obmc_tb;
 
     // neighbour bookkeeping
     nbr_after = nbr_next;
-    if (take_nbr)
+    if (take_nbr) begin
       nbr_after = nbr_next + 1;
+      record    = nbr_order[nbr_next];
+      if (gap_blocks > 0 && record >= 0 && is_last_word(record) &&
+          (record_block[record] + 1) % gap_blocks == 0)
+        nbr_quiet_until = cycle + GAP_CYCLES;
+    end
+    if (count_full && core_applied && nbr_valid && !nbr_motion && nbr_ready === 1'b0 &&
+        blocks_stored() == PRED_SLOTS)
+      full_refusals <= full_refusals + 1;
 
     // core reset and senders
     core_low_run <= core_rst_n ? 0 : core_low_run + 1;
@@ -1245,19 +1308,26 @@ module kingcup_obmc_tb;
     wait_traffic_end();
   endtask
 
-  task automatic run_sustained();
-    int span;
-    int pixels;
+  // Pixels accepted over the cycles from the first beat to the last, both
+  // counted
+  task automatic rate_figure(input string figure, output int span, output int pixels);
     int hundredths;
 
-    start_traffic();
-    wait_traffic_end();
     span       = rate_last_edge - rate_first_edge + 1;
     pixels     = beats_accepted * 32;
     hundredths = (pixels * 100) / span;
     $display("candidate port: %0d beats in %0d cycles, %0d cycles not offered, %0d cycles not ready",
              beats_accepted, span, cand_idle_cycles, cand_stall_cycles);
-    $display("FIGURE pixels_per_cycle %0d.%02d", hundredths / 100, hundredths % 100);
+    $display("FIGURE %s %0d.%02d", figure, hundredths / 100, hundredths % 100);
+  endtask
+
+  task automatic run_sustained();
+    int span;
+    int pixels;
+
+    start_traffic();
+    wait_traffic_end();
+    rate_figure("pixels_per_cycle", span, pixels);
     if (pixels < 32 * span)
       fail($sformatf("sustained rate %0d pixels in %0d cycles is below 32 per cycle", pixels, span));
 
@@ -1586,6 +1656,149 @@ module kingcup_obmc_tb;
       fail("no candidate beat was accepted during the configuration reset");
     $display("configuration reset before block %0d, %0d candidate beats accepted meanwhile",
              cfg_reset_block, cfg_reset_beats);
+  endtask
+
+  // ==========================================================================
+  // Prediction buffer runs
+  // ==========================================================================
+  // The neighbour sender pauses for GAP_CYCLES after every fourth block's
+  // last word, and the deep configuration must still take 32 pixels per
+  // cycle. Two slots keep the sender at most one block ahead of scoring, so
+  // the fast configuration only prints its figure.
+  task automatic run_fetch_gap();
+    int span;
+    int pixels;
+
+    gap_blocks = GAP_BLOCKS;
+    count_full = 1'b1;
+    start_traffic();
+    wait_traffic_end();
+    rate_figure("fetch_gap_pixels_per_cycle", span, pixels);
+    $display("neighbour port: %0d words refused with %0d blocks stored", full_refusals, PRED_SLOTS);
+    if (PRED_SLOTS >= 4 && pixels < 32 * span)
+      fail($sformatf("rate with fetch gaps %0d pixels in %0d cycles is below 32 per cycle", pixels, span));
+
+    axi_lock();
+    read_status_exact(32'h0);
+    axi_unlock();
+  endtask
+
+  // The candidate sender stops before the block's first beat, and the
+  // neighbour sender runs on until the port refuses it. The port must then
+  // have taken the words of this block and of the PRED_SLOTS - 1 after it,
+  // and of the next block its motion beats and exactly one word, which
+  // waits in the holding register.
+  task automatic fill_buffer(input int block);
+    int refused;
+    int expected;
+
+    cand_hold_block = block;
+    refused = 0;
+    while (refused < FULL_SETTLE) begin
+      @(posedge core_clk);
+      if (cand_next == block_cand_first[block] && res_next == block_res_first[block] &&
+          nbr_valid && !nbr_motion && nbr_ready === 1'b0)
+        refused++;
+      else
+        refused = 0;
+    end
+
+    expected = block_order_start[block + PRED_SLOTS] + 3;
+    $display("buffer full before block %0d at cycle %0d: %0d blocks stored, neighbour beat %0d refused",
+             block, cycle, blocks_stored(), nbr_next);
+    if (nbr_next != expected || blocks_stored() != PRED_SLOTS)
+      fail($sformatf("neighbour port refused beat %0d with %0d blocks stored, expected beat %0d, the second word of block %0d, with %0d stored",
+                     nbr_next, blocks_stored(), expected, block + PRED_SLOTS, PRED_SLOTS));
+  endtask
+
+  // Configuration reset with the buffer full. Nothing may move on the core
+  // ports, and the master reads in the first cycle after the reset. The
+  // held block takes its settings at its first beat, still to come, so they
+  // are written again.
+  task automatic held_cfg_reset(input int block);
+    int position;
+
+    axi_lock();
+    position = nbr_next;
+    drive_cfg_rst_n <= 1'b0;
+    repeat (6)
+      @(posedge axi_clk);
+    drive_cfg_rst_n <= 1'b1;
+    read_expect(ADDR_ID, ID_VALUE, OKAY);
+    read_expect(ADDR_CTRL, CTRL_RESET, OKAY);
+    read_expect(ADDR_LAMBDA, LAMBDA_RESET, OKAY);
+    check_counters_locked();
+    written_ctrl   = CTRL_RESET;
+    written_lambda = LAMBDA_RESET;
+    write_block_config(block);
+    axi_unlock();
+
+    $display("configuration reset with the buffer full, neighbour beat %0d still refused at cycle %0d",
+             nbr_next, cycle);
+    if (nbr_next != position || nbr_ready !== 1'b0 || cand_next != block_cand_first[block])
+      fail($sformatf("core ports moved in a configuration reset: neighbour beat %0d, was %0d, nbr_ready %b",
+                     nbr_next, position, nbr_ready));
+  endtask
+
+  // Core reset with the buffer full and a word in the holding register.
+  // Both senders restart two blocks past the neighbour sender, so no word
+  // left in the buffer belongs to a block that is sent again.
+  task automatic held_core_reset();
+    int low_block;
+
+    low_block = neighbour_block(nbr_next) + 2;
+    if (low_block > block_total - 2)
+      low_block = block_total - 2;
+    restart_block   <= low_block;
+    core_reset_hold <= 1'b1;
+    cand_hold_block = -1;
+    while (core_low_run < 6)
+      @(posedge core_clk);
+    $display("core reset at cycle %0d with the buffer full, restart at block %0d", cycle, restart_block);
+
+    axi_lock();
+    read_expect(ADDR_STATUS, 32'h0, OKAY);
+    read_expect(ADDR_CAND_COUNT, 32'h0, OKAY);
+    read_expect(ADDR_RESULT_COUNT, 32'h0, OKAY);
+    axi_unlock();
+    while (configured_block != restart_block)
+      @(posedge core_clk);
+
+    // release with both senders offering at once
+    @(posedge core_clk);
+    core_reset_hold <= 1'b0;
+    @(posedge core_clk);
+    @(posedge core_clk);
+    if (cand_valid !== 1'b1 || nbr_valid !== 1'b1)
+      fail("senders not offering in the first cycle after the core reset");
+  endtask
+
+  task automatic run_buffer_full();
+    int first;
+    int second;
+
+    // The first hold is on a block with both blends on, whose first word a
+    // stray write into a full slot would replace.
+    first = -1;
+    for (int b = block_total / 4; b < block_total && first < 0; b++)
+      if (block_ctrl[b] == 32'h3)
+        first = b;
+    second = first + PRED_SLOTS + 1;
+    if (first < 0 || second + PRED_SLOTS + 2 > block_total - 2) begin
+      fail("the sizes vector set has no room for the buffer_full run");
+      finish_run();
+    end
+
+    count_full = 1'b1;
+    start_traffic();
+    fill_buffer(first);
+    held_cfg_reset(first);
+    cand_hold_block = -1;
+
+    fill_buffer(second);
+    held_core_reset();
+    wait_traffic_end();
+    $display("neighbour port: %0d words refused with %0d blocks stored", full_refusals, PRED_SLOTS);
   endtask
 
   // ==========================================================================
@@ -2031,10 +2244,12 @@ module kingcup_obmc_tb;
     ahead        = 0;
     stray_before = -1;
     case (test_name)
-      "sizes", "stalls", "core_reset", "cfg_reset", "registers", "motion_ahead":
+      "sizes", "stalls", "core_reset", "cfg_reset", "registers", "motion_ahead", "buffer_full":
         set_name = "sizes";
       "edges", "sustained", "saturate", "errors", "widths":
         set_name = test_name;
+      "fetch_gap":
+        set_name = "sustained";
       "cost_sat":
         set_name = "ceiling";
       default: begin
@@ -2071,14 +2286,16 @@ module kingcup_obmc_tb;
       locked_read_expect(ADDR_ID, ID_VALUE);
 
     case (test_name)
-      "sustained":  run_sustained();
-      "stalls":     run_stalls();
-      "registers":  run_registers();
-      "errors":     run_errors();
-      "core_reset": run_core_reset();
-      "cfg_reset":  run_cfg_reset();
-      "cost_sat":   run_cost_sat();
-      default:      run_plain();
+      "sustained":   run_sustained();
+      "stalls":      run_stalls();
+      "registers":   run_registers();
+      "errors":      run_errors();
+      "core_reset":  run_core_reset();
+      "cfg_reset":   run_cfg_reset();
+      "cost_sat":    run_cost_sat();
+      "fetch_gap":   run_fetch_gap();
+      "buffer_full": run_buffer_full();
+      default:       run_plain();
     endcase
 
     // totals

@@ -60,7 +60,11 @@ module reset_x_tb;
   logic [1:0]  s_axi_rresp;
   logic [24:0] scan_out;
 
+`ifdef KINGCUP_DEEP
+  kingcup_obmc_deep dut (
+`else
   kingcup_obmc dut (
+`endif
     .core_clk       (core_clk),
     .cfg_clk_en     (cfg_clk_en),
     .core_rst_n     (core_rst_n),

@@ -45,7 +45,11 @@ module scan_shift_tb;
   always @(posedge core_clk)
     cfg_clk_en <= ~cfg_clk_en;
 
+`ifdef KINGCUP_DEEP
+  kingcup_obmc_deep dut (
+`else
   kingcup_obmc dut (
+`endif
     .core_clk       (core_clk),
     .cfg_clk_en     (cfg_clk_en),
     .core_rst_n     (core_rst_n),
