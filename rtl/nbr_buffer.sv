@@ -127,6 +127,16 @@ module nbr_buffer #(
     logic [2:0]   stage_last;
     logic         stage_free;
     logic         stage_done;
+    logic         stage_write;
+    logic         stage_free_next;
+    logic         stage_take;
+    logic         stage_load;
+    logic [271:0] load_data;
+    logic [3:0]   load_slot;
+    logic         load_edge;
+    logic [2:0]   load_last;
+    logic [3:0]   hold_slot;
+    logic [2:0]   hold_last;
 
     logic         motion_drain;
     logic         above_drain;
@@ -135,13 +145,13 @@ module nbr_buffer #(
     logic         block_start;
     logic [3:0]   start_slot;
     logic         slot_release;
+    logic         read_request;
+    logic         read_grant;
 
-    // Staging writes one entry a cycle and never waits, so it is free for the
-    // next beat in the cycle of its last write.
-    assign stage_free = ~stage_busy | (stage_unit == stage_last);
-    assign stage_done = stage_busy & (stage_unit == stage_last);
+    assign hold_slot = motion_left ? left_slot : motion_slot;
+    assign hold_last = units_m1(motion_left ? left_size : header_size);
 
-    assign motion_drain = hold_valid & hold_motion & stage_free & (motion_left | (used_slots != 5'd16));
+    assign motion_drain = hold_valid & hold_motion & stage_take & (motion_left | (used_slots != 5'd16));
     assign above_drain  = motion_drain & ~motion_left;
     assign left_drain   = motion_drain & motion_left;
 
@@ -158,7 +168,7 @@ module nbr_buffer #(
             motion_slot  <= motion_slot + {3'd0, above_drain};
             used_slots   <= used_slots + {4'd0, above_drain} - {4'd0, slot_release};
             ready_blocks <= ready_blocks + {4'd0, stage_done & stage_edge} - {4'd0, block_start};
-            stage_busy   <= motion_drain | (stage_busy & ~stage_done);
+            stage_busy   <= stage_load | (stage_busy & ~stage_done);
             err_size     <= above_drain & (header_code == 2'd3);
         end
     end
@@ -169,39 +179,105 @@ module nbr_buffer #(
             left_slot                 <= motion_slot;
             left_size                 <= header_size;
         end
-        if (motion_drain) begin
-            stage_data <= hold_data[271:0];
-            stage_slot <= motion_left ? left_slot : motion_slot;
-            stage_edge <= motion_left;
+        if (stage_load) begin
+            stage_data <= load_data;
+            stage_slot <= load_slot;
+            stage_edge <= load_edge;
             stage_unit <= 3'd0;
-            stage_last <= units_m1(motion_left ? left_size : header_size);
-        end else if (stage_busy) begin
+            stage_last <= load_last;
+        end else if (stage_write) begin
             stage_unit <= stage_unit + 3'd1;
         end
+    end
+
+    // With four slots the sender must run ahead of scoring, so a block's two
+    // motion beats have to pass the port back to back. A second register
+    // takes the left beat while the above beat is still being written, and
+    // hands it to staging in the cycle of the above beat's last write. The
+    // staging writes then fill the motion store's port for longer, so the
+    // sequencer's reads go first and staging waits for them; otherwise the
+    // walks fall behind while the sender runs ahead. Whether the stage will be
+    // free in the next cycle is then known only for an idle stage.
+    logic pend_free_next;
+
+    if (PRED_SLOTS > 2) begin : g_pending
+        logic         pend_valid;
+        logic         pend_valid_next;
+        logic [271:0] pend_data;
+        logic [3:0]   pend_slot;
+        logic         pend_edge;
+        logic [2:0]   pend_last;
+        logic         pend_load;
+
+        assign read_grant      = read_request;
+        assign stage_write     = stage_busy & ~read_request;
+        assign stage_free      = ~stage_busy | (stage_write & (stage_unit == stage_last));
+        assign stage_done      = stage_write & (stage_unit == stage_last);
+        assign stage_free_next = ~stage_load & (~stage_busy | stage_done);
+
+        assign stage_take = stage_free | ~pend_valid;
+        assign stage_load = stage_free & (pend_valid | motion_drain);
+        assign load_data  = pend_valid ? pend_data : hold_data[271:0];
+        assign load_slot  = pend_valid ? pend_slot : hold_slot;
+        assign load_edge  = pend_valid ? pend_edge : motion_left;
+        assign load_last  = pend_valid ? pend_last : hold_last;
+
+        assign pend_load       = motion_drain & (pend_valid | ~stage_free);
+        assign pend_valid_next = pend_load | (pend_valid & ~stage_free);
+        assign pend_free_next  = ~pend_valid_next;
+
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                pend_valid <= 1'b0;
+            end else begin
+                pend_valid <= pend_valid_next;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (pend_load) begin
+                pend_data <= hold_data[271:0];
+                pend_slot <= hold_slot;
+                pend_edge <= motion_left;
+                pend_last <= hold_last;
+            end
+        end
+    end else begin : g_direct
+        // Staging writes one entry a cycle and never waits, so it is free for
+        // the next beat in the cycle of its last write. Writes go before reads.
+        assign stage_free      = ~stage_busy | (stage_unit == stage_last);
+        assign stage_done      = stage_busy & (stage_unit == stage_last);
+        assign stage_write     = stage_busy;
+        assign read_grant      = read_request & ~stage_busy;
+        assign stage_free_next = ~stage_load & (~stage_busy | stage_done | (stage_unit + 3'd1 == stage_last));
+
+        assign stage_take      = stage_free;
+        assign stage_load      = motion_drain;
+        assign load_data       = hold_data[271:0];
+        assign load_slot       = hold_slot;
+        assign load_edge       = motion_left;
+        assign load_last       = hold_last;
+        assign pend_free_next  = 1'b0;
     end
 
     // ------------------------------------------------------------------------
     // Motion store
     // ------------------------------------------------------------------------
 
-    logic        read_request;
     logic [7:0]  read_address;
-    logic        read_grant;
     logic [33:0] motion_read_data;
     logic        motion_enable;
     logic [7:0]  motion_address;
     logic [33:0] motion_write_data;
 
-    // Writes before reads
-    assign read_grant        = read_request & ~stage_busy;
-    assign motion_enable     = stage_busy | read_grant;
-    assign motion_address    = stage_busy ? {stage_slot, stage_edge, stage_unit} : read_address;
+    assign motion_enable     = stage_write | read_grant;
+    assign motion_address    = stage_write ? {stage_slot, stage_edge, stage_unit} : read_address;
     assign motion_write_data = stage_data[34*stage_unit +: 34];
 
     nbr_motion_ram u_motion (
         .clk        (clk),
         .enable     (motion_enable),
-        .write      (stage_busy),
+        .write      (stage_write),
         .address    (motion_address),
         .write_data (motion_write_data),
         .read_data  (motion_read_data)
@@ -317,7 +393,6 @@ module nbr_buffer #(
     // beat will drain then, judged from the state after this edge.
     logic [4:0] used_next;
     logic       motion_left_next;
-    logic       stage_free_next;
     logic [4:0] queued_next;
     logic [SLOT_BITS-1:0]  write_slot_next;
     logic [PRED_SLOTS-1:0] slot_full_next;
@@ -328,7 +403,6 @@ module nbr_buffer #(
 
     assign used_next        = used_slots + {4'd0, above_drain} - {4'd0, slot_release};
     assign motion_left_next = motion_left ^ motion_drain;
-    assign stage_free_next  = ~motion_drain & (~stage_busy | stage_done | (stage_unit + 3'd1 == stage_last));
     assign queued_next      = queued_blocks + {4'd0, left_drain} - {4'd0, word_done};
     assign write_slot_next  = write_slot + SLOT_BITS'(word_done);
 
@@ -343,7 +417,7 @@ module nbr_buffer #(
         end
     end
 
-    assign motion_ok_next = stage_free_next & (motion_left_next | (used_next != 5'd16));
+    assign motion_ok_next = (stage_free_next | pend_free_next) & (motion_left_next | (used_next != 5'd16));
     assign word_ok_next   = (queued_next == 5'd0) | ~slot_full_next[write_slot_next];
     assign keep           = hold_valid & ~drain;
 
