@@ -187,10 +187,10 @@ check "utilization" {
   # settings give its own target, which for the deep configuration adds the
   # area of its taller macros.
   set utilization [expr {100.0 * $cell_area / $core_area}]
-  set limit $::env(UTILIZATION_TARGET)
-  result [expr {$utilization <= $limit + $utilization_margin}] "utilization" \
+  set utilization_limit $::env(UTILIZATION_TARGET)
+  result [expr {$utilization <= $utilization_limit + $utilization_margin}] "utilization" \
     [format "%.2f %% of %.1f um2 at the floorplan, %d cells and macros, target at most %.1f %%" \
-      $utilization $core_area $counted $limit]
+      $utilization $core_area $counted $utilization_limit]
 }
 
 # =============================================================================
