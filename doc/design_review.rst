@@ -769,3 +769,157 @@ The findings are listed below with the answer to each.
        and its ECO in specification section 10. The register map is that of
        release 1.4, and the bench checks the bit in every ``STATUS`` read.
      - Bench; ``make status-mutants``
+
+7 Release 3.0 deep-buffer derivative review
+===========================================
+
+The derivative's plan (Kingcup-OBMC specification, section 12, and
+interface, section 9) was reviewed with only the requirements and those
+sections to hand, after the RTL was first parameterized and before any
+layout of the derivative. The review worked through the slot pointer wrap,
+one 8x8 block followed by three 32x32 blocks, a core reset with four blocks
+stored and a word held, ``ORPHAN_WORD``, the 16-block motion rule against
+four slots, a size change with blocks queued, the first access after each
+reset, the taller macros against the channels, rows and pins, IR drop at
+1.64 mW a macro, the 7-bit address paths at 833 ps and power against 116 mW.
+It backed cases 2 and 12.3 with a small cycle model of its own. The
+findings are listed below with the answer to each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Item
+     - Finding
+     - Severity
+     - Answer
+     - Covered by
+   * - H-1
+     - The slot pointers wrap by themselves only for a power of two.
+     - Low
+     - Section 12.1 requires ``PRED_SLOTS`` to be a power of two.
+     - Every run of more than four blocks wraps the pointers
+   * - H-2
+     - The throughput rule gave no latencies, held at exact equality for an
+       8x8 block followed by 32x32 blocks, and fails for two of them, so
+       "one beat every cycle" was not true as stated.
+     - Medium
+     - Section 12.3 gives the latencies (first word two cycles after the
+       last beat of the block four before, start one edge after the last
+       word), states the rule as sufficient, not necessary, and works this
+       case: ``cand_ready`` can fall for up to two cycles before the second
+       and third 32x32 blocks.
+     - Text only; no run holds this sequence
+   * - H-3
+     - The core reset listed only the words and the held beat, not the
+       pointers, flags, plan queue, walk and motion store.
+     - Medium
+     - Section 12.2 lists every state that the reset clears, both pointers
+       back to slot 0, and the senders' restart.
+     - ``core_reset`` (reset a third of the way into the set, mid-block,
+       costs exact after the restart); ``buffer_full`` (reset with every
+       slot full and a word held, senders offering in the first cycle
+       after it)
+   * - H-4
+     - ``ORPHAN_WORD`` was not defined for four slots, and words of two
+       blocks of one size sent in the wrong order go undetected.
+     - Medium
+     - Section 12.2 defines an orphan by the 16-entry word queue, apart
+       from the motion store, and states that such misordering is not
+       detected.
+     - ``errors`` run in both design lists
+   * - H-5
+     - Interface section 9 said ``nbr_ready`` is 0 while a word is held,
+       and section 12.2 that a motion beat waits only for the motion store:
+       a motion beat behind a held word cannot do both.
+     - Medium
+     - The port is in order. Section 12.2 now says that ``nbr_ready`` does
+       not depend on the kind of the next beat and that a beat behind a
+       waiting word waits with it.
+     - ``buffer_full`` (the port refuses the next beat for 48 cycles with
+       every slot full)
+   * - H-6
+     - A block with all its words stored can still be in its walk (an 8x8
+       block's two words), so the motion store can hold a 17th block, and
+       "every stored block has its plan" is false.
+     - Medium
+     - Section 12.2: such a block is at most three after the current one,
+       so its walk never waits for plan space, and a motion beat waits at
+       most for that walk, never for the candidate or result port.
+     - ``motion_ahead`` (motion 16 blocks ahead) in both design lists
+   * - H-7
+     - The structure that matches words to blocks was not named.
+     - Low
+     - Section 12.2 names the word queue of 16 entries.
+     - Text
+   * - H-8
+     - A size change with blocks queued: where each block's size is kept,
+       and the rule ignores the 7-cycle drain.
+     - Medium
+     - Section 12.3 excludes size changes from the rule and points to the
+       drain of section 2.5. Each block's size travels in its plan entry and
+       its word queue entry.
+     - ``sizes`` and ``widths`` in both design lists
+   * - H-9
+     - The first access after each reset works; both should be tested,
+       with an ``ID`` read in the first configuration cycle.
+     - --
+     - The bench reads ``ID`` in the first cycle after the configuration
+       reset and offers on both core ports in the first cycle after the
+       core reset.
+     - ``cfg_reset``, ``core_reset``, ``buffer_full``
+   * - H-10
+     - The fixed outline and the taller macros cannot keep a starting
+       utilization of 46%; the band height is off the row grid; the result
+       pins beside the last macro need access.
+     - Medium
+     - Section 12.4 gives the derivative's 47.2% and its own target (46%
+       plus the 1.55% that the taller macros take), explains that 35.6 um
+       is a bound of the check and not a row edge, and gives the pins'
+       access on M4 and M5 beside the macro.
+     - ``make CONFIG=deep check-floorplan``; sign-off routing and DRC
+   * - H-11
+     - Static drop is local: if the worst node is fed by the register files,
+       2.70% becomes 3.26%, over the limit.
+     - High
+     - Section 12.5 no longer argues from the block's total current, and
+       the drop is judged on the derivative's layout.
+     - Sign-off ``ir`` on the derivative (section 12.8)
+   * - H-12
+     - The 128x64 macro's timing views were not named; figures from a
+       typical view are estimates.
+     - Medium
+     - Section 12.6: the kit's two views differ only in the address width
+       and the area. Paths through the macros are marked as estimates.
+     - Sign-off ``slack`` (its note on typical-only views)
+   * - H-13
+     - Only 1.93 mW of the 116 mW target is left for the added logic, which
+       was not estimated.
+     - Low
+     - Section 12.5 estimates it; sign-off measures it.
+     - Sign-off ``power`` and the goal of 116 mW
+   * - H-14
+     - The requirements ask for one design, and the plan builds two top
+       cells.
+     - Medium
+     - The derivative is the customer's release 3.0 request. Release 2.0
+       stays the design of the requirements, and both build from one set of
+       sources. The fetch gap figure of release 2.0 is reported because the
+       request asks for it, not as a study.
+     - --
+   * - H-15
+     - The outline was called release 1.0's in one place and release 2.0's
+       in another; section 12.7 was cited but missing; the window of the
+       fetch gap arithmetic was wrong; the oldest stored block may be
+       waiting rather than scored.
+     - Low
+     - Corrected in sections 12 and 12.3, and section 12.7 added.
+     - Text
+   * - H-16
+     - "Byte for byte" for two slots depends on how one-bit vectors are
+       named.
+     - Low
+     - The synthesized netlist of release 2.0's configuration has the
+       sha256 of 08f8e45's, and its final DEF that of route-20 (runs
+       synth-5 and route-26).
+     - ``make synth`` and ``make gds``; runs/release-3.0.rst

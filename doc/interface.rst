@@ -678,3 +678,36 @@ and holds the AXI ready and valid outputs at 0. It is allowed only while no
 AXI transaction is outstanding. It leaves the core domain untouched.
 ``cfg_clk_en`` must keep alternating for at least three ``cfg_clk`` cycles
 after ``cfg_rst_n`` rises.
+
+9 Deep-buffer derivative
+========================
+
+The derivative of release 3.0, cell ``kingcup_obmc_deep``, has the ports,
+pins, beat formats, result, registers, clocks and resets given above. The
+differences that a verifier sees are listed below.
+
+=======================  ===============================  ===============================
+Item                     Release 2.0                      Derivative
+=======================  ===============================  ===============================
+``ID`` (0x000)           0x4B434F31                       0x4B434F44
+Prediction buffer        two blocks                       four blocks
+Slot of block k's words  the slot freed by block k-2      the slot freed by block k-4
+Throughput rule          the next block (section 2.2)     a window of blocks (below)
+=======================  ===============================  ===============================
+
+A word waits in the holding register, with ``nbr_ready`` at 0, while its
+block's slot is full. In the derivative that is while four blocks' words
+are stored, the oldest of which is being scored. The sender's two rules of
+section 3.1 and the motion store of 16 blocks are unchanged, and so is the
+order in which words are matched to blocks.
+
+Throughput: the derivative accepts one candidate beat in every cycle over a
+run of blocks i to k when the sender's cycles for those blocks, their
+neighbour loads of ``2 + bw * bh / 32`` beats and any cycles in which the
+sender pauses, take no more cycles than the candidate beats of blocks i-3 to
+k-1. Blocks of 16x16 with two candidates keep the rate with a pause of 16
+cycles after every fourth block. Release 2.0 meets the same rule with the
+window of block k-1 alone, which is the rule of section 2.2.
+
+A core reset drops the words of all four slots and the beat in the holding
+register, as it does in release 2.0.

@@ -1807,3 +1807,280 @@ Residual and row level 1               -11.4        +39.6
 Of the 200 worst setup paths, 4 of the 198 between registers have launch and
 capture clock paths of different depth, one level apart and none through a
 clock gate, against 12 on release 1.4 at 833 ps.
+
+12 Release 3.0 deep-buffer derivative
+======================================
+
+Release 3.0 adds a derivative of the 1.2 GHz grade for chips whose
+prediction fetch unit sits behind a shared memory port that pauses. Its
+neighbour-prediction buffer is four blocks deep, so the neighbour load can
+run up to three blocks ahead of scoring, and a pause of the sender costs no
+throughput while the words it has stored last. The derivative keeps release
+1.0's outline, pins and pin order and release 2.0's register map, costs,
+latency, 32 pixels per cycle, clocks, uncertainty, OCV and port budgets. Its
+own limits differ from release 2.0's in the macros' power for the drop
+analysis (1.64 mW a register file), the power target (116 mW) and a second
+throughput figure on the fetch gap workload (section 12.3). Release 2.0
+stays the design of the requirements and is built and signed off beside the
+derivative from the same sources.
+
+12.1 Configurations
+-------------------
+
+One RTL, model, testbench and set of scripts serve both configurations. The
+derivative is the RTL built with the define ``KINGCUP_DEEP``, which its design
+list sets for the RTL and the bench. The define gives the top its own cell
+name, so that both blocks can sit in one chip library, and sets the values
+below. Each configuration's layout values stand in its settings file
+(config/fast.mk and config/deep.mk): the cell name, the prediction macro,
+the height of the macro band and the build folder.
+
+========================  =====================  =====================
+Value                     Release 2.0            Derivative
+========================  =====================  =====================
+Top cell                  ``kingcup_obmc``       ``kingcup_obmc_deep``
+Prediction buffer slots   2                      4
+Slot pointers             1 bit                  2 bits
+Prediction macro          ``fakeregfile_64x64``  ``fakeregfile_128x64``
+Macro address             6 bits                 7 bits
+Lane plan queue           2 entries              4 entries
+Motion staging registers  1                      2
+Motion store port         writes first           reads first
+``ID`` register           0x4B434F31             0x4B434F44
+Macro band height         30.0 um                35.6 um
+========================  =====================  =====================
+
+The depth is the parameter ``PRED_SLOTS`` of the buffer, the candidate
+input and the sequencer, set at the top from the define. The buffer builds
+the second staging register and the read priority only for more than two
+slots (section 12.2). It must be a power
+of two, so that the slot pointers wrap by themselves. With two slots the
+parameterized RTL synthesizes to the netlist of release 2.0 byte for byte,
+because one-bit vectors keep the names of the scalars they replace (run
+synth-5).
+
+12.2 Prediction buffer
+----------------------
+
+The buffer has four slots of 32 words. Slot ``s`` takes addresses ``32 s``
+to ``32 s + 31`` of each macro, with the address ``{slot, beat}``. A block's
+words go into the slot freed by the block four before it. The write pointer
+and the candidate input's read pointer step through the slots in the same
+order, each by one at the end of a block, and each slot has a full flag.
+When the pointers are equal, the flag tells a full buffer from an empty one.
+A slot is freed at E1 of its block's last beat, as in release 2.0, so a word
+is never written into the slot that is being read.
+
+Words are matched to blocks by the word queue, which holds the size of each
+block whose two motion beats are accepted and whose words are not all
+accepted, 16 entries deep. A block enters it with its left motion beat and
+leaves it with its last word, and the queue's head gives the word count of
+the block being written. ``STATUS.ORPHAN_WORD`` is set, and the word
+dropped, when a word arrives while this queue is empty, whatever the slots
+and the motion store hold. Words carry no tag, so a sender that sends the
+words of two blocks of one size in the wrong order is not detected.
+
+The port takes its beats in order. ``nbr_ready`` is 0 while the holding
+register holds a beat that cannot leave it at the next edge, whatever the
+kind of the next beat, which the block cannot see. A word waits there while
+its slot is full, which with four slots means that four blocks' words are
+stored and the oldest of them is current. A motion beat waits there while
+the motion store is full or both staging registers are busy. A beat behind
+a waiting word waits with it.
+
+The lane plan queue holds four plans, and the sequencer starts the edge walk
+of a block only while the plans and walks in progress number fewer than
+four. A block whose words are stored is at most three blocks after the
+current one, so its walk never waits for room in the plan queue. It may
+still be walking when its last word arrives (an 8x8 block's two words take
+two cycles), and its motion store entry is then freed when the walk ends,
+within 8 cycles plus the motion writes that take the store's port first.
+The motion store therefore holds the blocks that rule 2 of Kingcup-OBMC
+interface, section 3.1, counts and at most one block in its walk, and a
+motion beat that the rules allow waits at most for that walk, never for the
+candidate or result port. With a plan queue of two and four slots, a block
+with all its words stored could wait for a plan entry, and a motion beat
+behind it for a candidate to end.
+
+The motion store's accesses are those of release 2.0: bw / 4 writes on each
+edge of a block and the reads of the odd entries, 3 bw / 4 accesses a block
+(section 2.6). Their order differs in two ways, both needed for the sender
+to run ahead. In release 2.0 a motion beat is written from one staging
+register, one entry a cycle, and the left beat waits in the holding register
+while the above beat's entries are written, so a 16x16 block takes 13
+cycles of the port in place of 10. The sender then gains only 3 cycles a
+block on scoring and cannot hide a pause of 16 cycles after four blocks
+(the testbench measured 30.22 pixels per cycle on the fetch gap workload
+with that staging). The derivative adds a second register, which takes the
+left beat at once and hands it to staging in the cycle of the above beat's
+last write. Its staging writes then fill the port for longer, and in a
+first trial the walks fell behind while the sender ran ahead, so that the
+sustained run lost 4 cycles before the first plans were made. The
+derivative's sequencer reads therefore go before the staging writes, which
+wait for them. With two slots none of this is needed, and release 2.0's
+staging is built unchanged.
+
+A core reset clears the holding register, both slot pointers (back to slot
+0), the slot flags, the word queue, the motion store's pointers and count,
+the plan queue and the walk in progress. The senders restart at a block
+boundary with the block's motion beats, as Kingcup-OBMC interface, section
+8, requires.
+
+12.3 Throughput
+---------------
+
+The latencies that set the rate are fixed. A block's first word can be
+written two cycles after the edge that accepts the last beat of the block
+four before it (two before it in release 2.0), one word a cycle at best, and
+a block can become current at the edge that accepts the previous block's
+last beat if its last word was written at least one edge earlier. A sender
+that offers its next beat in every cycle, except in the pauses it takes,
+then keeps one candidate beat a cycle over blocks i to k when, for every j
+from i to k, the cycles from block j's first word to block k's last word
+(the words, the motion beats between them and the pauses) number no more
+than the candidate cycles of blocks j-3 to k-1, less two. The rule is
+sufficient, not necessary, and holds for blocks of one size: a size change
+adds up to 7 cycles at the candidate port (section 2.5). With two slots the
+window is blocks j-1 to k-1, and for j = k the rule becomes the one of
+Kingcup-OBMC interface, section 2.2.
+
+The fetch gap workload shows the difference. It runs 64 blocks of 16x16
+with two candidates each, back to back, with ``res_ready`` at 1. The
+neighbour sender pauses for 16 cycles after every fourth block's last word
+and otherwise sends whenever ``nbr_ready`` allows. Each block takes 16
+cycles of candidate beats and 10 of neighbour load.
+
+- Derivative: the worst window starts at the last block before a pause.
+  Its words, the pause, the next block's motion beats and words take 8 + 16
+  + 2 + 8 = 34 cycles against 4 x 16 - 2 = 62, and each further four blocks
+  add 56 cycles of the sender against 64 of candidates, so the rule holds
+  for every window and the run must measure 32 pixels per cycle.
+- Release 2.0: the same window takes 34 cycles against 2 x 16 - 2 = 30, so
+  the rule fails after each pause, and the block after the pause waits for
+  its last word. The figure that the testbench measures is given in section
+  12.7. It is reported and not bounded.
+
+The rule counts a block's two motion beats as two cycles of the port, which
+the derivative's second staging register makes true (section 12.2). In
+release 2.0 the left beat waits while the above beat's entries are written,
+so its port takes bw / 4 + 1 cycles for the two beats, 5 for a 16x16 block.
+
+One 8x8 block of one candidate followed by three 32x32 blocks of one
+candidate each, after 16x16 blocks of two, shows the rule's limit. The
+first 32x32 block's 32 words fit the 16 + 16 + 2 - 2 = 32 cycles exactly,
+but the first two 32x32 blocks take 32 + 2 + 32 = 66 cycles against 16 + 16
++ 2 + 32 - 2 = 64, so ``cand_ready`` can fall for up to two cycles before
+the second and third 32x32 blocks.
+
+12.4 Floorplan
+--------------
+
+The eight register files stand in the south band in release 2.0's places and
+orientations, and the motion macro at the south-west corner, since nothing
+in the motion store changes. The register files are 8.36 x 33.6 um, 5.6 um
+taller than release 2.0's, so they reach 35.76 um above the die's lower
+edge, and the band check allows 35.6 um above the core's lower edge in place
+of 30.0 um. With the 1.08 um halo, each macro's footprint takes 21 more rows
+of 0.27 um over 10.52 um of width, 8 x 21 row pieces in all, and the
+floorplan's utilization rises from 45.2% to 47.2%. Utilization is the
+derivative's own figure, since the outline is fixed.
+
+The pins keep their places. The result port's lowest pins on the east edge
+start 34.16 um above the die's lower edge, so about 14 of them lie beside
+the last register file's upper 1.6 um and its halo. The register files
+block M1 to M4 over their whole area, and these pins are reached on M4 and
+M5 in the 2.16 um between the die edge and the core.
+
+The 128x64 register file's M4 supply straps start 0.024 um beyond its pins,
+against 0.072 um for the 64x64. A via on one of its pins then comes within
+the end-of-line space of a strap, which the router left as nine spacing
+faults and a short at one macro in a first layout (run route-21). The
+floorplan finds this from the macro's own shapes and puts an M5 blockage
+over each register file's pin edge, so that the router enters its pins on
+M4 from the channel. Release 2.0's macros need none.
+
+The power grid covers the taller macros in the same way, with the macro grid
+found by the macros' master. The scan chains, spare groups, clock gates and
+clock tree follow from the same scripts.
+
+12.5 Power and IR drop
+----------------------
+
+The derivative's limits take 1.64 mW for each register file in the static
+IR drop analysis, 1.36 mW scaled by the two macros' Liberty areas (1.632)
+and rounded up. The eight macros take 2.24 mW more than release 2.0's,
+which leaves 1.93 mW of the 116 mW target for the added logic: 107 flops
+(98 of them plan queue entries written once a block), wider pointers and
+four-way selects, about 500 cells, estimated at 0.3 to 0.5 mW from release
+2.0's power per cell.
+
+Static drop is local. In release 2.0 the worst drop was 2.70%, and the
+macros' share of the current there is what the derivative's 20% more macro
+power adds to. If the worst node were fed by the register files alone, the
+drop would rise to 3.26%, so the drop is judged on the derivative's own
+layout, with the flow's analysis at placement and sign-off's on the final
+layout (section 12.8).
+
+12.6 Timing
+-----------
+
+The macros' address and write paths start at registers (``write_slot``,
+``write_beat``, ``e0_slot`` and ``e0_beat``) and end at macro pins, with
+one more address bit and no more logic. The write enable and ``nbr_ready``
+select one of four slot flags in place of one of two, which adds a level of
+logic to paths that met by more than 50 ps in release 2.0. The kit's
+Liberty views of the two register files differ only in the address width
+and the area, so the read path from the macros keeps its budget of section
+3.3, and its figures remain estimates from a typical view.
+
+12.7 Verification
+-----------------
+
+The bench is the one of release 2.0, built for either configuration. Its
+runs are listed below. Each design list holds twelve. Sign-off runs a list's
+twelve on the RTL and on the synthesized and final netlists, and ``make
+netlist-runs`` runs the other two on the final netlist in the simulator.
+Every run passes in both configurations, in both simulators, on the RTL.
+
+==================  ===========  ==========  ==================================================================
+Run                 Release 2.0  Derivative  Checks beyond the costs
+==================  ===========  ==========  ==================================================================
+``sizes``           list         list        sizes and counts of the sizes set
+``edges``           list         other       masks at the edges of the overlap
+``stalls``          list         list        random gaps on all ports, ``res_ready`` stalls
+``sustained``       list         list        32 pixels per cycle, power workload
+``saturate``        list         other       saturating costs
+``core_reset``      list         list        core reset mid-block, restart, first access
+``cfg_reset``       list         list        configuration reset, first access
+``registers``       list         list        register map and access rules
+``errors``          list         list        status bits, orphan words
+``motion_ahead``    list         list        motion beats 16 blocks ahead of words
+``widths``          list         list        block sizes mixed
+``cost_sat``        list         list        ``COST_SAT`` and the cost ceiling
+``fetch_gap``       other        list        throughput with a 16-cycle pause after every fourth block
+``buffer_full``     other        list        every slot full, the port held, both resets with the buffer full
+==================  ===========  ==========  ==================================================================
+
+The fetch gap workload gives 32.00 pixels per cycle on the derivative and
+27.91 on release 2.0 (1,024 beats in 1,174 cycles). In release 2.0 block
+N's words can go into their slot only once block N-2 has ended, so they are
+complete about 8 cycles into block N-1. The pause of 16 cycles, the 13
+cycles of port that block N+1 takes and about 5 cycles to make it current
+then put its start 42 cycles after block N-1 starts, against the 32 cycles
+of blocks N-1 and N, which costs 10 cycles at each of the 15 pauses in the
+measured span. With the first staging of the derivative, which had one
+staging register, the figure was 30.22.
+
+``buffer_full`` stops the candidate sender until every slot holds a block's
+words and one word of the next block waits in the holding register, and
+checks that the port refuses the next beat for 48 cycles. During that hold
+it resets the configuration domain, with an access in the first cycle after
+the reset, and later resets the core with every slot full and a word held,
+with both senders offering in the first cycle after the reset. Faults put
+into copies of the RTL were caught: a write into a full slot (every run), a
+lost slot flag reset (``core_reset``, ``stalls``, ``buffer_full``), a
+buffer of three slots (``buffer_full``) and ``nbr_ready`` at 1 with every
+slot full (every run but ``errors`` in the derivative). The four-entry plan
+queue cannot be seen at the ports: the derivative with a plan queue of two
+gives the same cycle counts in every run, so its depth rests on the
+argument of section 12.2.
