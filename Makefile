@@ -223,9 +223,9 @@ picture-routed:
 
 # The routed layout with the spare groups marked
 picture-spares:
-	PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE_FILE=doc/figures/kingcup_obmc_spares.png \
+	PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE_FILE=doc/figures/$(DESIGN)_spares.png \
 	    $(call PICTURE_GUI_CMD,flow/picture_spares.tcl,$(BUILD_DIR)/picture_spares.log)
-	@test -s doc/figures/kingcup_obmc_spares.png
+	@test -s doc/figures/$(DESIGN)_spares.png
 
 # Hold repair cells of a stage by the kind of path they serve
 CENSUS_STAGE ?= 6_final
