@@ -1853,11 +1853,18 @@ Macro band height         30.0 um                35.6 um
 The depth is the parameter ``PRED_SLOTS`` of the buffer, the candidate
 input and the sequencer, set at the top from the define. The buffer builds
 the second staging register and the read priority only for more than two
-slots (section 12.2). It must be a power
-of two, so that the slot pointers wrap by themselves. With two slots the
-parameterized RTL synthesizes to the netlist of release 2.0 byte for byte,
-because one-bit vectors keep the names of the scalars they replace (run
-synth-5).
+slots (section 12.2). It must be a power of two, so that the slot pointers
+wrap by themselves. With two slots the parameterized RTL synthesized to the
+netlist of release 2.0 byte for byte, because one-bit vectors keep the
+names of the scalars they replace (run synth-5). The buffer, candidate
+input, sequencer and blend pipeline files nevertheless hold release 2.0's
+text for the fast build and the parameterized text under ``KINGCUP_DEEP``:
+with the parameterized text, the proof of one mutant of sign-off's draw
+(``cost_compare.sv`` line 82, which release 2.0's text proves equivalent)
+ran out of its CPU limit on the fast build, which lowered the fast mutant
+figure from 96.7% to 93.3% (run mutants-4). The fast build of each of these
+files preprocesses to release 2.0's text, and both configurations'
+netlists are unchanged by the split.
 
 12.2 Prediction buffer
 ----------------------
@@ -1982,7 +1989,8 @@ taller than release 2.0's, so they reach 35.76 um above the die's lower
 edge, and the band check allows 35.6 um above the core's lower edge in place
 of 30.0 um. With the 1.08 um halo, each macro's footprint takes 21 more rows
 of 0.27 um over 10.52 um of width, 8 x 21 row pieces in all, and the
-floorplan's utilization rises from 45.2% to 47.2%. Utilization is the
+floorplan's utilization rises from 45.2% to 47.7% (47.74% measured by the
+floorplan check). Utilization is the
 derivative's own figure, since the outline is fixed.
 
 The pins keep their places. The result port's lowest pins on the east edge

@@ -82,6 +82,19 @@ route-20     c61f28c   GDS          +17.2   0      +14.0   -- (x)    0      10,7
 signoff-10   4c53745   sign-off     +21.6   0      +12.2   --        0      10,747.8    54.0%
 release-2.0  08f8e45   sign-off     +21.6   0      +12.2   --        0      10,747.8    54.0%
 views-3      4d014a2   hand-off     --      --     --      --        --     --          --
+synth-5      4c9c7a1   synthesis    --      --     --      --        --     8,944 (y)   --
+place-5      4c9c7a1   placement    +9.5    --     --      --        --     --          --
+route-21     4c9c7a1   GDS          --      --     --      --        10     --          --
+route-22     4c9c7a1   GDS          +31.0   --     --      --        0      --          --
+route-23     4c9c7a1   GDS          +11.4   --     --      --        0      --          --
+signoff-11   4c9c7a1   sign-off     +17.4   --     +12.3   --        0      10,842.3    --
+route-24     5f239db   GDS          +15.2   --     --      --        0      --          --
+route-25     892d1fe   GDS          +18.9   0      +14.0   --        0      11,051.8    --
+route-26     892d1fe   GDS          +17.2   0      +14.0   --        0      10,747.8    --
+mutants-4    (z)       sign-off     --      --     --      --        --     --          --
+route-27     4a2c1f6   GDS          +18.9   0      +14.0   --        0      11,051.8    --
+signoff-12   4a2c1f6   sign-off     +21.6   0      +12.2   --        0      10,747.8    --
+signoff-13   4a2c1f6   sign-off     +23.8   0      +12.3   --        0      11,051.8    --
 ===========  ========  ===========  ======  =====  ======  ========  =====  ==========  ======
 
 (a) A trial global route, not a stage of the flow.
@@ -175,6 +188,14 @@ signoff-10 are at 833 ps, with synthesis's estimate for synth-4.
 the adjusted capacity, all with free tracks, and detailed routing ended with
 0 violations.
 
+(y) The deep derivative's synthesized standard-cell area; runs synth-5 to
+signoff-13 build the deep configuration unless runs/route-21-27.rst names
+the fast one (route-26, signoff-12). Route-27 lists the deep layout; its
+fast layout equals route-26's.
+
+(z) Scratch copies of 892d1fe with the fast build's text varied
+(runs/route-21-27.rst, section 5); the split landed in 87e302f.
+
 The area of route-3 grew over its stages as listed below, from the stage logs.
 The design area is the one each stage reports, with the macros and the 3,119
 tap and end cells (91.0 um2). Routing and fill add only fillers.
@@ -193,4 +214,5 @@ views-1, signoff-3, release-1.0, power-1, synth-2, route-7-14, views-2,
 power-2, signoff-4, release-1.1, eco-1, signoff-5, release-1.2, synth-3,
 route-15-18, signoff-6-7, release-1.3, eco-2-5 (with signoff-8),
 release-1.4, mutants-3, synth-4, route-19-20 (with timing-1 and place-4),
-signoff-9-10, release-2.0 and views-3 in this folder.
+signoff-9-10, release-2.0, views-3 and route-21-27 (with synth-5, place-5,
+signoff-11 to signoff-13 and mutants-4) in this folder.
