@@ -150,7 +150,9 @@ place:     $(PLACE_DB)
 # The stages after placement time both modes by the procedures of
 # flow/scenes.tcl. The clock tree stage stitches the scan chains again by
 # leaf net and writes their new list. Routing is split at the global route,
-# so that the database is kept before the detailed route starts. The ECO
+# so that the database is kept before the detailed route starts. The clock
+# slew stage sizes clock gates by their routed leaf slew at TT (and passes
+# the routed database on where none needs it). The ECO
 # stage repairs the routed block on its extracted parasitics, and the last
 # stage writes the netlist and the parasitics of the final layout.
 FLOW_SCENES := flow/scenes.tcl
@@ -159,6 +161,7 @@ CTS_DB     := $(BUILD_DIR)/5_cts.odb
 CTS_CHAINS := $(BUILD_DIR)/scan_chains_cts.txt
 GROUTE_DB  := $(BUILD_DIR)/6_grt.odb
 ROUTE_DB   := $(BUILD_DIR)/6_route.odb
+CLOCK_DB   := $(BUILD_DIR)/6_clock.odb
 ECO_DB     := $(BUILD_DIR)/6_eco.odb
 FINAL_DB   := $(BUILD_DIR)/6_final.odb
 FINAL_DEF  := $(BUILD_DIR)/6_final.def
@@ -168,7 +171,8 @@ FINAL_GDS  := $(BUILD_DIR)/6_final.gds
 $(eval $(call pnr_stage,5_cts,flow/cts.tcl,$(PLACE_DB) $(PLACE_CHAINS) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SCENES) flow/scan_reorder.tcl,$(CTS_CHAINS)))
 $(eval $(call pnr_stage,6_grt,flow/groute.tcl,$(CTS_DB) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SCENES)))
 $(eval $(call pnr_stage,6_route,flow/route.tcl,$(GROUTE_DB) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SCENES)))
-$(eval $(call pnr_stage,6_eco,flow/eco.tcl,$(ROUTE_DB) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SCENES),$(ECO_DB:.odb=.spef) $(ROUTE_DB:.odb=.spef)))
+$(eval $(call pnr_stage,6_clock,flow/clock_slew.tcl,$(ROUTE_DB) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SCENES)))
+$(eval $(call pnr_stage,6_eco,flow/eco.tcl,$(CLOCK_DB) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_SCENES),$(ECO_DB:.odb=.spef) $(CLOCK_DB:.odb=.spef)))
 $(eval $(call pnr_stage,6_final,flow/finish.tcl,$(ECO_DB),$(FINAL_V) $(FINAL_DB:.odb=.spef)))
 
 # The layout is streamed by KLayout from the final DEF and the kit's cell
@@ -197,11 +201,12 @@ $(FINAL_GDS): $(FINAL_DEF) $(STREAM_LYT) flow/stream.py
 cts:    $(CTS_DB)
 groute: $(GROUTE_DB)
 route:  $(ROUTE_DB)
+clock:  $(CLOCK_DB)
 eco:    $(ECO_DB)
 final:  $(FINAL_DB)
 gds:    $(FINAL_GDS)
 
-.PHONY: cts groute route eco final gds
+.PHONY: cts groute route clock eco final gds
 
 # ------------------------------------------------------------------------------
 # Reports and pictures

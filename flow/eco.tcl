@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] scenes.tcl]
 
 set corners {ss ff}
-load_modes $build_dir/6_route.odb $corners
+load_modes $build_dir/6_clock.odb $corners
 
 set block [ord::get_db_block]
 
@@ -24,8 +24,8 @@ set hold_cells   HB*xp67_ASAP7_75t_L
 # =============================================================================
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_route.spef
-read_routed_parasitics $build_dir/6_route.spef $corners
+write_spef $build_dir/6_clock.spef
+read_routed_parasitics $build_dir/6_clock.spef $corners
 time_built_tree
 
 puts "eco: before"
