@@ -727,7 +727,15 @@ than their neighbours and launch late. From release 1.3 a gate of up to 39
 flops drives its flops itself, as a leaf gate that the builder balances
 beside the register leaves. It is sized by its flops (``ICGx5`` up to 20,
 ``ICGx6p67DC`` up to 39) and placed at their middle, which keeps the clock
-pins' slew within sign-off's 60 ps at TT. The 50 gates of 49 to 64 flops
+pins' slew within sign-off's 60 ps at TT. The routed wires can still reach
+far flops through long runs of the lower layers, so a stage between the
+route and the ECO stage times the routed block at TT and gives each gate
+whose worst flop is over 58 ps the smallest larger gate (up to ``ICGx8DC``)
+that meets 58 ps on the same wires, and routes its nets again. The flow's
+timer read 69.9 ps where sign-off read 66.4 ps on the one pin where this
+was found (run signoff-13), so 58 ps there is about 54.5 ps at sign-off. In
+release 2.0's layout no gate is over (worst 56.6 ps) and the stage passes
+the routed database on unchanged. The 50 gates of 49 to 64 flops
 keep a buffer behind them, because no gate of the kit drives so many flops
 within that slew (runs route-15 to route-18). The macros are
 taken off the tree before it is built and hung on it afterwards, each on a
