@@ -2,7 +2,7 @@ name,figure,value
 kingcup_obmc_deep,bench_cycles,1162
 kingcup_obmc_deep,bench_fetch_gap_pixels_per_cycle,32
 kingcup_obmc_deep,bench_pixels_per_cycle,32
-kingcup_obmc_deep,cell_area_um2,11051.8
+kingcup_obmc_deep,cell_area_um2,11052.2
 kingcup_obmc_deep,core_area_um2,24228.5
 kingcup_obmc_deep,die_area_um2,25600.9
 kingcup_obmc_deep,excepted_endpoints,8
@@ -10,11 +10,11 @@ kingcup_obmc_deep,exceptions,5
 kingcup_obmc_deep,hold_slack_ns,0.012276
 kingcup_obmc_deep,max_delays_ns,0.833
 kingcup_obmc_deep,period_ns,0.833
-kingcup_obmc_deep,power_mw,114.876
+kingcup_obmc_deep,power_mw,114.88
 kingcup_obmc_deep,setup_slack_ns,0.023804
 kingcup_obmc_deep,synth_cells,55499
 kingcup_obmc_deep,timed_endpoints,79795
-kingcup_obmc_deep,wire_length_um,469288
+kingcup_obmc_deep,wire_length_um,469303
 kingcup_obmc_fast,bench_cycles,1162
 kingcup_obmc_fast,bench_pixels_per_cycle,32
 kingcup_obmc_fast,cell_area_um2,10747.8
