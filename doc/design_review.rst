@@ -923,3 +923,35 @@ findings are listed below with the answer to each.
        sha256 of 08f8e45's, and its final DEF that of route-20 (runs
        synth-5 and route-26).
      - ``make synth`` and ``make gds``; runs/release-3.0.rst
+
+Two faults were found after the review, in the derivative's sign-off, and
+are listed with their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Item
+     - Finding
+     - Severity
+     - Answer
+     - Covered by
+   * - H-17
+     - The routed wires of a leaf clock gate of 14 flops reached its far
+       flops through long M3 runs, and their clock pins had 66.4 ps of slew
+       at TT against sign-off's 60 ps; the gate is sized by its count of
+       flops before the route.
+     - High
+     - A stage between the route and the ECO stage sizes each gate by its
+       routed slew at TT (specification, section 5.5); the gate became an
+       ``ICGx8DC`` and its worst pin 55.0 ps at sign-off.
+     - Sign-off ``clocks``; runs signoff-13 and route-28
+   * - H-18
+     - The planted fault of a 64x64 register file in the derivative's
+       floorplan left the nets of the seventh address bit on the file, so
+       the planted design did not read and the floorplan check stopped
+       before its message.
+     - Low
+     - The fault's edit takes those pins off their nets; the check then
+       fails with its own message.
+     - Sign-off ``faults`` (run signoff-14)

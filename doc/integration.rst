@@ -638,3 +638,86 @@ chip that takes release 2.0 in place of release 1.4 is listed below.
      - ``views/release-1.4/``, 15 spares used
      - ``views/release-2.0/``, 901 spares, none used
      - keep it with the views for the next ECO
+
+14 The deep-buffer derivative against release 2.0
+=================================================
+
+Release 3.0 adds the derivative ``kingcup_obmc_deep`` beside release 2.0
+(Kingcup-OBMC specification, section 12). It has release 2.0's ports, pins
+and pin order, outline, abstract, register map, costs, latency, clocks and
+port budgets. What a chip sees differ between the two is listed below, with
+the derivative's figures from runs route-28 and signoff-14 and release
+2.0's from its release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 30 24
+
+   * - Item
+     - Release 2.0
+     - Derivative
+     - For the chip
+   * - Cell name
+     - ``kingcup_obmc``
+     - ``kingcup_obmc_deep``; both can sit in one chip library
+     - instantiate the cell of the chosen configuration
+   * - Macros inside
+     - eight ``fakeregfile_64x64``, one ``fakeram7_256x34``
+     - eight ``fakeregfile_128x64`` (8.36 x 33.6 um) in the south band,
+       one ``fakeram7_256x34`` where it was
+     - nothing outside the outline; the band is inside it
+   * - ``ID`` register (0x000)
+     - 0x4B434F31
+     - 0x4B434F44
+     - software tells the two apart by it
+   * - Neighbour buffering and ``nbr_ready``
+     - two blocks; a word waits, with ``nbr_ready`` at 0, while the slot
+       of the block two before is full
+     - four blocks; a word waits while the slot of the block four before
+       is full, so the sender may run up to three blocks ahead of scoring
+     - a fetch unit behind a shared port may pause without a loss
+       (Kingcup-OBMC interface, section 9)
+   * - Throughput rule
+     - the next block's neighbour load within the current block's
+       candidate cycles (interface, section 2.2)
+     - a window of blocks: blocks j to k's neighbour load and pauses within
+       the candidate cycles of blocks j-3 to k-1 (specification, section
+       12.3)
+     - on the fetch gap workload (a 16-cycle pause after every fourth
+       block), 32.00 pixels per cycle against 27.91
+   * - Liberty views
+     - ``views/release-2.0/``
+     - ``views/release-3.0/``: the same 1,408 pins and 6,160 tables; the
+       largest change of a constraint is 93.89 ps at SS (setup of
+       ``s_axi_wvalid``), 69.44 ps at TT and 53.30 ps at FF; pin
+       capacitances change by up to 22.4 fF (``make CONFIG=deep
+       views-compare``)
+     - time every port again with the derivative's views
+   * - Clock insertion at SS (``core_clk``)
+     - 219.7 ps mean, 34.7 ps skew
+     - 224.6 ps mean, 35.5 ps skew; ``cfg_clk`` 234.5 ps mean
+     - move the ``core_clk`` balance point by 4.9 ps
+   * - Power at TT, sustained workload
+     - 111.83 mW
+     - 114.88 mW, of which the macros 70.46 mW
+     - budget 3.05 mW more for each instance
+   * - Static IR drop inside the block
+     - 2.70%
+     - 2.18% (VSS, beside register file 7)
+     - add the chip grid's drop on top (section 6.3)
+   * - Scan chain list
+     - 25 chains of 622 or 623 flops; chain 9 is the configuration chain
+       with 128 flops
+     - 25 chains of 638 or 639 flops (15,455 flops in all); chain 9 is the
+       configuration chain with 128 flops; the flops of each chain are
+       listed in ``build/deep/pnr/scan_chains_cts.txt``
+     - take the derivative's chain list with its netlist
+   * - Clock gates
+     - 373 gates of 14 to 39 flops, none with a tree buffer
+     - 385 gates of 14 to 39 flops, none with a tree buffer; one gate
+       resized to ``ICGx8DC`` for its routed slew
+     - nothing
+   * - Spare list
+     - ``views/release-2.0/``, 901 spares
+     - ``views/release-3.0/``, 58 groups, 986 spares, none used
+     - keep it with the derivative's views for an ECO

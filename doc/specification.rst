@@ -2100,3 +2100,39 @@ slot full (every run but ``errors`` in the derivative). The four-entry plan
 queue cannot be seen at the ports: the derivative with a plan queue of two
 gives the same cycle counts in every run, so its depth rests on the
 argument of section 12.2.
+
+12.8 Results
+------------
+
+The derivative's layout of run route-28, signed off in run signoff-14, is
+set beside release 2.0's below. Slacks are sign-off's, setup at SS and
+hold at FF.
+
+===============================  ======================  ======================  ==================
+Figure                           Target                  Release 2.0             Derivative
+===============================  ======================  ======================  ==================
+Setup, functional mode           at least +10 ps         +21.6 ps                +23.8 ps
+Setup, scan shift                at least +25 ps         +615.5 ps               +613.7 ps
+Hold, both modes                 at least +10 ps         +12.2 ps                +12.3 ps
+Power at TT, sustained           113 mW / 116 mW         111.83 mW               114.88 mW
+Static IR drop                   3%                      2.70%                   2.18%
+Cell area                        at most 11,200 um2      10,747.8 um2            11,052.2 um2
+Placed cells                     at most 66,000          63,477                  65,148
+Synthesized cells                --                      54,059                  55,499
+SLVT share                       at most 25%             14.0%                   13.1%
+Clock-pin slew at TT             60 ps                   --                      55.0 ps
+Fetch gap workload               32 (derivative)         27.91                   32.00
+Sustained workload               32 pixels per cycle     32.00                   32.00
+===============================  ======================  ======================  ==================
+
+The taller band costs the rows of section 12.4: 21 rows of 0.27 um over
+10.52 um beside each of the eight register files, 5.6 um of each macro's
+column, and the floorplan's utilization rose from 45.2% to 47.7%. The
+added logic took 1,440 synthesized cells (+236.11 um2), 985 of them in the
+prediction buffer. The worst setup path of the functional mode runs from a
+column transform's ``level1`` register into ``out_coef``
+(``u_satd.g_slice[0].u_col``), the class of release 2.0's second worst path
+(+21.7 ps there, behind ``res_ready`` at +21.6 ps). The worst hold end is a
+motion macro data input at FF (``u_blend.u_buffer.u_motion.u_macro/wd_in[18]``
+from ``stage_data[222]``), whose 50 ps hold time the repair pads; in release
+2.0 it was a candidate input register (``e1_pred`` to ``e2_pred``).

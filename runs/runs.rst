@@ -95,6 +95,8 @@ mutants-4    (z)       sign-off     --      --     --      --        --     --  
 route-27     4a2c1f6   GDS          +18.9   0      +14.0   --        0      11,051.8    --
 signoff-12   4a2c1f6   sign-off     +21.6   0      +12.2   --        0      10,747.8    --
 signoff-13   4a2c1f6   sign-off     +23.8   0      +12.3   --        0      11,051.8    --
+route-28     57a02a1   GDS          +18.9   0      +14.0   --        0      11,052.2    --
+signoff-14   57a02a1   sign-off     +23.8   0      +12.3   --        0      11,052.2    56.8%
 ===========  ========  ===========  ======  =====  ======  ========  =====  ==========  ======
 
 (a) A trial global route, not a stage of the flow.
@@ -215,4 +217,5 @@ power-2, signoff-4, release-1.1, eco-1, signoff-5, release-1.2, synth-3,
 route-15-18, signoff-6-7, release-1.3, eco-2-5 (with signoff-8),
 release-1.4, mutants-3, synth-4, route-19-20 (with timing-1 and place-4),
 signoff-9-10, release-2.0, views-3 and route-21-27 (with synth-5, place-5,
-signoff-11 to signoff-13 and mutants-4) in this folder.
+signoff-11 to signoff-13 and mutants-4), route-28 (with signoff-14) and
+release-3.0 in this folder.
