@@ -682,10 +682,13 @@ ci-config:
 # ------------------------------------------------------------------------------
 
 # The two configurations build side by side, each into its own folder and
-# log, and the logs are printed once both have ended.
+# log, and the logs are printed once both have ended. The Liberty copies in
+# build/lib serve both and are made first: made by both at once, one make's
+# failed copy deleted a file that the other had read.
 # $(call both,target)
 define both
 	@mkdir -p build/deep
+	@$(MAKE) --no-print-directory libs
 	@$(MAKE) --no-print-directory CONFIG=fast $(1) > build/$(1).log 2>&1 & fast=$$!; \
 	$(MAKE) --no-print-directory CONFIG=deep $(1) > build/deep/$(1).log 2>&1 & deep=$$!; \
 	wait $$fast; fast_status=$$?; wait $$deep; deep_status=$$?; \
