@@ -97,6 +97,7 @@ signoff-12   4a2c1f6   sign-off     +21.6   0      +12.2   --        0      10,7
 signoff-13   4a2c1f6   sign-off     +23.8   0      +12.3   --        0      11,051.8    --
 route-28     57a02a1   GDS          +18.9   0      +14.0   --        0      11,052.2    --
 signoff-14   57a02a1   sign-off     +23.8   0      +12.3   --        0      11,052.2    56.8%
+release-3.0  0e929af   sign-off     +23.8   0      +12.3   --        0      11,052.2    56.8%
 ===========  ========  ===========  ======  =====  ======  ========  =====  ==========  ======
 
 (a) A trial global route, not a stage of the flow.
