@@ -2,13 +2,9 @@
 // blend_pipeline.sv : candidate intake, neighbour buffers and 32-lane blend
 // ============================================================================
 
-`ifdef KINGCUP_DEEP
 module blend_pipeline #(
     parameter int PRED_SLOTS = 2
 ) (
-`else
-module blend_pipeline (
-`endif
     input  logic         clk,
     input  logic         rst,
 
@@ -63,17 +59,10 @@ module blend_pipeline (
     logic [7:0]   plan_above_units;
     logic [7:0]   plan_left_units;
     logic         plan_pop;
-`ifdef KINGCUP_DEEP
     logic [PRED_SLOTS-1:0] slot_full;
 
     logic         e0_valid;
     logic [$clog2(PRED_SLOTS)-1:0] e0_slot;
-`else
-    logic [1:0]   slot_full;
-
-    logic         e0_valid;
-    logic         e0_slot;
-`endif
     logic [4:0]   e0_beat;
     logic         e0_block_last;
     logic [4:0]   e1_beat;
@@ -91,13 +80,9 @@ module blend_pipeline (
     logic [319:0] e2_pred;
     logic [319:0] e2_src;
 
-`ifdef KINGCUP_DEEP
     cand_input #(
         .PRED_SLOTS (PRED_SLOTS)
     ) u_input (
-`else
-    cand_input u_input (
-`endif
         .clk              (clk),
         .rst              (rst),
         .cand_valid       (cand_valid),
@@ -154,13 +139,9 @@ module blend_pipeline (
     logic [159:0] e2_above_weight;
     logic [159:0] e2_left_weight;
 
-`ifdef KINGCUP_DEEP
     nbr_buffer #(
         .PRED_SLOTS (PRED_SLOTS)
     ) u_buffer (
-`else
-    nbr_buffer u_buffer (
-`endif
         .clk              (clk),
         .rst              (rst),
         .nbr_valid        (nbr_valid),

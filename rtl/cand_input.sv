@@ -2,13 +2,9 @@
 // cand_input.sv : candidate input register, block tracking, rate term
 // ============================================================================
 
-`ifdef KINGCUP_DEEP
 module cand_input #(
     parameter int PRED_SLOTS = 2
 ) (
-`else
-module cand_input (
-`endif
     input  logic         clk,
     input  logic         rst,
 
@@ -32,17 +28,10 @@ module cand_input (
     input  logic [7:0]   plan_above_units,
     input  logic [7:0]   plan_left_units,
     output logic         plan_pop,
-`ifdef KINGCUP_DEEP
     input  logic [PRED_SLOTS-1:0] slot_full,
 
     output logic         e0_valid,
     output logic [$clog2(PRED_SLOTS)-1:0] e0_slot,
-`else
-    input  logic [1:0]   slot_full,
-
-    output logic         e0_valid,
-    output logic         e0_slot,
-`endif
     output logic [4:0]   e0_beat,
     output logic         e0_block_last,
 
@@ -81,13 +70,8 @@ module cand_input (
     logic [23:0] block_tag;
     logic [7:0]  block_above_units;
     logic [7:0]  block_left_units;
-`ifdef KINGCUP_DEEP
     logic [$clog2(PRED_SLOTS)-1:0] block_slot;
     logic [$clog2(PRED_SLOTS)-1:0] next_slot;
-`else
-    logic        block_slot;
-    logic        next_slot;
-`endif
 
     logic [4:0]  beat;
     logic [6:0]  candidate;
@@ -127,11 +111,7 @@ module cand_input (
     always_ff @(posedge clk) begin
         if (rst) begin
             block_valid <= 1'b0;
-`ifdef KINGCUP_DEEP
             next_slot   <= '0;
-`else
-            next_slot   <= 1'b0;
-`endif
             plan_pop    <= 1'b0;
             beat        <= 5'd0;
             candidate   <= 7'd0;
@@ -139,11 +119,7 @@ module cand_input (
             block_valid <= block_valid_next;
             plan_pop    <= promote;
             if (promote) begin
-`ifdef KINGCUP_DEEP
                 next_slot <= next_slot + 1'b1;
-`else
-                next_slot <= ~next_slot;
-`endif
             end
             if (accept) begin
                 if (last_beat) begin

@@ -175,13 +175,9 @@ module kingcup_obmc (
   logic         meta_block_first;
   logic [31:0]  meta_term;
 
-`ifdef KINGCUP_DEEP
   blend_pipeline #(
     .PRED_SLOTS (PRED_SLOTS)
   ) u_blend (
-`else
-  blend_pipeline u_blend (
-`endif
     .clk              (core_clk),
     .rst              (core_rst),
     .cand_valid       (cand_valid),

@@ -2,13 +2,9 @@
 // nbr_buffer.sv : neighbour port, motion store and prediction buffer
 // ============================================================================
 
-`ifdef KINGCUP_DEEP
 module nbr_buffer #(
     parameter int PRED_SLOTS = 2
 ) (
-`else
-module nbr_buffer (
-`endif
     input  logic         clk,
     input  logic         rst,
 
@@ -18,11 +14,7 @@ module nbr_buffer (
     input  logic [511:0] nbr_data,
 
     input  logic         e0_valid,
-`ifdef KINGCUP_DEEP
     input  logic [$clog2(PRED_SLOTS)-1:0] e0_slot,
-`else
-    input  logic         e0_slot,
-`endif
     input  logic [4:0]   e0_beat,
     input  logic         e0_block_last,
     input  logic [4:0]   e1_beat,
@@ -31,11 +23,7 @@ module nbr_buffer (
     input  logic [7:0]   e1_left_units,
     input  logic         e1_above_en,
     input  logic         e1_left_en,
-`ifdef KINGCUP_DEEP
     output logic [PRED_SLOTS-1:0] slot_full,
-`else
-    output logic [1:0]   slot_full,
-`endif
 
     output logic [319:0] e2_above_pred,
     output logic [319:0] e2_left_pred,
@@ -54,12 +42,8 @@ module nbr_buffer (
     output logic         err_size
 );
 
-`ifdef KINGCUP_DEEP
     localparam int LANES     = 32;
     localparam int SLOT_BITS = $clog2(PRED_SLOTS);
-`else
-    localparam int LANES = 32;
-`endif
 
     function automatic logic [4:0] words_m1(input logic [1:0] size);
         case (size)
@@ -143,7 +127,6 @@ module nbr_buffer (
     logic [2:0]   stage_last;
     logic         stage_free;
     logic         stage_done;
-`ifdef KINGCUP_DEEP
     logic         stage_write;
     logic         stage_free_next;
     logic         stage_take;
@@ -154,7 +137,6 @@ module nbr_buffer (
     logic [2:0]   load_last;
     logic [3:0]   hold_slot;
     logic [2:0]   hold_last;
-`endif
 
     logic         motion_drain;
     logic         above_drain;
@@ -163,7 +145,6 @@ module nbr_buffer (
     logic         block_start;
     logic [3:0]   start_slot;
     logic         slot_release;
-`ifdef KINGCUP_DEEP
     logic         read_request;
     logic         read_grant;
 
@@ -171,15 +152,6 @@ module nbr_buffer (
     assign hold_last = units_m1(motion_left ? left_size : header_size);
 
     assign motion_drain = hold_valid & hold_motion & stage_take & (motion_left | (used_slots != 5'd16));
-`else
-
-    // Staging writes one entry a cycle and never waits, so it is free for the
-    // next beat in the cycle of its last write.
-    assign stage_free = ~stage_busy | (stage_unit == stage_last);
-    assign stage_done = stage_busy & (stage_unit == stage_last);
-
-    assign motion_drain = hold_valid & hold_motion & stage_free & (motion_left | (used_slots != 5'd16));
-`endif
     assign above_drain  = motion_drain & ~motion_left;
     assign left_drain   = motion_drain & motion_left;
 
@@ -196,11 +168,7 @@ module nbr_buffer (
             motion_slot  <= motion_slot + {3'd0, above_drain};
             used_slots   <= used_slots + {4'd0, above_drain} - {4'd0, slot_release};
             ready_blocks <= ready_blocks + {4'd0, stage_done & stage_edge} - {4'd0, block_start};
-`ifdef KINGCUP_DEEP
             stage_busy   <= stage_load | (stage_busy & ~stage_done);
-`else
-            stage_busy   <= motion_drain | (stage_busy & ~stage_done);
-`endif
             err_size     <= above_drain & (header_code == 2'd3);
         end
     end
@@ -211,7 +179,6 @@ module nbr_buffer (
             left_slot                 <= motion_slot;
             left_size                 <= header_size;
         end
-`ifdef KINGCUP_DEEP
         if (stage_load) begin
             stage_data <= load_data;
             stage_slot <= load_slot;
@@ -291,54 +258,26 @@ module nbr_buffer (
         assign load_edge       = motion_left;
         assign load_last       = hold_last;
         assign pend_free_next  = 1'b0;
-`else
-        if (motion_drain) begin
-            stage_data <= hold_data[271:0];
-            stage_slot <= motion_left ? left_slot : motion_slot;
-            stage_edge <= motion_left;
-            stage_unit <= 3'd0;
-            stage_last <= units_m1(motion_left ? left_size : header_size);
-        end else if (stage_busy) begin
-            stage_unit <= stage_unit + 3'd1;
-        end
-`endif
     end
 
     // ------------------------------------------------------------------------
     // Motion store
     // ------------------------------------------------------------------------
 
-`ifdef KINGCUP_DEEP
     logic [7:0]  read_address;
-`else
-    logic        read_request;
-    logic [7:0]  read_address;
-    logic        read_grant;
-`endif
     logic [33:0] motion_read_data;
     logic        motion_enable;
     logic [7:0]  motion_address;
     logic [33:0] motion_write_data;
 
-`ifdef KINGCUP_DEEP
     assign motion_enable     = stage_write | read_grant;
     assign motion_address    = stage_write ? {stage_slot, stage_edge, stage_unit} : read_address;
-`else
-    // Writes before reads
-    assign read_grant        = read_request & ~stage_busy;
-    assign motion_enable     = stage_busy | read_grant;
-    assign motion_address    = stage_busy ? {stage_slot, stage_edge, stage_unit} : read_address;
-`endif
     assign motion_write_data = stage_data[34*stage_unit +: 34];
 
     nbr_motion_ram u_motion (
         .clk        (clk),
         .enable     (motion_enable),
-`ifdef KINGCUP_DEEP
         .write      (stage_write),
-`else
-        .write      (stage_busy),
-`endif
         .address    (motion_address),
         .write_data (motion_write_data),
         .read_data  (motion_read_data)
@@ -348,13 +287,9 @@ module nbr_buffer (
 
     assign head_header = header_queue[start_slot];
 
-`ifdef KINGCUP_DEEP
     nbr_sequencer #(
         .PLAN_DEPTH (PRED_SLOTS)
     ) u_sequencer (
-`else
-    nbr_sequencer u_sequencer (
-`endif
         .clk              (clk),
         .rst              (rst),
         .block_ready      (ready_blocks != 5'd0),
@@ -387,11 +322,7 @@ module nbr_buffer (
     logic [3:0] queue_tail;
     logic [4:0] queued_blocks;
 
-`ifdef KINGCUP_DEEP
     logic [SLOT_BITS-1:0] write_slot;
-`else
-    logic       write_slot;
-`endif
     logic [4:0] write_beat;
     logic       write_last;
     logic       word_write;
@@ -414,15 +345,9 @@ module nbr_buffer (
             queue_head    <= 4'd0;
             queue_tail    <= 4'd0;
             queued_blocks <= 5'd0;
-`ifdef KINGCUP_DEEP
             write_slot    <= '0;
             write_beat    <= 5'd0;
             slot_full     <= '0;
-`else
-            write_slot    <= 1'b0;
-            write_beat    <= 5'd0;
-            slot_full     <= 2'b00;
-`endif
             err_orphan    <= 1'b0;
         end else begin
             queue_tail    <= queue_tail + {3'd0, left_drain};
@@ -432,26 +357,15 @@ module nbr_buffer (
             if (word_write) begin
                 if (write_last) begin
                     write_beat <= 5'd0;
-`ifdef KINGCUP_DEEP
                     write_slot <= write_slot + 1'b1;
-`else
-                    write_slot <= ~write_slot;
-`endif
                 end else begin
                     write_beat <= write_beat + 5'd1;
                 end
             end
-`ifdef KINGCUP_DEEP
             for (int s = 0; s < PRED_SLOTS; s++) begin
                 if (word_done && write_slot == SLOT_BITS'(s)) begin
                     slot_full[s] <= 1'b1;
                 end else if (slot_clear && e0_slot == SLOT_BITS'(s)) begin
-`else
-            for (int s = 0; s < 2; s++) begin
-                if (word_done && write_slot == s[0]) begin
-                    slot_full[s] <= 1'b1;
-                end else if (slot_clear && e0_slot == s[0]) begin
-`endif
                     slot_full[s] <= 1'b0;
                 end
             end
@@ -479,16 +393,9 @@ module nbr_buffer (
     // beat will drain then, judged from the state after this edge.
     logic [4:0] used_next;
     logic       motion_left_next;
-`ifdef KINGCUP_DEEP
     logic [4:0] queued_next;
     logic [SLOT_BITS-1:0]  write_slot_next;
     logic [PRED_SLOTS-1:0] slot_full_next;
-`else
-    logic       stage_free_next;
-    logic [4:0] queued_next;
-    logic       write_slot_next;
-    logic [1:0] slot_full_next;
-`endif
     logic       motion_ok_next;
     logic       word_ok_next;
     logic       keep;
@@ -496,7 +403,6 @@ module nbr_buffer (
 
     assign used_next        = used_slots + {4'd0, above_drain} - {4'd0, slot_release};
     assign motion_left_next = motion_left ^ motion_drain;
-`ifdef KINGCUP_DEEP
     assign queued_next      = queued_blocks + {4'd0, left_drain} - {4'd0, word_done};
     assign write_slot_next  = write_slot + SLOT_BITS'(word_done);
 
@@ -506,28 +412,12 @@ module nbr_buffer (
             if (word_done && write_slot == SLOT_BITS'(s)) begin
                 slot_full_next[s] = 1'b1;
             end else if (slot_clear && e0_slot == SLOT_BITS'(s)) begin
-`else
-    assign stage_free_next  = ~motion_drain & (~stage_busy | stage_done | (stage_unit + 3'd1 == stage_last));
-    assign queued_next      = queued_blocks + {4'd0, left_drain} - {4'd0, word_done};
-    assign write_slot_next  = write_slot ^ word_done;
-
-    always_comb begin
-        slot_full_next = slot_full;
-        for (int s = 0; s < 2; s++) begin
-            if (word_done && write_slot == s[0]) begin
-                slot_full_next[s] = 1'b1;
-            end else if (slot_clear && e0_slot == s[0]) begin
-`endif
                 slot_full_next[s] = 1'b0;
             end
         end
     end
 
-`ifdef KINGCUP_DEEP
     assign motion_ok_next = (stage_free_next | pend_free_next) & (motion_left_next | (used_next != 5'd16));
-`else
-    assign motion_ok_next = stage_free_next & (motion_left_next | (used_next != 5'd16));
-`endif
     assign word_ok_next   = (queued_next == 5'd0) | ~slot_full_next[write_slot_next];
     assign keep           = hold_valid & ~drain;
 
@@ -564,13 +454,9 @@ module nbr_buffer (
     logic [511:0] read_word;
 
     for (genvar m = 0; m < 8; m++) begin : g_pred
-`ifdef KINGCUP_DEEP
         nbr_pred_ram #(
             .ADDRESS_BITS (SLOT_BITS + 5)
         ) u_pred (
-`else
-        nbr_pred_ram u_pred (
-`endif
             .clk           (clk),
             .write_enable  (word_write),
             .write_address ({write_slot, write_beat}),

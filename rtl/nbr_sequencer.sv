@@ -2,13 +2,9 @@
 // nbr_sequencer.sv : edge walk of each block and the plan queue
 // ============================================================================
 
-`ifdef KINGCUP_DEEP
 module nbr_sequencer #(
     parameter int PLAN_DEPTH = 2
 ) (
-`else
-module nbr_sequencer (
-`endif
     input  logic        clk,
     input  logic        rst,
 
@@ -90,15 +86,10 @@ module nbr_sequencer (
     logic        read_final;
     logic        final_grant;
 
-`ifdef KINGCUP_DEEP
     localparam int PLAN_BITS = $clog2(PLAN_DEPTH);
 
     logic [PLAN_BITS:0] plan_count;
     logic [PLAN_BITS:0] in_flight;
-`else
-    logic [1:0]  plan_count;
-    logic [1:0]  in_flight;
-`endif
     logic        walk_valid;
 
     always_comb begin
@@ -116,21 +107,13 @@ module nbr_sequencer (
 
     // A block starts only with a plan entry reserved for it, so that the walk
     // never has to wait and the entry registers are never held.
-`ifdef KINGCUP_DEEP
     assign block_start = block_ready & (~reading | final_grant) & ({1'b0, plan_count} + {1'b0, in_flight} < (PLAN_BITS + 2)'(PLAN_DEPTH));
-`else
-    assign block_start = block_ready & (~reading | final_grant) & ({1'b0, plan_count} + {1'b0, in_flight} < 3'd2);
-`endif
 
     always_ff @(posedge clk) begin
         if (rst) begin
             reading    <= 1'b0;
             start_slot <= 4'd0;
-`ifdef KINGCUP_DEEP
             in_flight  <= '0;
-`else
-            in_flight  <= 2'd0;
-`endif
         end else begin
             if (block_start) begin
                 reading    <= 1'b1;
@@ -138,11 +121,7 @@ module nbr_sequencer (
             end else if (final_grant) begin
                 reading <= 1'b0;
             end
-`ifdef KINGCUP_DEEP
             in_flight <= in_flight + (PLAN_BITS + 1)'(block_start) - (PLAN_BITS + 1)'(walk_valid);
-`else
-            in_flight <= in_flight + {1'b0, block_start} - {1'b0, walk_valid};
-`endif
         end
     end
 
@@ -224,13 +203,8 @@ module nbr_sequencer (
     // Plan queue
     // ------------------------------------------------------------------------
 
-`ifdef KINGCUP_DEEP
     logic [48:0]          plan_entry [PLAN_DEPTH];
     logic [PLAN_BITS-1:0] plan_head;
-`else
-    logic [48:0] plan_entry [2];
-    logic        plan_head;
-`endif
     logic [48:0] walk_plan;
 
     assign walk_plan = {walk_tag, walk_size, walk_count_m1,
@@ -241,7 +215,6 @@ module nbr_sequencer (
 
     always_ff @(posedge clk) begin
         if (rst) begin
-`ifdef KINGCUP_DEEP
             plan_head  <= '0;
             plan_count <= '0;
         end else begin
@@ -249,33 +222,16 @@ module nbr_sequencer (
                 plan_head <= plan_head + 1'b1;
             end
             plan_count <= plan_count + (PLAN_BITS + 1)'(walk_valid) - (PLAN_BITS + 1)'(plan_pop);
-`else
-            plan_head  <= 1'b0;
-            plan_count <= 2'd0;
-        end else begin
-            if (plan_pop) begin
-                plan_head <= ~plan_head;
-            end
-            plan_count <= plan_count + {1'b0, walk_valid} - {1'b0, plan_pop};
-`endif
         end
     end
 
     always_ff @(posedge clk) begin
         if (walk_valid) begin
-`ifdef KINGCUP_DEEP
             plan_entry[plan_head + plan_count[PLAN_BITS-1:0]] <= walk_plan;
         end
     end
 
     assign plan_valid = (plan_count != '0);
-`else
-            plan_entry[plan_head ^ plan_count[0]] <= walk_plan;
-        end
-    end
-
-    assign plan_valid = (plan_count != 2'd0);
-`endif
     assign {plan_tag, plan_size, plan_count_m1, plan_above_units, plan_left_units} = plan_entry[plan_head];
 
 endmodule
