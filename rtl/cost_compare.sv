@@ -130,6 +130,17 @@ module cost_compare (
     end
   end
 
+  // A candidate's first band never comes in the cycle after another
+  // candidate's last band: every candidate has two beats or more, and bands
+  // leave satd_reduce no faster than beats arrive. The head term that a pop
+  // loads while metadata is pushed is therefore reloaded before it is read.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(band_valid && band_first && cost_final))
+        else $error("first band of a candidate in the cycle after another candidate's last band");
+    end
+  end
+
   // ==========================================================================
   // Running best (E22)
   // ==========================================================================
