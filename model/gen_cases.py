@@ -564,6 +564,28 @@ def errors_set():
     return blocks
 
 
+def size_step_set():
+    # Kingcup-OBMC specification, section 12.3: 16x16 blocks of two
+    # candidates, then one 8x8 block of one candidate and three 32x32 blocks
+    # of one candidate each, where the derivative's throughput rule holds
+    # exactly for the first 32x32 block and fails by two cycles for the
+    # second and third. Two 16x16 blocks end the set. All blocks share one
+    # LAMBDA and both edges, so that the testbench writes no configuration
+    # between blocks and its candidate sender offers a beat in every cycle.
+    rng = random.Random(0x5173)
+    tags = TagSource(rng)
+    lambda_value = random_lambda(rng)
+
+    def block(size, count):
+        return random_block(rng, tags, size, count, lambda_value, (1, 1))
+
+    blocks = [block(1, 2) for number in range(6)]
+    blocks.append(block(0, 1))
+    blocks.extend(block(2, 1) for number in range(3))
+    blocks.extend(block(1, 2) for number in range(2))
+    return blocks
+
+
 SETS = {
     "sizes": sizes_set,
     "edges": edges_set,
@@ -572,6 +594,7 @@ SETS = {
     "widths": widths_set,
     "errors": errors_set,
     "ceiling": ceiling_set,
+    "size_step": size_step_set,
 }
 
 

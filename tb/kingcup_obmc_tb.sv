@@ -330,6 +330,7 @@ module kingcup_obmc_tb;
   int          block_nbr_first [0:MAX_BLOCKS-1];
   int          block_cand_first[0:MAX_BLOCKS-1];
   int          block_res_first [0:MAX_BLOCKS-1];
+  int          block_wait      [0:MAX_BLOCKS-1];
   int          block_order_start [0:MAX_BLOCKS-1];
 
   // per candidate beat and per result
@@ -400,6 +401,7 @@ module kingcup_obmc_tb;
       block_size[b]       = (block_beats[b] == 2) ? 0 : (block_beats[b] == 8) ? 1 : 2;
       block_nbr_first[b]  = nbr_sum;
       block_cand_first[b] = cand_sum;
+      block_wait[b]       = 0;
       block_res_first[b]  = res_sum;
       if (block_candidates[b] < 1 || block_candidates[b] > 128 ||
           !(block_beats[b] inside {2, 8, 32})) begin
@@ -718,6 +720,9 @@ module kingcup_obmc_tb;
         cand_idle_cycles <= cand_idle_cycles + 1;
       else if (cand_ready !== 1'b1)
         cand_stall_cycles <= cand_stall_cycles + 1;
+      // cycles in which cand_ready is low before a block's first beat
+      if (cand_ready !== 1'b1 && cand_next == block_cand_first[beat_block[cand_next]])
+        block_wait[beat_block[cand_next]] <= block_wait[beat_block[cand_next]] + 1;
     end
 
     // neighbour bookkeeping
@@ -1683,6 +1688,52 @@ module kingcup_obmc_tb;
     axi_unlock();
   endtask
 
+  // Kingcup-OBMC specification, section 12.3: after 16x16 blocks of two
+  // candidates, one 8x8 block of one candidate and three 32x32 blocks of one.
+  // Both senders offer a beat in every cycle that the bench allows. The
+  // figure is the number of cycles in which cand_ready is low between the
+  // previous block's last beat and each 32x32 block's first beat. The first
+  // 32x32 block follows a size change, which holds cand_ready low for
+  // SIZE_GAP - 1 cycles by itself (section 2.5). With four slots the section
+  // bounds the second and third by two cycles. With two slots the figures
+  // are printed and not bounded.
+  task automatic run_size_step();
+    int span;
+    int pixels;
+    int found;
+    int bound;
+    string line;
+    bit bounded;
+
+    // +size_step_bound applies the bound with two slots too, for make
+    // size-step-bad
+    bounded = (PRED_SLOTS >= 4) || $test$plusargs("size_step_bound");
+    start_traffic();
+    wait_traffic_end();
+    rate_figure("size_step_pixels_per_cycle", span, pixels);
+    line = "candidate port: cycles of cand_ready low before each block from the second:";
+    for (int b = 1; b < block_total; b++)
+      line = {line, $sformatf(" %0d", block_wait[b])};
+    $display("%s", line);
+    found = 0;
+    for (int b = 1; b < block_total; b++) begin
+      if (block_size[b] == 2) begin
+        found++;
+        $display("FIGURE size_step_ready_low_32x32_%0d %0d", found, block_wait[b]);
+        bound = (block_size[b - 1] != 2) ? SIZE_GAP - 1 : 2;
+        if (bounded && block_wait[b] > bound)
+          fail($sformatf("cand_ready low for %0d cycles before 32x32 block %0d (block %0d), above the bound of %0d",
+                         block_wait[b], found, b, bound));
+      end
+    end
+    if (found != 3)
+      fail($sformatf("size_step set has %0d blocks of 32x32, expected 3", found));
+
+    axi_lock();
+    read_status_exact(32'h0);
+    axi_unlock();
+  endtask
+
   // The candidate sender stops before the block's first beat, and the
   // neighbour sender runs on until the port refuses it. The port must then
   // have taken the words of this block and of the PRED_SLOTS - 1 after it,
@@ -2250,6 +2301,8 @@ module kingcup_obmc_tb;
         set_name = test_name;
       "fetch_gap":
         set_name = "sustained";
+      "size_step":
+        set_name = "size_step";
       "cost_sat":
         set_name = "ceiling";
       default: begin
@@ -2295,6 +2348,7 @@ module kingcup_obmc_tb;
       "cost_sat":    run_cost_sat();
       "fetch_gap":   run_fetch_gap();
       "buffer_full": run_buffer_full();
+      "size_step":   run_size_step();
       default:       run_plain();
     endcase
 
