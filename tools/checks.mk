@@ -6,6 +6,7 @@ CHECK_DIR     := $(BUILD_ROOT)/checks
 CHECK_THREADS := 4
 CHECK_SEED    ?= 1
 CHECK_TIMEOUT ?= 600
+RUNS_BUILD_TIMEOUT ?= 1800
 SCAN_PORTS    := 25
 
 # Kingcup-OBMC specification, section 6.4
@@ -32,7 +33,7 @@ SCAN_CHAINS ?= $(if $(filter $(BUILD_DIR)/3_place_gp.v,$(CHECK_NETLIST)),$(BUILD
 CELL_LIBS  := $(foreach lib,$(LIB_FILES),$(if $(findstring _TT_,$(lib)),$(lib)))
 KIT_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 
-.PHONY: scan-sim scan-sim-bad xcheck xcheck-rtl xcheck-netlist xcheck-bad netlist-runs vt-share vt-share-bad
+.PHONY: scan-sim scan-sim-bad xcheck xcheck-rtl xcheck-netlist xcheck-bad netlist-runs outside-runs-rtl size-step-bad vt-share vt-share-bad
 
 # ==============================================================================
 # Simulator runs
@@ -156,36 +157,84 @@ xcheck-bad:
 # Testbench runs on a netlist
 # ==============================================================================
 
-# Sign-off runs the design list's runs on the netlists. This target runs the
-# others, or those that NETLIST_RUNS names, on the final netlist or on
-# RUNS_NETLIST. The bench holds scan_en at 0, and all runs share one build.
+# Sign-off runs the design list's runs on the RTL and on the netlists in
+# Verilator. The runs that the list leaves out (NETLIST_RUNS, or those that
+# it names) run here on a netlist, RUNS_NETLIST (the final one by default),
+# in both simulators: Poppy from X, and Verilator from random starts with
+# seeds 1 to RUNS_STARTS and from all ones. Neither models cell delays. The
+# bench holds scan_en at 0. The RTL half of the same runs is make sim (Poppy) and
+# make sim-verilator SIM_RUNS="..." (outside-runs-rtl runs both).
 DESIGN_RUNS      := $(shell sed -n 's/^ *"+test=\([a-z_]*\)".*/\1/p' $(DESIGN_JSON))
-NETLIST_RUNS     ?= $(filter-out $(DESIGN_RUNS),$(SIM_RUNS))
+OUTSIDE_RUNS     := $(filter-out $(DESIGN_RUNS),$(SIM_RUNS))
+NETLIST_RUNS     ?= $(OUTSIDE_RUNS)
 RUNS_NETLIST     ?= $(BUILD_DIR)/6_final.v
+RUNS_STARTS      ?= 2
 RUNS_BENCH       := tb/axi_lite_monitor.sv tb/core_port_monitor.sv tb/kingcup_obmc_tb.sv
 NETLIST_RUNS_DIR := $(CHECK_DIR)/netlist-runs
+RUNS_BINARY      := $(NETLIST_RUNS_DIR)/verilator/Vkingcup_obmc_tb
+
+# $(call netlist_run_check,label,log)
+define netlist_run_check
+if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $(2) | tail -n 1)" = "BENCH PASS" ]; then \
+  printf '%-28s pass  %6s ms\n' "$(1)" $$milliseconds; \
+else \
+  grep -E 'FAIL|Error|error:' $(2) | head -n 10; \
+  printf '%-28s FAIL  %6s ms  see %s\n' "$(1)" $$milliseconds $(2); failed=1; \
+fi
+endef
 
 netlist-runs: $(CELL_LIBS)
 	@echo "testbench runs $(NETLIST_RUNS) on $(RUNS_NETLIST)"
 	@test -n "$(NETLIST_RUNS)" || { echo "no runs given"; exit 1; }
 	$(call require,$(RUNS_NETLIST),netlist)
 	$(call gate_sources,$(RUNS_NETLIST),$(NETLIST_RUNS_DIR),$(RUNS_BENCH))
+	rm -rf $(NETLIST_RUNS_DIR)/verilator
+	timeout $(RUNS_BUILD_TIMEOUT) verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  --x-initial unique --x-assign unique --output-split 20000 -j $(CHECK_THREADS) -O1 \
+	  --top-module kingcup_obmc_tb -Mdir $(NETLIST_RUNS_DIR)/verilator -f $(NETLIST_RUNS_DIR)/sources.f \
+	  > $(NETLIST_RUNS_DIR)/verilator_build.log 2>&1 || { tail -n 20 $(NETLIST_RUNS_DIR)/verilator_build.log; exit 1; }
 	@failed=0; \
 	for run in $(NETLIST_RUNS); do \
-	  log=$(NETLIST_RUNS_DIR)/$$run.log; \
+	  log=$(NETLIST_RUNS_DIR)/poppy_$$run.log; \
 	  start=$$(date +%s%N); \
 	  timeout $(CHECK_TIMEOUT) poppy sim -f $(NETLIST_RUNS_DIR)/sources.f --top kingcup_obmc_tb --seed $(CHECK_SEED) \
 	    -nospecify --timescale 1ns/1ps --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
 	    --cache $(NETLIST_RUNS_DIR)/poppy +test=$$run +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
 	  status=$$?; milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
-	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
-	    printf '%-16s pass  %6s ms\n' $$run $$milliseconds; \
-	  else \
-	    grep -E 'FAIL|Error|error:' $$log | head -n 10; \
-	    printf '%-16s FAIL  %6s ms  see %s\n' $$run $$milliseconds $$log; failed=1; \
-	  fi; \
+	  $(call netlist_run_check,poppy $$run,$$log); \
+	  for start_value in $$(seq 1 $(RUNS_STARTS)) ones; do \
+	    log=$(NETLIST_RUNS_DIR)/verilator_$$run.$$start_value.log; \
+	    if [ $$start_value = ones ]; then init="+verilator+rand+reset+1"; \
+	    else init="+verilator+rand+reset+2 +verilator+seed+$$start_value"; fi; \
+	    start=$$(date +%s%N); \
+	    timeout $(CHECK_TIMEOUT) $(RUNS_BINARY) $$init +test=$$run +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	    status=$$?; milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	    $(call netlist_run_check,verilator $$run $$start_value,$$log); \
+	  done; \
 	done; \
 	exit $$failed
+
+# The runs outside the design list on the RTL, in both simulators
+outside-runs-rtl:
+	@echo "testbench runs $(OUTSIDE_RUNS) on the RTL"
+	@test -n "$(OUTSIDE_RUNS)" || { echo "no runs outside the design list"; exit 1; }
+	$(MAKE) --no-print-directory sim SIM_RUNS="$(OUTSIDE_RUNS)"
+	$(MAKE) --no-print-directory sim-verilator SIM_RUNS="$(OUTSIDE_RUNS)"
+
+# The size_step run bounds cand_ready's fall before the second and third
+# 32x32 blocks only with four slots. With the bound forced by a plusarg, it
+# must fail on release 2.0's design, whose two slots hold cand_ready low for
+# 9 cycles there.
+SIZE_STEP_BAD_DIR := build/size-step-bad
+
+size-step-bad:
+	rm -rf $(SIZE_STEP_BAD_DIR)
+	@mkdir -p $(SIZE_STEP_BAD_DIR)
+	@if $(MAKE) --no-print-directory CONFIG=fast sim SIM_RUNS=size_step SIM_DIR=$(SIZE_STEP_BAD_DIR)/sim \
+	        SIM_PLUSARGS=+size_step_bound > $(SIZE_STEP_BAD_DIR)/sim.txt 2>&1; then \
+	    cat $(SIZE_STEP_BAD_DIR)/sim.txt; echo "size_step passed two slots under the derivative's bound"; exit 1; \
+	fi
+	grep 'above the bound of 2' $(SIZE_STEP_BAD_DIR)/sim/poppy_size_step.log
 
 # ==============================================================================
 # SLVT share

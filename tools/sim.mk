@@ -10,9 +10,10 @@ SIM_DIR     ?= $(BUILD_ROOT)/sim
 SIM_SEED    ?= 1
 SIM_PERIOD  ?= 0.833
 SIM_RUNS    ?= sizes edges stalls sustained saturate core_reset cfg_reset \
-               registers errors motion_ahead widths cost_sat fetch_gap buffer_full
+               registers errors motion_ahead widths cost_sat fetch_gap buffer_full size_step
 
 SIM_THREADS ?= 8
+SIM_PLUSARGS ?=
 
 # The configuration's macros, each defined as 1, for the RTL and the bench
 SIM_DEFINES := $(foreach name,$(RTL_DEFINES),+define+$(name)=1)
@@ -53,7 +54,7 @@ sim: $(SIM_DIR)/sources.f
 	  log=$(SIM_DIR)/poppy_$$run.log; \
 	  start=$$(date +%s%N); \
 	  poppy sim -f $(SIM_DIR)/sources.f --top $(BENCH_TOP) --seed $(SIM_SEED) \
-	    --cache $(SIM_DIR)/poppy +test=$$run +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	    --cache $(SIM_DIR)/poppy +test=$$run $(SIM_PLUSARGS) +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
 	  status=$$?; milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  $(call sim_check,$$run,$$log); \
 	done; \
@@ -69,7 +70,7 @@ sim-verilator: $(SIM_BINARY)
 	for run in $(SIM_RUNS); do \
 	  log=$(SIM_DIR)/verilator_$$run.log; \
 	  start=$$(date +%s%N); \
-	  $(SIM_BINARY) +test=$$run +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	  $(SIM_BINARY) +test=$$run $(SIM_PLUSARGS) +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
 	  status=$$?; milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  $(call sim_check,$$run,$$log); \
 	done; \
