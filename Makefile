@@ -365,12 +365,21 @@ views: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(DESIGN)_spares.txt
 # compared with the routed block's own under the same slews and loads.
 VIEWS_CHECK_DIR     := $(BUILD_ROOT)/views-check
 VIEWS_CHECK_CORNERS := ss ff
-VIEWS_WRAPPER       := tests/cases/$(DESIGN)_wrapper.sv
-VIEWS_SDC           := constraints/$(DESIGN)_wrapper.sdc
-WRAPPER_NETLIST     := $(VIEWS_CHECK_DIR)/$(DESIGN)_wrapper.v
-WRAPPER_DB          := $(VIEWS_CHECK_DIR)/$(DESIGN)_wrapper.odb
+VIEWS_WRAPPER_TEXT  := tests/cases/kingcup_obmc_wrapper.sv
+VIEWS_WRAPPER       := $(VIEWS_CHECK_DIR)/kingcup_obmc_wrapper.sv
+VIEWS_SDC           := constraints/kingcup_obmc_wrapper.sdc
+WRAPPER_NETLIST     := $(VIEWS_CHECK_DIR)/kingcup_obmc_wrapper.v
+WRAPPER_DB          := $(VIEWS_CHECK_DIR)/kingcup_obmc_wrapper.odb
 VIEWS_CHECK_LOGS    := $(VIEWS_CHECK_DIR)/logs
 VIEWS_CHECK_VARS     = $(HANDOFF_VARS) VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) VIEWS_SDC=$(VIEWS_SDC)
+
+# One wrapper text serves both configurations: the copy instantiates the
+# cell that the settings file names.
+$(VIEWS_WRAPPER): $(VIEWS_WRAPPER_TEXT) FORCE
+	@mkdir -p $(@D)
+	sed 's/^  kingcup_obmc u_block (/  $(DESIGN) u_block (/' $< > $@.new
+	grep -q '^  $(DESIGN) u_block (' $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(WRAPPER_NETLIST): $(VIEWS_WRAPPER) $(VIEWS_SDC) $(HANDOFF_DIR)/$(DESIGN)_ss.lib $(SYNTH_WRAPPER_SCRIPT) | $(LIB_FILES)
 	@mkdir -p $(VIEWS_CHECK_LOGS)
@@ -639,8 +648,8 @@ all: synth gds equiv
 # ------------------------------------------------------------------------------
 
 # Steps that do not depend on the configuration run once, in ci.
-CI_SHARED := cases model-test
-CI_STEPS  := sim status-mutants status-mutants-bad signoff-function \
+CI_SHARED := cases model-test size-step-bad
+CI_STEPS  := sim outside-runs-rtl netlist-runs-synth status-mutants status-mutants-bad signoff-function \
              ci-flow check-floorplan check-floorplan-bad spare-check-placed spare-check-bad \
              scan-sim scan-sim-bad xcheck xcheck-bad vt-share vt-share-bad equiv early
 
@@ -651,7 +660,12 @@ CI_STEPS  := sim status-mutants status-mutants-bad signoff-function \
 SIGNOFF_FLAGS   ?=
 SIGNOFF_THREADS := 7
 OWN_CHECKS      := check-floorplan scan-sim xcheck vt-share clocks gate-check spare-check \
-                   report-final handoff views-pins views-compare $(EXTRA_CHECKS)
+                   report-final handoff views-pins views-compare netlist-runs $(EXTRA_CHECKS)
+
+# The runs outside the design list on the synthesized netlist, as CI has it;
+# make signoff runs them on the final netlist.
+netlist-runs-synth: $(NETLIST)
+	$(MAKE) --no-print-directory netlist-runs RUNS_NETLIST=$(NETLIST)
 
 signoff-config: $(FINAL_GDS)
 	$(MAKE) --no-print-directory $(OWN_CHECKS)
@@ -712,4 +726,4 @@ ci-both:
 clean:
 	rm -rf build/*
 
-.PHONY: bands signoff signoff-config all ci ci-shared ci-config ci-both libs synth floorplan pdn place report picture ci-flow check-floorplan check-floorplan-bad equiv early cases model-test signoff-function clean FORCE
+.PHONY: bands signoff signoff-config netlist-runs-synth all ci ci-shared ci-config ci-both libs synth floorplan pdn place report picture ci-flow check-floorplan check-floorplan-bad equiv early cases model-test signoff-function clean FORCE

@@ -4,6 +4,8 @@
 
 // One kingcup_obmc, taken from its Liberty view as a black box, with a
 // register on core_clk in front of each input and behind each output. The
+// derivative's views check instantiates kingcup_obmc_deep in a copy of this
+// file, which the Makefile writes with the cell name of the configuration. The
 // resets and cfg_clk_en are registered like the data inputs, as the
 // enclosing design's reset generator and clock divider would drive them.
 // scan_en is tied low, since the views model the functional mode; the scan
