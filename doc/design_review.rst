@@ -809,7 +809,8 @@ findings are listed below with the answer to each.
        word), states the rule as sufficient, not necessary, and works this
        case: ``cand_ready`` can fall for up to two cycles before the second
        and third 32x32 blocks.
-     - Text only; no run holds this sequence
+     - ``size_step`` (release 3.1), outside both design lists: 7, 0 and 0
+       cycles on the derivative, 25, 9 and 9 on release 2.0's design
    * - H-3
      - The core reset listed only the words and the held beat, not the
        pointers, flags, plan queue, walk and motion store.

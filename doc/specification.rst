@@ -1862,17 +1862,17 @@ The depth is the parameter ``PRED_SLOTS`` of the buffer, the candidate
 input and the sequencer, set at the top from the define. The buffer builds
 the second staging register and the read priority only for more than two
 slots (section 12.2). It must be a power of two, so that the slot pointers
-wrap by themselves. With two slots the parameterized RTL synthesized to the
+wrap by themselves. With two slots the parameterized RTL synthesizes to the
 netlist of release 2.0 byte for byte, because one-bit vectors keep the
-names of the scalars they replace (run synth-5). The buffer, candidate
-input, sequencer and blend pipeline files nevertheless hold release 2.0's
-text for the fast build and the parameterized text under ``KINGCUP_DEEP``:
-with the parameterized text, the proof of one mutant of sign-off's draw
-(``cost_compare.sv`` line 82, which release 2.0's text proves equivalent)
-ran out of its CPU limit on the fast build, which lowered the fast mutant
-figure from 96.7% to 93.3% (run mutants-4). The fast build of each of these
-files preprocesses to release 2.0's text, and both configurations'
-netlists are unchanged by the split.
+names of the scalars they replace (run synth-5). Each unit is written once
+(release 3.1): the define chooses only the top cell name, ``ID`` and the
+slot count, and the prediction macro's master follows the slot count in
+``nbr_pred_ram``. Release 3.0 had kept release 2.0's text beside the
+parameterized one in four units, because with the parameterized text the
+proof of one mutant of sign-off's draw (``cost_compare.sv`` line 82) ran
+out of its CPU limit on the fast build; release 3.1 dropped that split, and
+the fast configuration's mutant figure is 93.3% against its goal of 96.7%
+(run mutants-5).
 
 12.2 Prediction buffer
 ----------------------
@@ -1985,7 +1985,29 @@ candidate each, after 16x16 blocks of two, shows the rule's limit. The
 first 32x32 block's 32 words fit the 16 + 16 + 2 - 2 = 32 cycles exactly,
 but the first two 32x32 blocks take 32 + 2 + 32 = 66 cycles against 16 + 16
 + 2 + 32 - 2 = 64, so ``cand_ready`` can fall for up to two cycles before
-the second and third 32x32 blocks.
+the second and third 32x32 blocks. The first 32x32 block follows a size
+change, which holds ``cand_ready`` low for 7 cycles by itself (section 2.5).
+
+The bench's ``size_step`` run sends six 16x16 blocks of two candidates, this
+sequence and two 16x16 blocks, with both senders offering a beat in every
+cycle, and counts the cycles of ``cand_ready`` low before each 32x32 block.
+On the derivative it fails above two cycles before the second and third and
+above seven before the first. Poppy and Verilator on the RTL measured:
+
+==========================  ============  ============  ============
+Design                      First 32x32   Second        Third
+==========================  ============  ============  ============
+Derivative                  7             0             0
+Release 2.0                 25            9             9
+==========================  ============  ============  ============
+
+On the derivative only the size changes hold the port. By the rule's
+count, the two size changes before the first 32x32 block (16x16 to 8x8,
+then 8x8 to 32x32) hold the candidate port for 7 cycles each, which the
+rule, written for blocks of one size, does not count, and that time covers
+the two cycles that the rule lacks. Release 2.0's figures are reported and
+not bounded: with two slots a block's words go into its slot only once the
+block two before it has ended.
 
 12.4 Floorplan
 --------------
@@ -2054,9 +2076,12 @@ and the area, so the read path from the macros keeps its budget of section
 
 The bench is the one of release 2.0, built for either configuration. Its
 runs are listed below. Each design list holds twelve. Sign-off runs a list's
-twelve on the RTL and on the synthesized and final netlists, and ``make
-netlist-runs`` runs the other two on the final netlist in the simulator.
-Every run passes in both configurations, in both simulators, on the RTL.
+twelve on the RTL and on the synthesized and final netlists. The other
+three of each configuration run on the RTL in both simulators (``make
+outside-runs-rtl``, in CI), and ``make netlist-runs`` runs them on a netlist
+in both simulators: on the synthesized one in CI and on the final one in
+``make signoff``. Every run passes in both configurations, in both
+simulators, on the RTL.
 
 ==================  ===========  ==========  ==================================================================
 Run                 Release 2.0  Derivative  Checks beyond the costs
@@ -2075,6 +2100,7 @@ Run                 Release 2.0  Derivative  Checks beyond the costs
 ``cost_sat``        list         list        ``COST_SAT`` and the cost ceiling
 ``fetch_gap``       other        list        throughput with a 16-cycle pause after every fourth block
 ``buffer_full``     other        list        every slot full, the port held, both resets with the buffer full
+``size_step``       other        other       ``cand_ready`` before 32x32 blocks after an 8x8 block (section 12.3)
 ==================  ===========  ==========  ==================================================================
 
 The fetch gap workload gives 32.00 pixels per cycle on the derivative and
