@@ -98,6 +98,8 @@ signoff-13   4a2c1f6   sign-off     +23.8   0      +12.3   --        0      11,0
 route-28     57a02a1   GDS          +18.9   0      +14.0   --        0      11,052.2    --
 signoff-14   57a02a1   sign-off     +23.8   0      +12.3   --        0      11,052.2    56.8%
 release-3.0  0e929af   sign-off     +23.8   0      +12.3   --        0      11,052.2    56.8%
+mutants-5    (aa)      sign-off     --      --     --      --        --     --          --
+views-4      2c3b7a0   hand-off     --      --     --      --        --     --          --
 ===========  ========  ===========  ======  =====  ======  ========  =====  ==========  ======
 
 (a) A trial global route, not a stage of the flow.
@@ -199,6 +201,10 @@ fast layout equals route-26's.
 (z) Scratch copies of 892d1fe with the fast build's text varied
 (runs/route-21-27.rst, section 5); the split landed in 87e302f.
 
+(aa) Mutant checks of release 3.1's one text (bd8bcdb and eecf4e3), of
+release 3.0's split text (9668bd5), and of scratch copies with one
+operator or one form changed (runs/mutants-5.rst).
+
 The area of route-3 grew over its stages as listed below, from the stage logs.
 The design area is the one each stage reports, with the macros and the 3,119
 tap and end cells (91.0 um2). Routing and fill add only fillers.
@@ -218,5 +224,6 @@ power-2, signoff-4, release-1.1, eco-1, signoff-5, release-1.2, synth-3,
 route-15-18, signoff-6-7, release-1.3, eco-2-5 (with signoff-8),
 release-1.4, mutants-3, synth-4, route-19-20 (with timing-1 and place-4),
 signoff-9-10, release-2.0, views-3 and route-21-27 (with synth-5, place-5,
-signoff-11 to signoff-13 and mutants-4), route-28 (with signoff-14) and
-release-3.0 in this folder.
+signoff-11 to signoff-13 and mutants-4), route-28 (with signoff-14),
+release-3.0, mutants-5, views-4 and release-3.1, with the release history
+in releases.rst, in this folder.
