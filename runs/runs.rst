@@ -100,6 +100,7 @@ signoff-14   57a02a1   sign-off     +23.8   0      +12.3   --        0      11,0
 release-3.0  0e929af   sign-off     +23.8   0      +12.3   --        0      11,052.2    56.8%
 mutants-5    (aa)      sign-off     --      --     --      --        --     --          --
 views-4      2c3b7a0   hand-off     --      --     --      --        --     --          --
+release-3.1  b0a2c75   sign-off     +23.8   0      +12.3   --        0      11,052.2    56.8%
 ===========  ========  ===========  ======  =====  ======  ========  =====  ==========  ======
 
 (a) A trial global route, not a stage of the flow.
