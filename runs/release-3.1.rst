@@ -11,7 +11,9 @@ configurations side by side to GDS, passed the project's own checks on each
 (those of release 3.0, and the runs outside the design list on the final
 netlist in Poppy and in Verilator from two random starts and all ones) and
 ran sign-off with the release bars on 7 threads for each. The make run took
-38 minutes.
+38 minutes. CI (``.ci/run``) on another clean clone of b0a2c75 with an
+empty HOME passed in 728 s; it ran ``size_step`` on the RTL in Poppy and
+Verilator and on each synthesized netlist in both.
 
 The last lines of the two sign-off runs::
 
