@@ -93,7 +93,7 @@ record) was still undecided when it was stopped at one hour, at frame 24.
 - Views: ``make views-check`` from one wrapper text for either
   configuration (run views-4: 0.64 ps largest difference, at one early
   clock to output of a scan output).
-- Documents: the README shortened to 169 lines, with the release history
+- Documents: the README shortened to 157 lines, with the release history
   in runs/releases.rst and the make targets in doc/build.rst.
 
 Tried and dropped: two other single texts for the fast configuration's
