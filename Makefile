@@ -222,15 +222,19 @@ picture: $(PLACE_DB)
 bands: $(PLACE_DB)
 	$(call PICTURE_CMD,flow/band_report.tcl,$(BUILD_DIR)/bands.log)
 
+# Figures are named by the cell, or by FIGURE_STEM where two configurations
+# share a cell name.
+FIGURE_STEM ?= $(DESIGN)
+
 picture-routed:
-	PICTURE_MODE=routed PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE_FILE=doc/figures/kingcup_obmc_routed.png \
+	PICTURE_MODE=routed PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE_FILE=doc/figures/$(FIGURE_STEM)_routed.png \
 	    $(call PICTURE_CMD,flow/picture.tcl,$(BUILD_DIR)/picture_routed.log)
 
 # The routed layout with the spare groups marked
 picture-spares:
-	PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE_FILE=doc/figures/$(DESIGN)_spares.png \
+	PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE_FILE=doc/figures/$(FIGURE_STEM)_spares.png \
 	    $(call PICTURE_GUI_CMD,flow/picture_spares.tcl,$(BUILD_DIR)/picture_spares.log)
-	@test -s doc/figures/$(DESIGN)_spares.png
+	@test -s doc/figures/$(FIGURE_STEM)_spares.png
 
 # Hold repair cells of a stage by the kind of path they serve
 CENSUS_STAGE ?= 6_final
@@ -445,21 +449,27 @@ spare-check-bad: $(PLACE_DB)
 
 # The abstract's outline and pins against release 1.0's, so that a chip built
 # on that release takes this one without a change to its floorplan. The
-# comparison must fail on a copy with one pin moved.
-RELEASE_1_0_LEF := $(HANDOFF_DIR)/$(DESIGN)_release-1.0.lef
+# comparison must fail on a copy with one pin moved. A configuration in
+# another outline sets VIEWS_PINS_FLAGS to --sides and names its reference
+# abstract in VIEWS_PINS_BEFORE: its pins must then keep their sides and
+# order, and the comparison must fail on a copy with two pins swapped.
+RELEASE_1_0_LEF   := $(HANDOFF_DIR)/$(DESIGN)_release-1.0.lef
+VIEWS_PINS_BEFORE ?= $(RELEASE_1_0_LEF)
+VIEWS_PINS_FLAGS  ?=
+VIEWS_PINS_BAD    ?= tests/cases/lef_pin_moved.sed
 
 $(RELEASE_1_0_LEF):
 	@mkdir -p $(@D)
 	git show 1dab5c3:views/kingcup_obmc.lef > $@
 
-views-pins: $(HANDOFF_LEF) $(RELEASE_1_0_LEF)
-	python3 scripts/lef_compare.py $(RELEASE_1_0_LEF) $(HANDOFF_LEF)
+views-pins: $(HANDOFF_LEF) $(VIEWS_PINS_BEFORE)
+	python3 scripts/lef_compare.py $(VIEWS_PINS_FLAGS) $(VIEWS_PINS_BEFORE) $(HANDOFF_LEF)
 
-views-pins-bad: $(HANDOFF_LEF) $(RELEASE_1_0_LEF)
-	sed -f tests/cases/lef_pin_moved.sed $(HANDOFF_LEF) > $(HANDOFF_DIR)/bad_pin_moved.lef
-	@! cmp -s $(HANDOFF_LEF) $(HANDOFF_DIR)/bad_pin_moved.lef || { echo "lef_pin_moved.sed changed nothing"; exit 1; }
-	@if python3 scripts/lef_compare.py $(RELEASE_1_0_LEF) $(HANDOFF_DIR)/bad_pin_moved.lef; then \
-	    echo "lef_compare.py passed a moved pin"; exit 1; \
+views-pins-bad: $(HANDOFF_LEF) $(VIEWS_PINS_BEFORE)
+	sed -f $(VIEWS_PINS_BAD) $(HANDOFF_LEF) > $(HANDOFF_DIR)/bad_pins.lef
+	@! cmp -s $(HANDOFF_LEF) $(HANDOFF_DIR)/bad_pins.lef || { echo "$(VIEWS_PINS_BAD) changed nothing"; exit 1; }
+	@if python3 scripts/lef_compare.py $(VIEWS_PINS_FLAGS) $(VIEWS_PINS_BEFORE) $(HANDOFF_DIR)/bad_pins.lef; then \
+	    echo "lef_compare.py passed $(VIEWS_PINS_BAD)"; exit 1; \
 	fi
 
 # Each corner's Liberty view against the release named in the settings
@@ -647,11 +657,19 @@ all: synth gds equiv
 # One configuration
 # ------------------------------------------------------------------------------
 
-# Steps that do not depend on the configuration run once, in ci.
-CI_SHARED := cases model-test size-step-bad
-CI_STEPS  := sim outside-runs-rtl netlist-runs-synth status-mutants status-mutants-bad signoff-function \
-             ci-flow check-floorplan check-floorplan-bad spare-check-placed spare-check-bad \
-             scan-sim scan-sim-bad xcheck xcheck-bad vt-share vt-share-bad equiv early
+# Steps that do not depend on the configuration run once, in ci. The compact
+# configuration (CI_SCOPE layout) has release 2.0's RTL, synthesized netlist
+# and testbench, so its RTL and synthesized-netlist runs would repeat the fast
+# configuration's: in ci it runs its own layout through placement and the
+# checks of that layout only.
+CI_SHARED       := cases model-test size-step-bad
+CI_STEPS_ALL    := sim outside-runs-rtl netlist-runs-synth status-mutants status-mutants-bad signoff-function \
+                   ci-flow check-floorplan check-floorplan-bad spare-check-placed spare-check-bad \
+                   scan-sim scan-sim-bad xcheck xcheck-bad vt-share vt-share-bad equiv early
+CI_STEPS_LAYOUT := ci-flow check-floorplan check-floorplan-bad spare-check-placed spare-check-bad \
+                   scan-sim scan-sim-bad xcheck-netlist vt-share vt-share-bad equiv early
+CI_SCOPE        ?= all
+CI_STEPS        := $(if $(filter layout,$(CI_SCOPE)),$(CI_STEPS_LAYOUT),$(CI_STEPS_ALL))
 
 # Whole sign-off of one configuration from a clean checkout: the layout to
 # GDS, the project's own checks on its final netlist and layout and its
@@ -692,38 +710,57 @@ ci-config:
 	$(call run_steps,$(CI_STEPS))
 
 # ------------------------------------------------------------------------------
-# Both configurations
+# Every configuration
 # ------------------------------------------------------------------------------
 
-# The two configurations build side by side, each into its own folder and
-# log, and the logs are printed once both have ended. The Liberty copies in
-# build/lib serve both and are made first: made by both at once, one make's
-# failed copy deleted a file that the other had read.
-# $(call both,target)
-define both
-	@mkdir -p build/deep
+# Configurations build side by side, each into its own folder and log, and
+# the logs are printed once all have ended. The Liberty copies in build/lib
+# serve all and are made first: made by two at once, one make's failed copy
+# deleted a file that the other had read.
+CONFIGS := fast deep compact
+
+# $(call side_by_side,target,configurations)
+define side_by_side
 	@$(MAKE) --no-print-directory libs
-	@$(MAKE) --no-print-directory CONFIG=fast $(1) > build/$(1).log 2>&1 & fast=$$!; \
-	$(MAKE) --no-print-directory CONFIG=deep $(1) > build/deep/$(1).log 2>&1 & deep=$$!; \
-	wait $$fast; fast_status=$$?; wait $$deep; deep_status=$$?; \
-	echo "=== fast: make $(1)"; cat build/$(1).log; \
-	echo "=== deep: make $(1)"; cat build/deep/$(1).log; \
-	echo "fast: exit $$fast_status, deep: exit $$deep_status"; \
-	[ $$fast_status -eq 0 ] && [ $$deep_status -eq 0 ]
+	@pids=; for config in $(2); do \
+	    mkdir -p build/logs; \
+	    $(MAKE) --no-print-directory CONFIG=$$config $(1) > build/logs/$(1)-$$config.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; summary=; set -- $(2); \
+	for pid in $$pids; do \
+	    wait $$pid; status=$$?; summary="$$summary $$1: exit $$status,"; \
+	    [ $$status -eq 0 ] || failed=1; shift; \
+	done; \
+	for config in $(2); do echo "=== $$config: make $(1)"; cat build/logs/$(1)-$$config.log; done; \
+	echo "$${summary%,}"; \
+	[ $$failed -eq 0 ]
 endef
 
+# Sign-off builds release 2.0's design and the derivative side by side, then
+# the compact configuration, so that no more layout and sign-off threads run
+# than the machine has cores.
 signoff:
-	$(call both,signoff-config)
+	@$(MAKE) --no-print-directory signoff-pair; pair=$$?; \
+	$(MAKE) --no-print-directory signoff-compact; compact=$$?; \
+	[ $$pair -eq 0 ] && [ $$compact -eq 0 ]
 
+signoff-pair:
+	$(call side_by_side,signoff-config,fast deep)
+
+signoff-compact:
+	$(call side_by_side,signoff-config,compact)
+
+# In ci the compact configuration runs only up to placement, so all three
+# run side by side.
 ci:
 	@$(MAKE) --no-print-directory ci-shared; shared=$$?; \
-	$(MAKE) --no-print-directory ci-both; both=$$?; \
-	[ $$shared -eq 0 ] && [ $$both -eq 0 ]
+	$(MAKE) --no-print-directory ci-all; all=$$?; \
+	[ $$shared -eq 0 ] && [ $$all -eq 0 ]
 
-ci-both:
-	$(call both,ci-config)
+ci-all:
+	$(call side_by_side,ci-config,$(CONFIGS))
 
 clean:
 	rm -rf build/*
 
-.PHONY: bands signoff signoff-config netlist-runs-synth all ci ci-shared ci-config ci-both libs synth floorplan pdn place report picture ci-flow check-floorplan check-floorplan-bad equiv early cases model-test signoff-function clean FORCE
+.PHONY: bands signoff signoff-pair signoff-compact signoff-config netlist-runs-synth all ci ci-shared ci-config ci-all libs synth floorplan pdn place report picture ci-flow check-floorplan check-floorplan-bad equiv early cases model-test signoff-function clean FORCE

@@ -15,14 +15,15 @@ read_def $def_file
 set block [ord::get_db_block]
 set dbu   [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 
-# Bands of the specification, in die microns from the south edge
-set bands {
-  south  0.0  30.0
-  lower  30.0 40.0
-  centre 40.0 90.0
-  upper  90.0 105.0
-  north  105.0 143.1
-}
+# Bands of the specification, in die microns from the south edge; the north
+# band ends at the die's north edge.
+set die_top [expr {[[$block getDieArea] yMax] / $dbu}]
+set bands [list \
+  south  0.0  30.0 \
+  lower  30.0 40.0 \
+  centre 40.0 90.0 \
+  upper  90.0 105.0 \
+  north  105.0 $die_top]
 foreach {name low high} $bands {
   set area($name) 0.0
 }
@@ -120,6 +121,58 @@ foreach {unit pattern} $units {
   set span [expr {$count ? [format "%.0f-%.0f" [lindex $sorted [expr {$count / 10}]] \
     [lindex $sorted [expr {$count * 9 / 10}]]] : "-"}]
   puts $report [format "%-18s %9.1f %7s %7s %7s %7s %7s %13s" $unit $unit_total($unit) {*}$shares $span]
+}
+
+# Channels of the south band between the keep-outs of facing macros, from
+# the core's lower edge to the keep-out above the lower macro
+set halo [expr {$macro_halo * $dbu}]
+set core_y0 [[$block getCoreArea] yMin]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [list [[$inst getBBox] xMin] $inst]
+  }
+}
+set macros [lmap pair [lsort -integer -index 0 $macros] {lindex $pair 1}]
+set channels {}
+foreach west [lrange $macros 0 end-1] east [lrange $macros 1 end] {
+  set x0 [expr {[[$west getBBox] xMax] + $halo}]
+  set x1 [expr {[[$east getBBox] xMin] - $halo}]
+  if {$x1 > $x0} {
+    set y1 [expr {min([[$west getBBox] yMax], [[$east getBBox] yMax]) + $halo}]
+    lappend channels [list $x0 $core_y0 $x1 $y1]
+  }
+}
+foreach channel $channels {
+  set channel_area([lindex $channel 0]) 0.0
+  set channel_cells([lindex $channel 0]) 0
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      set channel_area($x0) [expr {$channel_area($x0) + [$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
+      incr channel_cells($x0)
+      break
+    }
+  }
+}
+puts $report ""
+puts $report [format "%-8s %17s %12s %12s %7s %7s" channel "x (um)" "rows (um2)" "cells (um2)" cells util.]
+set index 0
+foreach channel $channels {
+  lassign $channel x0 y0 x1 y1
+  set rows_area [expr {($x1 - $x0) * ($y1 - $y0) / ($dbu * $dbu)}]
+  puts $report [format "%-8d %8.2f-%8.2f %12.1f %12.1f %7d %6.1f%%" $index [expr {$x0 / $dbu}] [expr {$x1 / $dbu}] \
+    $rows_area $channel_area($x0) $channel_cells($x0) [expr {100.0 * $channel_area($x0) / $rows_area}]]
+  incr index
 }
 close $report
 set report [open $build_dir/reports/bands.rpt]

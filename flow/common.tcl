@@ -6,11 +6,20 @@
 # Settings
 # =============================================================================
 
+# A configuration's settings file may give its own value of a setting
+# through the environment; without one, release 2.0's value holds.
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
 # floorplan
 set core_utilization     46.0
 set die_aspect           1.25
 set core_margin          2.16
-set die_outline          {178.902 143.100}
+set die_outline          [setting DIE_OUTLINE {178.902 143.100}]
 set macro_halo           1.08
 set motion_region_height 45.0
 set tap_distance         25
@@ -27,7 +36,7 @@ set top_supply_layer     M9
 set macro_power          [list $::env(PRED_MACRO) $::env(PRED_MACRO_W) fakeram7_256x34 0.6e-3]
 
 # placement
-set place_density        0.62
+set place_density        [setting PLACE_DENSITY 0.62]
 set hold_padding         4
 
 # spares

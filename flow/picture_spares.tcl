@@ -27,5 +27,8 @@ gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 
 file mkdir [file dirname $image_file]
-save_image -area {0 0 178.902 143.1} -resolution 0.2 $image_file
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+save_image -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
+  -resolution 0.2 $image_file
 exit
