@@ -956,3 +956,147 @@ are listed with their fixes.
      - The fault's edit takes those pins off their nets; the check then
        fails with its own message.
      - Sign-off ``faults`` (run signoff-14)
+
+8 Release 4.0 compact outline review
+====================================
+
+The plan of the compact outline (Kingcup-OBMC specification, sections 13.1
+to 13.6) was read against the requirements and the release 4.0 targets,
+with sections 5, 6, 11 and 12 of the specification, the integration notes,
+the layout scripts and config/compact.mk beside it. Every derived number was
+recomputed from the kit's grid and the scripts, and the figures that the
+plan takes from run compact-1 were compared with that run's logs and DEF
+files. Channel and band densities were computed from the DEF files by cell
+centre, leaving out taps, fillers and macros, for compact-1 and for release
+2.0's layout. The review was made after compact-1 had been laid out and
+before the release's own layout, so it could read compact-1's final
+figures. The findings are listed below with the answer to each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Item
+     - Finding
+     - Severity
+     - Answer
+     - Covered by
+   * - J-1
+     - The release's estimate of about 13.5 um a channel takes all
+       eighteen keep-outs out of the channels: (162.756 - 75.81 - 18 x
+       1.08) / 5 = 13.50 um. Only ten face a channel. The mean of 17.388 um
+       is right, but the floorplan's snapping leaves the channels at 17.42,
+       17.40, 17.40, 17.40 and 17.13 um, and the two ``nbr_data`` groups
+       span 2 x 63 x 0.096 = 12.10 um, not 12.2 um.
+     - Low
+     - Section 13.2 gives the five widths, the narrowest's 14.97 um of rows
+       and 12.1 um of pins.
+     - ``make CONFIG=compact check-floorplan`` (macro channels, row
+       length): 14.96 um shortest row
+   * - J-2
+     - No script sets or measures the 55% channel limit of sections 5.2
+       and 5.3. Compact-1's channels measure 39% to 55% at placement and
+       41% to 67% in the final layout, with 301 to 457 hold cells in each
+       pair's channel. Release 2.0's third channel ends at 63.5%, so the
+       statement that release 2.0 kept the channels below 55% does not
+       hold.
+     - High
+     - ``make bands`` now gives each channel's utilization. Sections 5.2,
+       5.3 and 13.2 state that 55% is a figure of the placement, held by no
+       constraint, and give both layouts' channels before and after the
+       hold cells. The band stays, because compact-1 routed with no
+       violation at the macro pins and met hold at FF with its worst end
+       away from them; the steps held in reserve are named.
+     - ``make bands`` on the placed and final layouts; sign-off
+       ``routing`` and ``slack`` (run compact-1)
+   * - J-3
+     - Section 13.2 set compact-1's placed band figures against release
+       1.1's final ones, presented as release 2.0's at the same stage.
+     - Medium
+     - Section 13.2 compares channel by channel, placed with placed and
+       final with final, for release 2.0 and compact-1.
+     - ``make bands`` on both configurations
+   * - J-4
+     - Section 13.4 gave no figure for the static drop. Its own argument
+       puts it between 2.70% (all macro current) and 3.11% (all rail
+       drop, scaled by the 15.1% rise in the cells' current per area), and
+       the flow's placement analysis it cited reads over 3% on both designs
+       at 0.63 V and default activity, so it cannot decide.
+     - High
+     - Section 13.4 gives the estimate of 2.70% to 3.11% and the reserve
+       step, an M5 pitch of 2.16 um, for a sign-off figure over 3%.
+       Sign-off read 2.33% on compact-1, so the pitch of 2.7 um stays.
+     - Sign-off ``ir`` (run compact-1): 2.33% VSS, 2.19% VDD at register
+       file 7
+   * - J-5
+     - Release 2.0's final cell area fills 58.5% of the compact rows left
+       beside the macros, against 49.8% in release 2.0, so the placement
+       target of 62% leaves about 3.5 points of headroom where release 2.0
+       had about 12. The plan judged the centre at global route alone and
+       named no step for a failing detailed route among the transpose
+       tiles.
+     - Medium
+     - Section 13.5 states the headroom and the reserve step (padding of
+       the tiles' cells). Compact-1's detailed route ended with no
+       violation, so the step was not needed.
+     - Global route congestion report and router violations of run
+       compact-1; sign-off ``routing``
+   * - J-6
+     - "Three overflowed edges" for release 2.0 read the congestion
+       report's largest overflow on one edge as a count. The present
+       build's global route gives a total overflow of 51.
+     - Low
+     - Section 13.5 gives the total and the largest on one edge.
+     - Global route congestion report
+   * - J-7
+     - Compact-1 had no run record, and section 13.7 named a record and a
+       review section that did not yet exist.
+     - Medium
+     - runs/compact-1.rst records the run, and this section holds the
+       review.
+     - runs/compact-1.rst, runs/runs.rst
+   * - J-8
+     - The requirements set a starting utilization of 46%. In this slot it
+       cannot be met, because the cells and macros (10,956.0 um2) would need
+       23,817 um2 of core at 46%, more than the whole die, and the plan did
+       not say so.
+     - Medium
+     - Section 13.1 states it, the floorplan check's 52.1% is this
+       release's own target, and the README lists the 46% as not met by
+       release 4.0, with the reason.
+     - ``make CONFIG=compact check-floorplan`` (utilization 52.05%);
+       README, section 2
+   * - J-9
+     - Section 13.3 pointed to the wrong integration section, no section
+       gave release 4.0's outline, and the compact die has 15 M9 straps a
+       net in place of 16. No check holding the pin sides and order was
+       named.
+     - Medium
+     - Integration section 15 gives the outline, the straps and the pin
+       ranges of the release's abstract, and states that the cell name,
+       function and ``ID`` are release 2.0's. Section 13.3 names the pin
+       check.
+     - ``make CONFIG=compact views-pins`` and ``views-pins-bad``; ``make
+       CONFIG=compact views-check``
+   * - J-10
+     - Spare cells were not planned.
+     - Low
+     - Section 13.6 gives the grid, the 58 groups, 0.95% of the cell area
+       and about 13.7 um to the farthest cell.
+     - ``make CONFIG=compact spare-check``: 13.98 um, 0.95%
+   * - J-11
+     - The trunk was said to be shorter by the die's 11.8 and 9.5 um. The
+       trunk's end moves 10.6 um closer to the pin, and the farthest
+       registers 21.3 um.
+     - Low
+     - Section 13.6 gives both distances.
+     - ``make CONFIG=compact clocks``: 234.3 ps latest at SS against 240.4
+       ps in release 2.0
+   * - J-12
+     - The control pins are centred at 48.16 um, not 47.16 um, the freeze
+       commit was not named, and the drop limit was given at 0.7 V in
+       section 13.4 while section 6.5 gives it at 0.63 V.
+     - Low
+     - Corrected in sections 13 and 13.3. Section 13.4 states that
+       sign-off takes 3% of 0.7 V.
+     - Text

@@ -603,9 +603,8 @@ slice at the die's edges: the candidate pins of its lanes on the north edge,
 its pair of prediction macros and their channel on the south edge, and the
 ``nbr_data`` pins of that pair in the channel (sections 5.3 and 5.4). Between
 the edges the cells are placed by timing-driven global placement at a target
-density of 62%, with no region or band constraint. Only the motion macro's
-region, the macro keep-outs and the 55% density limit of the channels are
-fixed.
+density of 62%, with no region or band constraint. Only the macros' places
+and keep-outs and the padding of the macros' drivers are fixed.
 
 The bands of the first plan (south 0 to 30 um, lower middle 30 to 40 um,
 centre 40 to 90 um, upper middle 90 to 105 um and north 105 um to the top
@@ -668,8 +667,11 @@ is 42 um tall, so it stands in a region 45 um tall at the west end and reaches
 through the lower middle band. It is placed FN, with its pins facing east, and
 the sequencer and header queue sit beside it in the lower middle band.
 
-Each macro has a keep-out of 1.08 um. The channels are limited to 55% density
-to leave room for hold buffers at the macro pins. The placements are listed
+Each macro has a keep-out of 1.08 um. The drivers of the macros' inputs
+keep four free sites on each side, so that the channels stay within 55%
+density at placement and leave room for hold buffers at the macro pins,
+which raise them afterwards. No constraint holds that figure, and section
+13.2 gives the channels' figures before and after. The placements are listed
 below.
 
 ==================  ======================  =====  ===========  ===================================
@@ -2162,3 +2164,249 @@ column transform's ``level1`` register into ``out_coef``
 motion macro data input at FF (``u_blend.u_buffer.u_motion.u_macro/wd_in[18]``
 from ``stage_data[222]``), whose 50 ps hold time the repair pads; in release
 2.0 it was a candidate input register (``e1_pred`` to ``e2_pred``).
+
+13 Release 4.0 compact outline
+==============================
+
+The chip that carries eight of these blocks gives each a slot 12.5% smaller
+than release 2.0's 178.902 x 143.100 um. Release 4.0 lays out release 2.0's
+design in that slot: the RTL as frozen at commit eecf4e3, two prediction
+slots in eight ``fakeregfile_64x64``, the ``fakeram7_256x34`` motion macro,
+the cell name ``kingcup_obmc``, its ``ID``, ports, pin sides and pin order,
+clocks, port budgets and targets. Only the outline and what follows from it
+change. Its limits are the 1.2 GHz grade's with the outline as goals: a die
+of 22,300 to 22,400 um2 whose width over height lies within 1.245 to 1.255.
+Release 2.0's design and the derivative stay as they are and are built
+beside it from the same sources.
+
+The configuration is config/compact.mk. It names the cell, the sign-off
+configuration ``kingcup_obmc_compact``, the build folder build/compact/ and
+the views release-4.0, and gives the outline and the floorplan check's
+starting utilization. The layout scripts are those of the other two
+configurations: a setting that the settings file does not give keeps
+release 2.0's value. The synthesized netlist is release 2.0's byte for byte
+(sha256 2bcd586a...), since synthesis reads the same RTL, constraints and
+script.
+
+Sections 13.1 to 13.6 are the plan, written before the release's layout
+with the placed and globally routed figures of run compact-1, and reviewed
+against the requirements (Kingcup-OBMC design review, section 8). Figures
+marked as estimates are replaced by measured ones in section 13.8.
+
+13.1 Outline
+------------
+
+The die stays on the site and row grid of the kit (0.054 um sites, 0.27 um
+rows) with release 2.0's 2.16 um, 40 sites and 8 rows, between die and core
+on every side. The derivation is listed below.
+
+===========================================  ==============================
+Item                                         Value
+===========================================  ==============================
+Die, 3,094 sites by 495 rows                 167.076 x 133.650 um
+Die area                                     22,329.7 um2 (goal 22,300 to 22,400)
+Width over height                            1.2501 (goal 1.245 to 1.255)
+Core, 3,014 sites by 479 rows                162.756 x 129.330 um, 21,049.2 um2
+Standard cells of synthesis                  8,708.3 um2
+Macros                                       2,247.7 um2
+Starting utilization                         52.05% (release 2.0: 45.22%)
+Final utilization, estimate                  61.7% (release 2.0: 53.6%)
+===========================================  ==============================
+
+The starting utilization follows section 5.1's derivation on the smaller
+core: the 833 ps netlist's cells and the nine macros over the core area. The
+final estimate takes release 2.0's final cell area (10,747.8 um2) and the
+macros over the same core. The requirements' starting utilization of 46%
+cannot be met in this slot, because the cells and macros would need a core
+of 23,817 um2, more than the whole die. Release 4.0 therefore starts at
+52.05%, and the floorplan check holds it to this release's own target of
+52.1% plus its margin of one point, as it holds the derivative to 47.5%.
+
+13.2 South band
+---------------
+
+The macros keep their order, orientations, halos and band height of 30 um
+(section 5.3). The five channels share what the nine macros leave of the
+core width: (162.756 - 75.81) / 5 = 17.388 um on average, against 19.710 um
+in release 2.0. The floorplan snaps each macro to a site and keeps
+back-to-back macros 0.018 um apart, so the channels are 17.42, 17.40, 17.40,
+17.40 and 17.13 um from west to east, and the narrowest holds 14.97 um of
+rows between its keep-outs, above the floorplan check's 14 um. Only the ten
+keep-outs that face a channel take rows from it. A pair's 128 ``nbr_data``
+pins stand in its channel on M5 at 0.096 um, in two groups of 6.05 um at a
+quarter and three quarters of the channel, 12.1 um in all, so each group
+starts at least 1.26 um from a macro edge, outside the keep-out. The pins
+need no other layer and no other macro order.
+
+No placement constraint holds the channels' density. Global placement spreads
+the cells at the target density, and the drivers of the macros' inputs keep
+four free sites on each side, where the hold cells of the write pins go
+later. The 55% of section 5.3 is the figure that the channels must stay
+within at placement, to leave that room. ``make bands`` gives each channel's
+cell utilization between its keep-outs, from the core's lower edge to the
+keep-out above the lower macro. The figures of run compact-1 and of release
+2.0 are listed below.
+
+=======  ==================  ==================  ==================  ==================
+Channel  Release 2.0 placed  Release 2.0 final   Compact-1 placed    Compact-1 final
+=======  ==================  ==================  ==================  ==================
+0        1.7%                2.1%                39.3%               41.3%
+1        38.9%               49.1%               43.6%               52.9%
+2        42.2%               50.0%               48.4%               58.2%
+3        51.7%               63.4%               54.6%               66.6%
+4        22.7%               31.2%               45.4%               58.5%
+=======  ==================  ==================  ==================  ==================
+
+At placement every channel stays within 55%. The hold cells of the clock tree
+and route stages then raise them by 2 to 13 points, as in release 2.0,
+whose third channel ended at 63.4%. The decision on the band was taken from
+the final layout of compact-1: the detailed route left no violation at the
+macro pins, and sign-off's hold at FF was met with the worst end at a
+candidate input register, not at a macro pin. Had a channel failed to route,
+the steps held in reserve were, in order, the ``nbr_data`` pins moved over
+the macros on M5 or M7, then a taller band.
+
+13.3 Pins
+---------
+
+The sides and the order along each side are those of section 5.4, and the
+positions follow the same rules on the smaller die. They are listed below.
+
+==========  =================================================================
+Side        Positions in release 4.0
+==========  =================================================================
+North       each lane's 20 pins at 0.096 um centred above the lane; lanes
+            5.086 um apart (release 2.0: 5.456 um), the handshake, index,
+            rate and block end at the centre of the core
+South       each ``nbr_data`` group at a quarter or three quarters of its
+            pair's channel; ``nbr_valid``, ``nbr_ready`` and ``nbr_motion``
+            at the middle of the channel nearest the centre
+East        result pins from 34.24 um above the die's south edge at 0.192
+            um, as in release 2.0, and the register pins 4 um above them
+West        ``core_clk`` on the lowest track; control pins centred at
+            48.16 um, above the motion macro's region; scan pairs 3.133 um
+            apart (release 2.0: 3.511 um)
+==========  =================================================================
+
+``make CONFIG=compact views-pins`` holds the abstract's pins to release
+2.0's sides, order, layers and shapes. The integration notes (Kingcup-OBMC
+integration, section 15) give the outline and the pin positions.
+
+13.4 Power grid
+---------------
+
+The grid is section 5.6's: M1 and M2 rails, M5 straps every 2.7 um, M6 every
+5.4 um, M7, M8 and M9 every 10.8 um, and M5 straps over each macro. On the
+narrower die each net has 15 M9 straps in place of 16. Sign-off feeds the
+block through them and takes the limit as 3% of 0.7 V, 21 mV. In release
+2.0 the worst node of both rails (2.70%) was the supply pin of the
+easternmost register file, whose 1.36 mW enters through the M5 straps over
+it. The macros' power and grid do not change with the outline, and the
+cells' current per unit of area rises by 24,228.5 / 21,049.2 = 1.151. If
+release 2.0's worst drop were all in the rails between M5 straps, it would
+become 2.70 x 1.151 = 3.11%, and if it were all the macro's, it would stay
+at 2.70%. The estimate for release 4.0 is therefore 2.70% to 3.11%. The
+pitch of 2.7 um was kept for the first layout, and a finer M5 pitch of
+2.16 um, which cuts the rail term to (2.16 / 2.7)^2 = 0.64 of its value
+and takes about 17% of the M5 tracks in place of 13%, was held in reserve
+for a sign-off figure over 3%. The flow's own analysis at placement, with
+its default activity at 0.63 V, reads over 3% on both designs and cannot
+decide this.
+
+13.5 Centre
+-----------
+
+The same cells in the smaller core come to about 62% of the core after the
+tree (run compact-1: 13,058 um2 of cells and macros at the clock tree
+stage), around transpose tiles whose 896 entries are wire-bound. The rows
+beside the macros and keep-outs hold 18,384.6 um2, and release 2.0's final
+cell area fills 58.5% of them, against 49.8% in release 2.0, so the
+placement target density of 62% leaves about 3.5 points of headroom where
+release 2.0 had about 12. Global placement keeps the target of 62%, the
+drivers of macro inputs keep their padding, and signals use M2 to M7.
+
+Run compact-1's global route, after the clock tree stage's hold cells, had
+no overflow on any layer and used 25.7% of the routing resource (release
+2.0: 23.7%, with a total overflow of 51 and at most 3 on one edge, which
+its detailed route cleared). The tightest 2.3 um tile was at 95% of what
+detailed routing can fill, at (39.9, 82.1) um among the transpose tiles.
+Placement density, padding and layers therefore stayed. The step held in
+reserve for a detailed route that fails among the tiles was padding of the
+transpose tiles' cells, with the outline unchanged.
+
+13.6 Clock tree and spares
+--------------------------
+
+``core_clk`` enters at the lowest track of the west edge, as before, and the
+tree follows section 5.5 with the same scripts. The targets stand: skew at
+most 80 ps, insertion delay at most 350 ps for ``core_clk`` and 420 ps for
+``cfg_clk``, from the project's clock report, and SLVT at most 25% of the
+cells. The trunk ends near the die's centre, which moves 10.6 um closer to
+the corner pin, and the farthest registers, at the north-east, come 21.3 um
+closer (estimate: 5 to 10 ps less insertion at SS).
+
+The spare grid of section 9.2 on the smaller core gives 8 columns 20.34 um
+apart and rows 18.48 um apart. Its second row falls in the macro band, so
+the spare script puts groups in the five channels there and adds a row
+above the band: 58 groups of 17 cells, about 0.95% of the cell area, with
+every cell within about 13.7 um of a group (estimate: half the diagonal of a
+grid cell).
+
+13.7 Plan and layout runs
+-------------------------
+
+Run compact-1 laid out the outline with release 2.0's settings in every
+other respect, before the review, to give the plan its placed figures. The
+review then read the plan with compact-1's placed, routed and final
+figures, and none of its findings called for a change to the layout's
+settings (design review, section 8). Compact-1's layout, signed off in the
+same run, is the layout of the release, which the release run rebuilds from
+a clean checkout. Run compact-1 is recorded in runs/compact-1.rst.
+
+13.8 Results
+------------
+
+The layout of run compact-1 is set beside release 2.0's below. Slacks are
+sign-off's, setup at SS and hold at FF, and the clock figures are the
+project's clock report at SS.
+
+===============================  ======================  ======================  ======================
+Figure                           Target                  Release 2.0             Release 4.0
+===============================  ======================  ======================  ======================
+Die                              22,300 to 22,400 um2    178.902 x 143.100 um    167.076 x 133.650 um,
+                                                                                 22,329.7 um2
+Width over height                1.245 to 1.255          1.2502                  1.2501
+Starting utilization             --                      45.22%                  52.05%
+Final utilization                --                      53.6%                   62.2%
+Setup, functional mode           at least +10 ps         +21.6 ps                +22.9 ps
+Setup, scan shift                at least +25 ps         +615.5 ps               +622.0 ps
+Hold, both modes                 at least +10 ps         +12.2 ps                +12.3 ps
+Power at TT, sustained           at most 113 mW          111.83 mW               111.09 mW
+Static IR drop                   3% per rail             2.70%                   2.33% (VSS), 2.19% (VDD)
+Cell area                        at most 11,200 um2      10,747.8 um2            10,760.0 um2
+Placed cells                     at most 66,000          63,477                  63,915
+Wire length                      --                      442,825 um              411,890 um
+Skew, core / cfg                 80 ps                   34.7 / 5.0 ps           27.7 / 2.5 ps
+Insertion, core / cfg            350 / 420 ps            240.4 / 229.3 ps        234.3 / 223.6 ps
+SLVT share                       at most 25%             14.0%                   11.7%
+Spare cells                      0.5% to 2%, 15 um       0.87%, 14.74 um         0.95%, 13.98 um
+Scan chains                      650 flops               25, longest 623         25, longest 623
+Sustained workload               32 pixels per cycle     32.00                   32.00
+===============================  ======================  ======================  ======================
+
+The worst setup path runs from a column transform's ``level1`` register into
+``out_coef`` (``u_satd.g_slice[1].u_col``), the class of release 2.0's
+second worst path. The worst hold end is the candidate input register
+``e0_pred[130]`` from its port, as in release 2.0. The static drop stays at
+register file 7 and falls to 2.33%, below both ends of the estimate. The one
+difference found at that macro is where the M9 straps fall: in release 4.0
+both nets' straps lie wholly over it, while in release 2.0 the VSS strap
+straddles its west edge. No further analysis of the drop was made. The
+wire length falls by 7%, since the same nets run across a smaller die.
+
+.. figure:: figures/kingcup_obmc_compact_spares.png
+   :width: 420px
+
+   Cells of the release 4.0 layout (run compact-1) with the 58 spare groups
+   in green, the eight prediction macros along the south edge and the motion
+   macro at the south-west.
