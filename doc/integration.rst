@@ -5,7 +5,8 @@ Kingcup-OBMC integration
 Kingcup-OBMC is the overlapped-block motion compensation cost unit of the
 AV1 encoder, and the chip holds eight instances of it, one in each encoder
 pipeline. The block is hardened on ASAP7 as one flat level of 178.902 x
-143.100 um with nine SRAM macros, and it runs ``core_clk`` at 833 ps at the
+143.100 um with nine SRAM macros (167.076 x 133.650 um in release 4.0,
+section 15), and it runs ``core_clk`` at 833 ps at the
 SS corner in release 2.0, the 1.2 GHz grade (941 ps in releases 1.0 to 1.4,
 the 1.0625 GHz grade). It is handed to the chip as a hard macro. The ports, words,
 registers and ordering rules are given in Kingcup-OBMC interface, and the
@@ -18,7 +19,9 @@ chip needs to place, clock, time, power and test the block.
 The views are written from the routed block by ``make handoff`` into
 ``build/handoff/``, and ``make views`` copies the abstract, the Liberty
 views and the spare list into ``views/release-2.0/``, where they are
-committed. The views of releases 1.1 to 1.4 stay in ``views/release-1.1/``
+committed. ``make CONFIG=compact views`` writes release 4.0's into
+``views/release-4.0/`` from ``build/compact/handoff/``, with the same file
+names. The views of releases 1.1 to 1.4 stay in ``views/release-1.1/``
 to ``views/release-1.4/``, and are built from the checkouts of those
 releases. Release 1.4's views came from the final stage of its ECO, and its
 spare list marks each used spare with its function and nets. The views are
@@ -721,3 +724,90 @@ the derivative's figures from runs route-28 and signoff-14 and release
      - ``views/release-2.0/``, 901 spares
      - ``views/release-3.0/``, 58 groups, 986 spares, none used
      - keep it with the derivative's views for an ECO
+
+15 Release 4.0 against release 2.0
+==================================
+
+Release 4.0 lays out release 2.0's design in a slot of the chip 12.5%
+smaller (Kingcup-OBMC specification, section 13). The cell keeps its name
+``kingcup_obmc``, its function, ports, ``ID`` (0x4B434F31), register map,
+clocks, port budgets and scan chains, and only its abstract, its timing
+views and its spare list change. A chip therefore takes the views of one
+release, ``views/release-2.0/`` or ``views/release-4.0/``, and never mixes
+them. What a chip sees differ is listed below, with release 4.0's figures
+from run compact-1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 30 24
+
+   * - Item
+     - Release 2.0
+     - Release 4.0
+     - For the chip
+   * - Outline
+     - 178.902 x 143.100 um, 25,600.9 um2
+     - 167.076 x 133.650 um, 22,329.7 um2, core inset 2.16 um as before
+     - a slot of the new size; the block's origin stays at its south-west
+       corner
+   * - Pin sides and order
+     - section 8
+     - the same sides, order, layers and shapes; ``make CONFIG=compact
+       views-pins`` holds them to release 2.0's abstract
+     - the chip's pin planning keeps its order
+   * - North pins (``cand_*``)
+     - lanes 5.456 um apart, handshake at x 88.2 to 90.6 um
+     - lanes 5.086 um apart from x 3.8 to 163.3 um, handshake, index, rate
+       and block end at x 82.3 to 84.7 um
+     - route the lanes to the new positions
+   * - South pins (``nbr_*``)
+     - ``nbr_data`` at x 41.1 to 166.5 um, handshake at x 85.5 to 85.6 um
+     - ``nbr_data`` at x 38.2 to 155.3 um, ``nbr_valid``, ``nbr_ready``
+       and ``nbr_motion`` at x 79.6 to 79.8 um
+     - as above
+   * - East pins
+     - ``res_*`` y 34.2 to 46.7 um, ``s_axi_*`` y 50.9 to 71.1 um
+     - the same heights, at x 167.076 um
+     - none beyond the edge's position
+   * - West pins
+     - control y 47.9 to 48.4 um, scan pairs y 52.8 to 137.3 um,
+       ``core_clk`` y 1.068 um
+     - control y 47.9 to 48.4 um, scan pairs y 52.6 to 128.0 um,
+       ``core_clk`` y 1.068 um
+     - the clock spine ends at the same corner
+   * - Supply pins
+     - 16 M9 straps a net (section 6.1)
+     - 15 M9 straps a net, 1.6 um wide at 10.8 um: VDD centres x 9.36 to
+       160.56 um, VSS 6.16 to 157.36 um, y 2.151 to 131.499 um
+     - each strap carries a fifteenth of the block's current
+   * - Liberty views
+     - ``views/release-2.0/``
+     - ``views/release-4.0/``: the same 1,408 pins and 6,160 tables; the
+       largest change of a constraint is 100.91 ps at SS (setup of
+       ``s_axi_araddr[4]``), 72.21 ps at TT and 54.88 ps at FF; pin
+       capacitances change by up to 15.1 fF (``make CONFIG=compact
+       views-compare``)
+     - time every port again with release 4.0's views
+   * - Clock insertion at SS (``core_clk``)
+     - 219.7 ps mean, 34.7 ps skew
+     - 218.0 ps mean, 27.7 ps skew; ``cfg_clk`` 222.0 ps mean
+     - move the ``core_clk`` balance point by 1.7 ps
+   * - Power at TT, sustained workload
+     - 111.83 mW
+     - 111.09 mW
+     - none
+   * - Static IR drop inside the block
+     - 2.70%
+     - 2.33% (VSS, beside register file 7)
+     - add the chip grid's drop on top (section 6.3)
+   * - Scan chain list
+     - 25 chains of 622 or 623 flops, chain 9 the configuration chain of
+       128 flops
+     - 25 chains of 622 or 623 flops; chain 11 is the configuration chain
+       of 128 flops, and each chain's flops follow the clock tree's leaves
+       of this layout (``build/compact/pnr/scan_chains_cts.txt``)
+     - take release 4.0's chain list with its netlist
+   * - Spare list
+     - ``views/release-2.0/``, 53 groups
+     - ``views/release-4.0/``, 58 groups, 986 spares, none used
+     - keep it with release 4.0's views for an ECO
