@@ -28,9 +28,13 @@ control output is unknown after either reset on the RTL and the netlist,
 holds the SLVT share to 25%, checks the spare groups of the placed design
 (each of these own checks is also run once on a faulty input, where it must
 fail), proves the placed netlist equal to the RTL and runs the early
-sign-off on the placed design. It runs both configurations side by side;
-everything after placement is left to ``make signoff``. The README gives
-the time of the last CI run.
+sign-off on the placed design. It runs the three configurations side by
+side. The compact configuration has release 2.0's RTL, synthesized netlist
+and bench, so it runs only its own flow through placement and the checks of
+that layout (floorplan, spares, scan shift, reset X on the netlist, SLVT
+share, equivalence and the early sign-off), and leaves the RTL-level runs to
+the fast configuration. Everything after placement is left to ``make
+signoff``. The README gives the time of the last CI run.
 
 2 Build, sign-off and views
 ===========================
@@ -39,24 +43,27 @@ the time of the last CI run.
 from the committed files. ``make handoff`` writes the hand-off views into
 ``build/handoff/``, ``make views`` copies the LEF, the Liberty views and the
 spare list into ``views/release-2.0/`` (``views/release-3.0/`` with
-``CONFIG=deep``) and ``make views-check`` reads them back in a wrapper, for either
-configuration (runs views-3 and views-4).
-``make signoff`` builds both layouts and their views, runs the project's
+``CONFIG=deep``, ``views/release-4.0/`` with ``CONFIG=compact``) and ``make
+views-check`` reads them back in a wrapper, for any configuration (runs
+views-3, views-4 and compact-1).
+``make signoff`` builds the three layouts and their views, runs the project's
 own checks on each (floorplan, scan shift, reset X, SLVT share, clock skew
 and insertion, the clock gates, the spare groups, the abstract's outline
-and pins against release 1.0's and the Liberty views against release 1.4's
-for release 2.0 and against release 2.0's for the derivative, and the runs
-outside the design list on the final netlist in both simulators), writes
-their timing reports and signs off ``signoff/kingcup_obmc_fast.toml`` and
-``signoff/kingcup_obmc_deep.toml`` side by side (32 minutes in run
-release-3.0); ``make CONFIG=deep signoff-config`` does it for one
-configuration.
+and pins against release 1.0's, or for the compact configuration the pin
+sides and order against release 2.0's, the Liberty views against release
+1.4's for release 2.0 and against release 2.0's for the other two, and the
+runs outside the design list on the final netlist in both simulators),
+writes their timing reports and signs off ``signoff/kingcup_obmc_fast.toml``
+and ``signoff/kingcup_obmc_deep.toml`` side by side, then
+``signoff/kingcup_obmc_compact.toml``; ``make CONFIG=deep signoff-config``
+does it for one configuration.
 ``SIGNOFF_FLAGS`` passes flags to sign-off, for example ``--release``. The
 build folder is ``build/``. ``make gate-check`` checks that every clock gate
 drives at most 39 flops and nothing else, ``make report-final`` writes the
 timing of the routed block with its path classes and clock depths, ``make
 spare-check`` checks the spare groups of the final layout against those of
-placement, and ``make picture-spares`` draws the README's figure. ``make
+placement, and ``make picture-spares`` draws the README's figure (with
+``CONFIG=compact``, the figure of specification section 13.8). ``make
 hold-census`` sorts the hold cells of a stage by the paths they serve,
 ``make flop-inverters`` counts the inverters behind flops, ``make
 cells-by-unit`` counts the cells and cell area of each unit of the
