@@ -150,3 +150,17 @@ violation. The layout of compact-1 is therefore the release's, rebuilt from
 a clean checkout in the release run. Its views were committed as
 views/release-4.0/. The mutant goal is open in signoff/pending under the
 same 'tool:' reason as the fast configuration's.
+
+6 Record
+========
+
+Once the views, the run record and the open row were committed (commit
+9bd235c), run signoff-15 signed off the same layout with ``--record``. It
+wrote the configuration's 16 figures to runs/signoff.csv, and its verdict
+was open on the mutant goal alone, as the row in signoff/pending allows:
+
+::
+
+  OPEN  goals        15 of 16 items passed, 0 s
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN kingcup_obmc_compact (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, record

@@ -1,4 +1,20 @@
 name,figure,value
+kingcup_obmc_compact,bench_cycles,1162
+kingcup_obmc_compact,bench_pixels_per_cycle,32
+kingcup_obmc_compact,cell_area_um2,10760
+kingcup_obmc_compact,core_area_um2,21049.2
+kingcup_obmc_compact,die_area_um2,22329.7
+kingcup_obmc_compact,die_aspect,1.2501
+kingcup_obmc_compact,excepted_endpoints,8
+kingcup_obmc_compact,exceptions,5
+kingcup_obmc_compact,hold_slack_ns,0.012261
+kingcup_obmc_compact,max_delays_ns,0.833
+kingcup_obmc_compact,period_ns,0.833
+kingcup_obmc_compact,power_mw,111.093
+kingcup_obmc_compact,setup_slack_ns,0.022949
+kingcup_obmc_compact,synth_cells,54059
+kingcup_obmc_compact,timed_endpoints,77787
+kingcup_obmc_compact,wire_length_um,411890
 kingcup_obmc_deep,bench_cycles,1162
 kingcup_obmc_deep,bench_fetch_gap_pixels_per_cycle,32
 kingcup_obmc_deep,bench_pixels_per_cycle,32
