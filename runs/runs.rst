@@ -102,7 +102,7 @@ mutants-5    (aa)      sign-off     --      --     --      --        --     --  
 views-4      2c3b7a0   hand-off     --      --     --      --        --     --          --
 release-3.1  b0a2c75   sign-off     +23.8   0      +12.3   --        0      11,052.2    56.8%
 compact-1    ba9762e   sign-off     +22.9   0      +12.3   0         0      10,760.0    62.2%
-signoff-15   fdcd3b9   sign-off     +22.9   0      +12.3   --        0      10,760.0    62.2%
+signoff-15   9bd235c   sign-off     +22.9   0      +12.3   --        0      10,760.0    62.2%
 ===========  ========  ===========  ======  =====  ======  ========  =====  ==========  ======
 
 (a) A trial global route, not a stage of the flow.
