@@ -2258,7 +2258,7 @@ Channel  Release 2.0 placed  Release 2.0 final   Compact-1 placed    Compact-1 f
 =======  ==================  ==================  ==================  ==================
 
 At placement every channel stays within 55%. The hold cells of the clock tree
-and route stages then raise them by 2 to 13 points, as in release 2.0,
+and route stages then raise them by up to 13 points, as in release 2.0,
 whose third channel ended at 63.4%. The decision on the band was taken from
 the final layout of compact-1: the detailed route left no violation at the
 macro pins, and sign-off's hold at FF was met with the worst end at a
@@ -2346,11 +2346,11 @@ the corner pin, and the farthest registers, at the north-east, come 21.3 um
 closer (estimate: 5 to 10 ps less insertion at SS).
 
 The spare grid of section 9.2 on the smaller core gives 8 columns 20.34 um
-apart and rows 18.48 um apart. Its second row falls in the macro band, so
-the spare script puts groups in the five channels there and adds a row
-above the band: 58 groups of 17 cells, about 0.95% of the cell area, with
-every cell within about 13.7 um of a group (estimate: half the diagonal of a
-grid cell).
+apart and rows 18.48 um apart. Its first two rows fall in the macro band,
+so each holds one group in each of the five channels, and the spare script
+adds a row of eight groups just above the band: 58 groups of 17 cells,
+about 0.95% of the cell area, with every cell within about 13.7 um of a
+group (estimate: half the diagonal of a grid cell).
 
 13.7 Plan and layout runs
 -------------------------
