@@ -39,9 +39,13 @@ same layout.
 
 The clone stood in /var/cache, where sign-off finds no locked folder
 beside the project, so its lock check was not applicable in this run. The
-lock was compared separately on a clean clone of 864abd7 beside the locked
-folder: ``signoff run ... --only lock`` passed on each of the three
-configurations (3 of 3 items each), and ``signoff lock`` passed.
+same command was therefore run again on a second clean clone of 864abd7
+beside the locked folder (82 minutes, 4,908 s). There the lock check passed
+on all three configurations (3 of 3 items each), and the verdicts were the
+same with one more check passed: SIGNOFF FAIL kingcup_obmc_fast (30
+passed, goals open on the mutant row), SIGNOFF PASS kingcup_obmc_deep (31
+passed) and SIGNOFF FAIL kingcup_obmc_compact (30 passed, goals open on the
+mutant row). Both runs gave the six sums below and passed the record check.
 
 1 Netlists and layouts against release 3.1
 ==========================================
