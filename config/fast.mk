@@ -19,9 +19,12 @@ UTILIZATION_TARGET := 46.0
 BUILD_ROOT    := build
 
 # Prediction macros: master, height of the south band that holds them, and
-# the power taken for the flow's own drop analysis
+# the power taken for the flow's own drop analysis, in W. The motion macro's
+# power in the same analysis follows. Both are the figures of the limits'
+# [power] table for the 1.2 GHz grade.
 PRED_MACRO    := fakeregfile_64x64
 PRED_BAND     := 30.0
-PRED_MACRO_W  := 1.2e-3
+PRED_MACRO_W  := 1.36e-3
+MOTION_MACRO_W := 0.68e-3
 
 export UTILIZATION_TARGET

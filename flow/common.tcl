@@ -32,8 +32,9 @@ set max_signal_layer     M7
 set min_clock_layer      M4
 set top_supply_layer     M9
 
-# power: the configuration's prediction macro, then the motion macro
-set macro_power          [list $::env(PRED_MACRO) $::env(PRED_MACRO_W) fakeram7_256x34 0.6e-3]
+# power of each macro in the drop analysis, in W, from the configuration's
+# settings: the prediction macro, then the motion macro
+set macro_power          [list $::env(PRED_MACRO) $::env(PRED_MACRO_W) fakeram7_256x34 $::env(MOTION_MACRO_W)]
 
 # placement
 set place_density        [setting PLACE_DENSITY 0.62]
