@@ -681,11 +681,11 @@ the derivative's figures from runs route-28 and signoff-14 and release
      - a fetch unit behind a shared port may pause without a loss
        (Kingcup-OBMC interface, section 9)
    * - Throughput rule
-     - the next block's neighbour load within the current block's
-       candidate cycles (interface, section 2.2)
-     - a window of blocks: blocks j to k's neighbour load and pauses within
-       the candidate cycles of blocks j-3 to k-1 (specification, section
-       12.3)
+     - the next block current by the current block's last beat, with its
+       words stored and its header sequenced (interface, section 2.2)
+     - a window of blocks: the sender's cycles from block j's first word to
+       the end of block m's load, its sequencing included, within the
+       candidate cycles of blocks j-3 to m-1 (specification, section 12.3)
      - on the fetch gap workload (a 16-cycle pause after every fourth
        block), 32.00 pixels per cycle against 27.91
    * - Liberty views

@@ -244,7 +244,13 @@ still ends where its header says.
 - The core reset is asserted, or was released less than three cycles ago.
 - No block is current. A block becomes current once the previous block has
   ended, its header has been sequenced and all its prediction words are
-  stored.
+  stored. Sequencing ends no earlier than the 11th edge (8x8) or the 17th
+  edge (16x16) after the edge that accepts the block's above beat, and a
+  32x32 block's words always take longer. In release 2.0 each motion store
+  entry that a later block writes before the block's sequencer walk has read
+  its entries adds one cycle. A walk starts only while fewer plans and walks
+  are in progress than the plan queue holds (two in release 2.0, four in the
+  derivative).
 - The first beat of a block whose size differs from the previous block's
   size is waiting. That beat is accepted no earlier than 8 cycles after the
   previous block's last beat, so that the transpose array is read out before
@@ -256,11 +262,21 @@ still ends where its header says.
 --------------------------
 
 The block accepts one candidate beat in every cycle, which is 32 pixels per
-cycle. Back-to-back 16x16 candidates therefore take 8 cycles each. A block
-keeps this rate when its candidates take at least as many cycles as the next
-block's neighbour load of ``2 + bw * bh / 32`` beats. This holds for two or
-more candidates of 16x16 or 32x32 and four or more of 8x8. Otherwise
-``cand_ready`` falls between blocks until the next block's words are stored.
+cycle. Back-to-back 16x16 candidates therefore take 8 cycles each. The rate
+holds from a block's last beat to the next block's first beat when, at the
+edge that accepts the last beat, the next block's last prediction word was
+written at least one edge earlier and its header has been sequenced (section
+2.1). Otherwise ``cand_ready`` falls between blocks until the next block is
+current.
+
+With both senders offering a beat in every cycle that their rules allow,
+release 2.0 keeps the rate over blocks of one size with two or more
+candidates of 16x16 or 32x32 and with four or more of 8x8. Among 8x8
+blocks of four or more candidates, a block of three still keeps the rate
+into the next block, but the block after one of one to three candidates
+keeps it only with six or more. Back-to-back 8x8 blocks of two or three
+candidates lose cycles between blocks. The derivative's rule is given in
+section 9.
 
 A candidate's result is transferred no more than 24 cycles after the edge
 that accepts its last beat, counting that edge as cycle 0, provided
@@ -295,10 +311,11 @@ The sender must keep to two rules.
 
 Under these rules the port never deadlocks. ``nbr_ready`` is 0 while the core
 reset is asserted, for three cycles after it is released, and while the
-port's one-beat holding register is occupied. A word waits there until its
-block's buffer slot is free, and a motion beat until the motion store can
-take it. Because of rule 2, a motion beat never waits on prediction words, so
-a full motion queue never blocks a word.
+port's one-beat holding register holds a beat that cannot leave it at the
+next edge, and 1 otherwise. A word waits there until its block's buffer slot
+is free, and a motion beat until the motion store can take it. Because of
+rule 2, a motion beat never waits on prediction words, so a full motion
+queue never blocks a word.
 
 3.2 Motion beat
 ---------------
@@ -508,16 +525,18 @@ without overflow. The cost is ``min(SATD + rate term, 0xFFFFFFFF)``.
 
 ``LAMBDA``, ``CTRL.ABOVE_EN`` and ``CTRL.LEFT_EN`` are copied into the core
 on the first accepted beat of each block, so every candidate of a block is
-scored with the values held then. A register write takes effect from the
-first block whose first beat is accepted after the write response.
+scored with the values held then. ``CTRL`` and ``LAMBDA`` change at the edge
+that takes the write (section 6), so a block whose first beat is accepted
+after that edge, which includes every block whose first beat is accepted
+after the write response, takes the new value.
 
 6 Registers
 ===========
 
 The registers are reached over AXI4-Lite on ``cfg_clk``. Addresses are byte
 addresses of 32-bit words. The slave takes a write when both its address and
-its data have arrived, in either order, and answers each request with one
-response.
+its data have arrived, in either order, at the later of the two transfer
+edges, and answers each request with one response.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -584,6 +603,14 @@ The status bits are listed below.
      - A result waits on the result port, with ``res_valid`` at 1 and
        ``res_ready`` at 0 (release 1.4)
 
+``BLOCK_END`` is set at the edge after the one that accepts the offending
+beat, and ``ORPHAN_WORD`` at the second edge after the one that accepts the
+word. ``SIZE`` is set at the edge after the one at which the above beat
+leaves the holding register, two or more edges after its acceptance and
+before the block's first candidate beat is accepted. A ``STATUS`` read
+transferred at a bit's set edge returns the bit as 1, as for ``COST_SAT``
+below.
+
 ``COST_SAT`` is new in release 1.2, in which ``STATUS`` reads return bits
 [3:0]. In release 1.1 and earlier, bit 3 reads 0. A cost at the ceiling
 compares equal with every other cost at the ceiling, so the lower index wins
@@ -620,7 +647,9 @@ Writes to read-only registers are ignored and answered OKAY. An address with
 bits [1:0] not zero, or above 0x014, is answered SLVERR, and its read data
 is 0. Each of ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` is
 1 for exactly the cycle of its transfer, and the response follows in the
-next cycle.
+next cycle. The slave takes no new write while a write response waits with
+``s_axi_bready`` at 0, and no new read while read data waits with
+``s_axi_rready`` at 0.
 
 Where requests meet on one register, the outcome is as below.
 
@@ -647,7 +676,10 @@ be 1 in the core cycle that starts at each rising edge of the AXI master's
 clock and 0 in the next cycle, so that ``cfg_clk`` rises together with the
 master's clock. The divided clock's own waveform, sampled by ``core_clk``,
 serves as ``cfg_clk_en``. ``cfg_clk_en`` must keep alternating through
-either reset. Its register has no reset.
+either reset. Its register has no reset. While ``cfg_rst_n`` is high and no
+AXI transaction is outstanding, ``cfg_clk_en`` may stay at 0, which stops
+``cfg_clk``, and may restart in either phase; the rule above applies again
+from its first 1.
 
 In scan shift, ``scan_en`` is 1 and forces every clock gate on, so both
 clocks run at the scan clock on ``core_clk``.
@@ -701,13 +733,21 @@ are stored, the oldest of which is being scored. The sender's two rules of
 section 3.1 and the motion store of 16 blocks are unchanged, and so is the
 order in which words are matched to blocks.
 
-Throughput: the derivative accepts one candidate beat in every cycle over a
-run of blocks i to k when the sender's cycles for those blocks, their
-neighbour loads of ``2 + bw * bh / 32`` beats and any cycles in which the
-sender pauses, take no more cycles than the candidate beats of blocks i-3 to
-k-1. Blocks of 16x16 with two candidates keep the rate with a pause of 16
-cycles after every fourth block. Release 2.0 meets the same rule with the
-window of block k-1 alone, which is the rule of section 2.2.
+Throughput: a sender that offers its next beat in every cycle, except in
+the pauses it takes, keeps one candidate beat a cycle over blocks i to k
+when block i's first word waits for its slot, after it the port holds back
+no beat but a word waiting for its slot, and for every j and m with i <= j
+<= m <= k the cycles from block j's first word to the end of block m's load
+number no more than the candidate cycles of blocks j-3 to m-1, less two. The
+cycles count the words, the motion beats between them and the pauses. Block
+m's load ends at its last word or, where that is later, at the 9th cycle
+(8x8) or the 15th cycle (16x16) after its above beat, the sequencing of
+section 2.1, with the above beat taken as sent two beats before the first
+word where j = m. The rule is sufficient, not necessary, and holds for
+blocks of one size (Kingcup-OBMC specification, section 12.3, which also
+gives release 2.0's form of it). Blocks of 16x16 with two candidates keep the rate with a
+pause of 16 cycles after every fourth block. Back-to-back 8x8 blocks of two
+candidates lose cycles between blocks, as in release 2.0.
 
 A core reset drops the words of all four slots and the beat in the holding
 register, as it does in release 2.0.

@@ -283,16 +283,18 @@ band in the same cycle, so ``satd_reduce`` gives one band sum a cycle at most.
 --------------
 
 The block accepts one candidate beat per cycle, which is 32 pixels per cycle.
-Between blocks the rate is kept when a block's candidate beats take at least
-as many cycles as the next block's neighbour load and its motion store
-accesses. The motion store has one port. It takes bw / 4 writes on each edge
-of a block, and the sequencer reads only the odd entries, which are the ones
-the edge walk uses, so a block costs 3 bw / 4 accesses. The counts are listed
-below with the candidate counts from which Kingcup-OBMC interface, section
-2.2, guarantees the full rate.
+Between blocks the rate is kept when the next block is current by the edge
+that accepts the block's last beat: its words stored and its header
+sequenced, no earlier than the 11th edge (8x8) or the 17th (16x16) after its
+above beat (Kingcup-OBMC interface, sections 2.1 and 2.2). The motion store
+has one port. It takes bw / 4 writes on each edge of a block, and the
+sequencer reads only the odd entries, which are the ones the edge walk uses,
+so a block costs 3 bw / 4 accesses. The counts are listed below with the
+candidate counts from which release 2.0 keeps the full rate over blocks of
+one size and count (Kingcup-OBMC interface, section 2.2).
 
 =======  ====================  ===================  ================  ==========================
-Block    Beats per candidate   Neighbour beats      Motion accesses   Full rate guaranteed from
+Block    Beats per candidate   Neighbour beats      Motion accesses   Full rate from
                                per block            per block
 =======  ====================  ===================  ================  ==========================
 8x8      2                     4                    6                 4 candidates
@@ -300,10 +302,14 @@ Block    Beats per candidate   Neighbour beats      Motion accesses   Full rate 
 32x32    32                    34                   24                2 candidates
 =======  ====================  ===================  ================  ==========================
 
-Three 8x8 candidates take 6 cycles, which leaves the motion store no spare
-cycle, so the guarantee starts at four. A 16x16 block of two candidates keeps
-the store busy in 12 of its 16 cycles, and motion beats may arrive up to 16
-blocks ahead, which lets the store work ahead on writes.
+An 8x8 block's above beat follows the words of the block before it, which
+wait for the slot freed by the block two before, so its 11 edges of
+sequencing must fit within the candidate cycles of the two blocks before it.
+Blocks of three 8x8 candidates lose cycles between blocks, and the block
+after an 8x8 block of one to three candidates keeps the rate only with six
+or more. A 16x16 block of two candidates keeps the store busy in 12 of its
+16 cycles, and motion beats may arrive up to 16 blocks ahead, which lets the
+store work ahead on writes.
 
 A candidate takes one of 16 credits at its first accepted beat and returns it
 when its result is transferred. With a latency of 23 cycles a stream of 8x8
@@ -1948,18 +1954,31 @@ boundary with the block's motion beats, as Kingcup-OBMC interface, section
 
 The latencies that set the rate are fixed. A block's first word can be
 written two cycles after the edge that accepts the last beat of the block
-four before it (two before it in release 2.0), one word a cycle at best, and
-a block can become current at the edge that accepts the previous block's
-last beat if its last word was written at least one edge earlier. A sender
-that offers its next beat in every cycle, except in the pauses it takes,
-then keeps one candidate beat a cycle over blocks i to k when, for every j
-from i to k, the cycles from block j's first word to block k's last word
-(the words, the motion beats between them and the pauses) number no more
-than the candidate cycles of blocks j-3 to k-1, less two. The rule is
-sufficient, not necessary, and holds for blocks of one size: a size change
-adds up to 7 cycles at the candidate port (section 2.5). With two slots the
-window is blocks j-1 to k-1, and for j = k the rule becomes the one of
-Kingcup-OBMC interface, section 2.2.
+four before it (two before it in release 2.0), one word a cycle at best. A
+block can become current at the edge that accepts the previous block's last
+beat if its last word was written at least one edge earlier and its header
+has been sequenced by then, which ends no earlier than the 11th edge (8x8)
+or the 17th edge (16x16) after the edge that accepts its above beat. In
+release 2.0, whose motion writes go first on the motion store's port, each
+entry that a later block writes before the block's walk has read its
+entries adds one edge. A 32x32 block's words take longer than its
+sequencing.
+
+A sender that offers its next beat in every cycle, except in the pauses it
+takes, then keeps one candidate beat a cycle over blocks i to k when block
+i's first word waits for its slot, after it the port holds back no beat but
+a word waiting for its slot (and in release 2.0 a left beat, counted below),
+and for every j and m with i <= j <= m <= k the cycles from block j's first
+word to the end of block m's load number no more than the candidate cycles
+of blocks j-3 to m-1, less two. The cycles count the words, the motion beats
+between them and the pauses. Block m's load ends at its last word or, where
+that is later, at the 9th cycle (8x8) or the 15th cycle (16x16) after its
+above beat, which counts its sequencing, with the above beat taken as sent
+in the cycles just before the first word where j = m. In release 2.0 the
+load's end moves a further bw / 4 cycles for each motion beat of a later
+block sent before it. The rule is sufficient, not necessary, and holds for
+blocks of one size: a size change adds up to 7 cycles at the candidate port
+(section 2.5). With two slots the window is blocks j-1 to m-1.
 
 The fetch gap workload shows the difference. It runs 64 blocks of 16x16
 with two candidates each, back to back, with ``res_ready`` at 1. The
@@ -1968,14 +1987,15 @@ and otherwise sends whenever ``nbr_ready`` allows. Each block takes 16
 cycles of candidate beats and 10 of neighbour load.
 
 - Derivative: the worst window starts at the last block before a pause.
-  Its words, the pause, the next block's motion beats and words take 8 + 16
-  + 2 + 8 = 34 cycles against 4 x 16 - 2 = 62, and each further four blocks
-  add 56 cycles of the sender against 64 of candidates, so the rule holds
-  for every window and the run must measure 32 pixels per cycle.
-- Release 2.0: the same window takes 34 cycles against 2 x 16 - 2 = 30, so
-  the rule fails after each pause, and the block after the pause waits for
-  its last word. The figure that the testbench measures is given in section
-  12.7. It is reported and not bounded.
+  Its words, the pause, the next block's above beat and the 15 cycles of its
+  sequencing take 8 + 16 + 1 + 15 = 40 cycles against 4 x 16 - 2 = 62, and
+  each further four blocks add 56 cycles of the sender against 64 of
+  candidates, so the rule holds for every window and the run must measure
+  32 pixels per cycle.
+- Release 2.0: the same window takes at least 40 cycles against 2 x 16 - 2 =
+  30, so the rule fails after each pause, and the block after the pause
+  waits for its sequencing and its last word. The figure that the testbench
+  measures is given in section 12.7. It is reported and not bounded.
 
 The rule counts a block's two motion beats as two cycles of the port, which
 the derivative's second staging register makes true (section 12.2). In
@@ -1994,7 +2014,7 @@ The bench's ``size_step`` run sends six 16x16 blocks of two candidates, this
 sequence and two 16x16 blocks, with both senders offering a beat in every
 cycle, and counts the cycles of ``cand_ready`` low before each 32x32 block.
 On the derivative it fails above two cycles before the second and third and
-above seven before the first. Poppy and Verilator on the RTL measured:
+above seven before the first. The simulator and Verilator on the RTL measured:
 
 ==========================  ============  ============  ============
 Design                      First 32x32   Second        Third
