@@ -15,7 +15,7 @@ test command is::
     make ci
 
 It checks that the vectors are current, runs the model's self-checks and
-every testbench run on the RTL in Poppy, runs the runs outside each design
+every testbench run on the RTL in the simulator, runs the runs outside each design
 list on the RTL in Verilator too and on the synthesized netlist in both
 simulators, checks that ``size_step`` fails on release 2.0's RTL under the
 derivative's bound, runs the bench on each STATUS mutant and on the band

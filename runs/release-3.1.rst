@@ -9,10 +9,10 @@ From a clean clone of it, with an empty build folder, ``make signoff
 SIGNOFF_FLAGS=--release`` made the Liberty copies, built both
 configurations side by side to GDS, passed the project's own checks on each
 (those of release 3.0, and the runs outside the design list on the final
-netlist in Poppy and in Verilator from two random starts and all ones) and
+netlist in the simulator and in Verilator from two random starts and all ones) and
 ran sign-off with the release bars on 7 threads for each. The make run took
 38 minutes. CI (``.ci/run``) on another clean clone of b0a2c75 with an
-empty HOME passed in 728 s; it ran ``size_step`` on the RTL in Poppy and
+empty HOME passed in 728 s; it ran ``size_step`` on the RTL in the simulator and
 Verilator and on each synthesized netlist in both.
 
 The last lines of the two sign-off runs::
@@ -70,8 +70,8 @@ Fetch gap workload                 27.91               32.00
 =================================  ==================  ==================
 
 The derivative's branch figure rose from 98.87% to 98.88%. The
-``size_step`` figures are the same on the RTL (Poppy and Verilator) and on
-the final netlist (Poppy, and Verilator from each start); the derivative's
+``size_step`` figures are the same on the RTL (the simulator and Verilator) and on
+the final netlist (the simulator, and Verilator from each start); the derivative's
 run checks its bound of two cycles before the second and third 32x32
 blocks and passes. The fast configuration's mutant #19 survived as in
 release 3.0 (a blend lane's sum bit 4 stuck at 1), and #22 is left
