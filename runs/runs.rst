@@ -104,6 +104,7 @@ release-3.1  b0a2c75   sign-off     +23.8   0      +12.3   --        0      11,0
 compact-1    ba9762e   sign-off     +22.9   0      +12.3   0         0      10,760.0    62.2%
 signoff-15   9bd235c   sign-off     +22.9   0      +12.3   --        0      10,760.0    62.2%
 release-4.0  864abd7   sign-off     +22.9   0      +12.3   --        0      10,760.0    62.2%
+power-3      ce2a230   drop         --      --     --      --        --     --          --
 ===========  ========  ===========  ======  =====  ======  ========  =====  ==========  ======
 
 (a) A trial global route, not a stage of the flow.
@@ -229,5 +230,6 @@ route-15-18, signoff-6-7, release-1.3, eco-2-5 (with signoff-8),
 release-1.4, mutants-3, synth-4, route-19-20 (with timing-1 and place-4),
 signoff-9-10, release-2.0, views-3 and route-21-27 (with synth-5, place-5,
 signoff-11 to signoff-13 and mutants-4), route-28 (with signoff-14),
-release-3.0, mutants-5, views-4, release-3.1, compact-1 (with signoff-15) and release-4.0, with the release history
-in releases.rst, in this folder.
+release-3.0, mutants-5, views-4, release-3.1, compact-1 (with
+signoff-15), release-4.0 and power-3, with the release history in
+releases.rst, in this folder.
