@@ -265,14 +265,14 @@ The block accepts one candidate beat in every cycle, which is 32 pixels per
 cycle. Back-to-back 16x16 candidates therefore take 8 cycles each. The rate
 holds from a block's last beat to the next block's first beat when, at the
 edge that accepts the last beat, the next block's last prediction word was
-written at least one edge earlier and its header has been sequenced (section
-2.1). Otherwise ``cand_ready`` falls between blocks until the next block is
-current.
+written at least one edge earlier and its header has been sequenced, and no
+other case of section 2.1 holds. Otherwise ``cand_ready`` is 0 between
+blocks while a case of section 2.1 holds.
 
-With both senders offering a beat in every cycle that their rules allow,
-release 2.0 keeps the rate over blocks of one size with two or more
-candidates of 16x16 or 32x32 and with four or more of 8x8. Among 8x8
-blocks of four or more candidates, a block of three still keeps the rate
+With both senders offering a beat in every cycle that their rules allow and
+``res_ready`` at 1, release 2.0 keeps the rate over blocks of one size with
+two or more candidates of 16x16 or 32x32 and with four or more of 8x8. Among
+8x8 blocks of four or more candidates, a block of three still keeps the rate
 into the next block, but the block after one of one to three candidates
 keeps it only with six or more. Back-to-back 8x8 blocks of two or three
 candidates lose cycles between blocks. The derivative's rule is given in
@@ -536,7 +536,8 @@ after the write response, takes the new value.
 The registers are reached over AXI4-Lite on ``cfg_clk``. Addresses are byte
 addresses of 32-bit words. The slave takes a write when both its address and
 its data have arrived, in either order, at the later of the two transfer
-edges, and answers each request with one response.
+edges, which is the edge at which the write is transferred (section 6.1),
+and answers each request with one response.
 
 .. list-table:: Register map
    :header-rows: 1
