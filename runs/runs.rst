@@ -105,6 +105,7 @@ compact-1    ba9762e   sign-off     +22.9   0      +12.3   0         0      10,7
 signoff-15   9bd235c   sign-off     +22.9   0      +12.3   --        0      10,760.0    62.2%
 release-4.0  864abd7   sign-off     +22.9   0      +12.3   --        0      10,760.0    62.2%
 power-3      ce2a230   drop         --      --     --      --        --     --          --
+release-4.1  f47f6dd   sign-off     +22.9   0      +12.3   --        0      10,760.0    62.2%
 ===========  ========  ===========  ======  =====  ======  ========  =====  ==========  ======
 
 (a) A trial global route, not a stage of the flow.
@@ -231,5 +232,6 @@ release-1.4, mutants-3, synth-4, route-19-20 (with timing-1 and place-4),
 signoff-9-10, release-2.0, views-3 and route-21-27 (with synth-5, place-5,
 signoff-11 to signoff-13 and mutants-4), route-28 (with signoff-14),
 release-3.0, mutants-5, views-4, release-3.1, compact-1 (with
-signoff-15), release-4.0 and power-3, with the release history in
+signoff-15), release-4.0, power-3 and release-4.1, with the release
+history in
 releases.rst, in this folder.
