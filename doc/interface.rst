@@ -248,9 +248,14 @@ still ends where its header says.
   edge (16x16) after the edge that accepts the block's above beat, and a
   32x32 block's words always take longer. In release 2.0 each motion store
   entry that a later block writes before the block's sequencer walk has read
-  its entries adds one cycle. A walk starts only while fewer plans and walks
-  are in progress than the plan queue holds (two in release 2.0, four in the
-  derivative).
+  its entries adds one cycle. In the derivative the walks' reads go first, so
+  a block's entries wait while the previous block's walk reads, and its
+  sequencing ends no earlier than the 7th edge (8x8) or the 13th edge
+  (16x16) after the previous block's, or the 6th or the 12th if its above
+  beat was accepted 7 or 9 edges or more before the previous block's
+  sequencing ended. A walk starts only while fewer plans and walks are in progress than
+  the plan queue holds (two in release 2.0, four in the derivative), and
+  after a walk that waited for room the next one can end sooner.
 - The first beat of a block whose size differs from the previous block's
   size is waiting. That beat is accepted no earlier than 8 cycles after the
   previous block's last beat, so that the transpose array is read out before
@@ -273,10 +278,10 @@ With both senders offering a beat in every cycle that their rules allow and
 ``res_ready`` at 1, release 2.0 keeps the rate over blocks of one size with
 two or more candidates of 16x16 or 32x32 and with four or more of 8x8. Among
 8x8 blocks of four or more candidates, a block of three still keeps the rate
-into the next block, but the block after one of one to three candidates
-keeps it only with six or more. Back-to-back 8x8 blocks of two or three
-candidates lose cycles between blocks. The derivative's rule is given in
-section 9.
+into the next block, but the block after one of one or two candidates keeps
+it only with seven or more, and the block after one of three only with six
+or more. Back-to-back 8x8 blocks of two or three candidates lose cycles
+between blocks. The derivative's rule is given in section 9.
 
 A candidate's result is transferred no more than 24 cycles after the edge
 that accepts its last beat, counting that edge as cycle 0, provided
@@ -725,6 +730,7 @@ Item                     Release 2.0                      Derivative
 ``ID`` (0x000)           0x4B434F31                       0x4B434F44
 Prediction buffer        two blocks                       four blocks
 Slot of block k's words  the slot freed by block k-2      the slot freed by block k-4
+Motion store's port      entry writes go first            walk reads go first
 Throughput rule          the next block (section 2.2)     a window of blocks (below)
 =======================  ===============================  ===============================
 
@@ -734,21 +740,23 @@ are stored, the oldest of which is being scored. The sender's two rules of
 section 3.1 and the motion store of 16 blocks are unchanged, and so is the
 order in which words are matched to blocks.
 
-Throughput: a sender that offers its next beat in every cycle, except in
-the pauses it takes, keeps one candidate beat a cycle over blocks i to k
-when block i's first word waits for its slot, after it the port holds back
-no beat but a word waiting for its slot, and for every j and m with i <= j
-<= m <= k the cycles from block j's first word to the end of block m's load
+Throughput: a sender that offers its next beat in every cycle, except in the
+pauses it takes, keeps one candidate beat a cycle over blocks i to k when
+block i's first word waits for its slot and, for every j and m with i <= j
+<= m <= k, the cycles from block j's first word to the end of block m's load
 number no more than the candidate cycles of blocks j-3 to m-1, less two. The
-cycles count the words, the motion beats between them and the pauses. Block
-m's load ends at its last word or, where that is later, at the 9th cycle
-(8x8) or the 15th cycle (16x16) after its above beat, the sequencing of
-section 2.1, with the above beat taken as sent two beats before the first
-word where j = m. The rule is sufficient, not necessary, and holds for
-blocks of one size (Kingcup-OBMC specification, section 12.3, which also
-gives release 2.0's form of it). Blocks of 16x16 with two candidates keep the rate with a
-pause of 16 cycles after every fourth block. Back-to-back 8x8 blocks of two
-candidates lose cycles between blocks, as in release 2.0.
+count takes every cycle, pauses included, except those in which the port
+holds a beat back because a word waits for its slot, and beats sent before
+block j's first word count at the cycles in which they were sent. Block m's
+load ends at its last word or, where that is later, at the end of its
+sequencing (section 2.1): the 8th cycle (8x8) or the 14th cycle (16x16)
+after its left beat, or the 7th or the 13th cycle after the end of block
+m-1's sequencing, whichever is later. The rule is sufficient, not necessary,
+and holds for blocks of one size (Kingcup-OBMC specification, section 12.3,
+which also gives release 2.0's form of it). Blocks of 16x16 with two
+candidates keep the rate with a pause of 16 cycles after every fourth block.
+Back-to-back 8x8 blocks of two candidates lose cycles between blocks, as in
+release 2.0.
 
 A core reset drops the words of all four slots and the beat in the holding
 register, as it does in release 2.0.

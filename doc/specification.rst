@@ -305,9 +305,12 @@ Block    Beats per candidate   Neighbour beats      Motion accesses   Full rate 
 An 8x8 block's above beat follows the words of the block before it, which
 wait for the slot freed by the block two before, so its 11 edges of
 sequencing must fit within the candidate cycles of the two blocks before it.
-Blocks of three 8x8 candidates lose cycles between blocks, and the block
-after an 8x8 block of one to three candidates keeps the rate only with six
-or more. A 16x16 block of two candidates keeps the store busy in 12 of its
+Blocks of three 8x8 candidates lose cycles between blocks. The block after
+an 8x8 block of one or two candidates keeps the rate only with seven or
+more, and the block after one of three only with six or more: after a short
+block the words of the block two later need not wait for their slot, so the
+motion beats behind them are written before that block's walk reads its
+entries. A 16x16 block of two candidates keeps the store busy in 12 of its
 16 cycles, and motion beats may arrive up to 16 blocks ahead, which lets the
 store work ahead on writes.
 
@@ -1960,25 +1963,33 @@ beat if its last word was written at least one edge earlier and its header
 has been sequenced by then, which ends no earlier than the 11th edge (8x8)
 or the 17th edge (16x16) after the edge that accepts its above beat. In
 release 2.0, whose motion writes go first on the motion store's port, each
-entry that a later block writes before the block's walk has read its
-entries adds one edge. A 32x32 block's words take longer than its
-sequencing.
+entry that a later block writes before the block's walk has read its entries
+adds one edge. In the derivative, whose walks' reads go first, the block's
+entries wait while the previous block's walk reads, so its sequencing ends
+no earlier than the 7th edge (8x8) or the 13th edge (16x16) after the
+previous block's, or the 6th or the 12th where its above beat was accepted 7
+or 9 edges or more before that (Kingcup-OBMC interface, section 2.1). A
+32x32 block's words take longer than its sequencing.
 
 A sender that offers its next beat in every cycle, except in the pauses it
 takes, then keeps one candidate beat a cycle over blocks i to k when block
-i's first word waits for its slot, after it the port holds back no beat but
-a word waiting for its slot (and in release 2.0 a left beat, counted below),
-and for every j and m with i <= j <= m <= k the cycles from block j's first
-word to the end of block m's load number no more than the candidate cycles
-of blocks j-3 to m-1, less two. The cycles count the words, the motion beats
-between them and the pauses. Block m's load ends at its last word or, where
-that is later, at the 9th cycle (8x8) or the 15th cycle (16x16) after its
-above beat, which counts its sequencing, with the above beat taken as sent
-in the cycles just before the first word where j = m. In release 2.0 the
-load's end moves a further bw / 4 cycles for each motion beat of a later
-block sent before it. The rule is sufficient, not necessary, and holds for
-blocks of one size: a size change adds up to 7 cycles at the candidate port
-(section 2.5). With two slots the window is blocks j-1 to m-1.
+i's first word waits for its slot and, for every j and m with i <= j <= m <=
+k, the cycles from block j's first word to the end of block m's load number
+no more than the candidate cycles of blocks j-3 to m-1, less two. The count
+takes every cycle, pauses included, except those in which the port holds a
+beat back because a word waits for its slot, and beats sent before block j's
+first word count at the cycles in which they were sent. Block m's load ends
+at its last word or, where that is later, at the end of its sequencing: the
+8th cycle (8x8) or the 14th cycle (16x16) after its left beat and, in the
+derivative, the 7th or the 13th cycle after the end of block m-1's
+sequencing, whichever is later. Where the interface gives 6 or 12, the rule
+takes 7 or 13, which only makes it stricter. In release 2.0 the load's end
+moves a further bw / 4 cycles for each motion beat of a later block sent
+before it, and each block's motion beats must follow the previous block's
+last word, since a walk that starts earlier can wait for the plan queue of
+two. The rule is sufficient, not necessary, and holds for blocks of one
+size: a size change adds up to 7 cycles at the candidate port (section 2.5).
+With two slots the window is blocks j-1 to m-1.
 
 The fetch gap workload shows the difference. It runs 64 blocks of 16x16
 with two candidates each, back to back, with ``res_ready`` at 1. The
@@ -1986,21 +1997,26 @@ neighbour sender pauses for 16 cycles after every fourth block's last word
 and otherwise sends whenever ``nbr_ready`` allows. Each block takes 16
 cycles of candidate beats and 10 of neighbour load.
 
-- Derivative: the worst window starts at the last block before a pause.
-  Its words, the pause, the next block's above beat and the 15 cycles of its
-  sequencing take 8 + 16 + 1 + 15 = 40 cycles against 4 x 16 - 2 = 62, and
-  each further four blocks add 56 cycles of the sender against 64 of
-  candidates, so the rule holds for every window and the run must measure
-  32 pixels per cycle.
+- Derivative: the worst window starts at the last block before a pause. Its
+  words, the pause, the next block's two motion beats and the 14 cycles of
+  its sequencing take 8 + 16 + 2 + 14 = 40 cycles against 4 x 16 - 2 = 62.
+  Each further four blocks add 64 cycles of candidates and no more than 64
+  of load: the sender's 56 and at most 2 a block in which a motion beat
+  waits while the motion store, at 12 accesses a block, catches up. The
+  sequencing's 13 cycles a block (Kingcup-OBMC interface, section 2.1) add
+  52. So the rule holds for every window and the run must measure 32 pixels
+  per cycle.
 - Release 2.0: the same window takes at least 40 cycles against 2 x 16 - 2 =
   30, so the rule fails after each pause, and the block after the pause
   waits for its sequencing and its last word. The figure that the testbench
   measures is given in section 12.7. It is reported and not bounded.
 
-The rule counts a block's two motion beats as two cycles of the port, which
-the derivative's second staging register makes true (section 12.2). In
-release 2.0 the left beat waits while the above beat's entries are written,
-so its port takes bw / 4 + 1 cycles for the two beats, 5 for a 16x16 block.
+The rule counts the cycles in which a motion beat waits at the port. In the
+derivative the second staging register passes a block's two motion beats in
+two cycles unless the store is still writing earlier blocks' entries
+(section 12.2). In release 2.0 the left beat waits while the above beat's
+entries are written, so its port takes bw / 4 + 1 cycles for the two beats,
+5 for a 16x16 block.
 
 One 8x8 block of one candidate followed by three 32x32 blocks of one
 candidate each, after 16x16 blocks of two, shows the rule's limit. The
