@@ -745,18 +745,18 @@ pauses it takes, keeps one candidate beat a cycle over blocks i to k when
 block i's first word waits for its slot and, for every j and m with i <= j
 <= m <= k, the cycles from block j's first word to the end of block m's load
 number no more than the candidate cycles of blocks j-3 to m-1, less two. The
-count takes every cycle, pauses included, except those in which the port
-holds a beat back because a word waits for its slot, and beats sent before
-block j's first word count at the cycles in which they were sent. Block m's
-load ends at its last word or, where that is later, at the end of its
-sequencing (section 2.1): the 8th cycle (8x8) or the 14th cycle (16x16)
-after its left beat, or the 7th or the 13th cycle after the end of block
-m-1's sequencing, whichever is later. The rule is sufficient, not necessary,
-and holds for blocks of one size (Kingcup-OBMC specification, section 12.3,
-which also gives release 2.0's form of it). Blocks of 16x16 with two
-candidates keep the rate with a pause of 16 cycles after every fourth block.
-Back-to-back 8x8 blocks of two candidates lose cycles between blocks, as in
-release 2.0.
+count takes every cycle, pauses included, except those before block m's last
+word in which the port holds a beat back because a word waits for its slot,
+and beats sent before block j's first word count at the cycles in which they
+were sent. Block m's load ends at its last word or, where that is later, at
+the end of its sequencing (section 2.1): the 8th cycle (8x8) or the 14th
+cycle (16x16) after its left beat, or the 7th or the 13th cycle after the
+end of block m-1's sequencing, whichever is later. The rule is sufficient,
+not necessary, and holds for blocks of one size (Kingcup-OBMC specification,
+section 12.3, which also gives release 2.0's form of it). Blocks of 16x16
+with two candidates keep the rate with a pause of 16 cycles after every
+fourth block. Back-to-back 8x8 blocks of two candidates lose cycles between
+blocks, as in release 2.0.
 
 A core reset drops the words of all four slots and the beat in the holding
 register, as it does in release 2.0.

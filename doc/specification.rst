@@ -1976,20 +1976,21 @@ takes, then keeps one candidate beat a cycle over blocks i to k when block
 i's first word waits for its slot and, for every j and m with i <= j <= m <=
 k, the cycles from block j's first word to the end of block m's load number
 no more than the candidate cycles of blocks j-3 to m-1, less two. The count
-takes every cycle, pauses included, except those in which the port holds a
-beat back because a word waits for its slot, and beats sent before block j's
-first word count at the cycles in which they were sent. Block m's load ends
-at its last word or, where that is later, at the end of its sequencing: the
-8th cycle (8x8) or the 14th cycle (16x16) after its left beat and, in the
-derivative, the 7th or the 13th cycle after the end of block m-1's
-sequencing, whichever is later. Where the interface gives 6 or 12, the rule
-takes 7 or 13, which only makes it stricter. In release 2.0 the load's end
-moves a further bw / 4 cycles for each motion beat of a later block sent
-before it, and each block's motion beats must follow the previous block's
-last word, since a walk that starts earlier can wait for the plan queue of
-two. The rule is sufficient, not necessary, and holds for blocks of one
-size: a size change adds up to 7 cycles at the candidate port (section 2.5).
-With two slots the window is blocks j-1 to m-1.
+takes every cycle, pauses included, except those before block m's last word
+in which the port holds a beat back because a word waits for its slot, and
+beats sent before block j's first word count at the cycles in which they
+were sent. Block m's load ends at its last word or, where that is later, at
+the end of its sequencing: the 8th cycle (8x8) or the 14th cycle (16x16)
+after its left beat and, in the derivative, the 7th or the 13th cycle after
+the end of block m-1's sequencing, whichever is later. Where the interface
+gives 6 or 12, the rule takes 7 or 13, which only makes it stricter. In
+release 2.0 the load's end moves a further bw / 4 cycles for each motion
+beat of a later block sent before it, and each block's motion beats must
+follow the previous block's last word, since a walk that starts earlier can
+wait for the plan queue of two. The rule is sufficient, not necessary, and
+holds for blocks of one size: a size change adds up to 7 cycles at the
+candidate port (section 2.5). With two slots the window is blocks j-1 to
+m-1.
 
 The fetch gap workload shows the difference. It runs 64 blocks of 16x16
 with two candidates each, back to back, with ``res_ready`` at 1. The
