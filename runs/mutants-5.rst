@@ -132,3 +132,14 @@ repeats each last band in the next cycle, and ``make status-mutants``
 requires the ``sizes`` run to fail on it with the assertion's message; it
 did. The assertion does not prove the mutant equivalent for every input,
 only on the bench's traffic.
+
+5 Tried again
+=============
+
+On commit 4483bf1 (the RTL of release 4.1), with signoff 1.6d, ``signoff
+run ... --only mutants -j 4`` was run once for each of the fast and the
+compact configurations, each with a folder of its own. Both gave the same
+result as above: 28 of 30 caught (93.3%), #19 survived and #22 survived,
+control mutants 100%. The proof of #22 was still at frame 18 when it
+stopped, at 17.8 s (fast) and 18.3 s (compact) by its own log. Both
+``tool:`` rows in ``signoff/pending`` stand.
