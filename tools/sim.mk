@@ -39,6 +39,8 @@ $(SIM_DIR)/sources.f: $(SIM_SOURCES) FORCE
 
 # A run passes when the simulator exits 0 and the last line of the bench is
 # BENCH PASS. Verilator's own closing report lines start with "- ".
+# A run whose name ends in _tb is a bench of its own, run with that top and
+# no test plusarg (Poppy only).
 # $(call sim_check,run,log)
 define sim_check
 if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $(2) | tail -n 1)" = "BENCH PASS" ]; then \
@@ -53,8 +55,9 @@ sim: $(SIM_DIR)/sources.f
 	for run in $(SIM_RUNS); do \
 	  log=$(SIM_DIR)/poppy_$$run.log; \
 	  start=$$(date +%s%N); \
-	  poppy sim -f $(SIM_DIR)/sources.f --top $(BENCH_TOP) --seed $(SIM_SEED) \
-	    --cache $(SIM_DIR)/poppy +test=$$run $(SIM_PLUSARGS) +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	  case $$run in *_tb) top=$$run; test= ;; *) top=$(BENCH_TOP); test=+test=$$run ;; esac; \
+	  poppy sim -f $(SIM_DIR)/sources.f --top $$top --seed $(SIM_SEED) \
+	    --cache $(SIM_DIR)/poppy $$test $(SIM_PLUSARGS) +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
 	  status=$$?; milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  $(call sim_check,$$run,$$log); \
 	done; \
