@@ -623,6 +623,12 @@ status-mutants:
 	echo "$$caught of $$total mutants caught, $$survived survived"; \
 	[ $$caught -eq $$total ]
 
+# A configuration reset with the three error bits of STATUS set must leave
+# them set. The bench of its own, tb/cfg_reset_status_tb.sv, runs on the RTL;
+# status-mutants shows it failing on tests/cases/status_mutants/cfg_reset_clears.patch.
+cfg-reset-status:
+	$(MAKE) --no-print-directory sim SIM_RUNS=cfg_reset_status_tb SIM_DIR=$(BUILD_ROOT)/cfg-reset-status
+
 # The target must fail on the late mutant with its patch emptied and on a
 # patch that edits only a comment, which it must report as survived.
 STATUS_BAD_DIR := $(BUILD_ROOT)/status-mutants-bad
@@ -641,7 +647,7 @@ status-mutants-bad:
 	grep -E '^late +NO CHANGE' $(STATUS_BAD_DIR)/status.log
 	grep -E '^comment_only +SURVIVED' $(STATUS_BAD_DIR)/status.log
 
-.PHONY: status-mutants status-mutants-bad
+.PHONY: status-mutants status-mutants-bad cfg-reset-status
 
 # The simulation targets, sim among them, come from the testbench's include.
 -include tools/sim.mk
@@ -663,7 +669,8 @@ all: synth gds equiv
 # configuration's: in ci it runs its own layout through placement and the
 # checks of that layout only.
 CI_SHARED       := cases model-test size-step-bad
-CI_STEPS_ALL    := sim outside-runs-rtl netlist-runs-synth status-mutants status-mutants-bad signoff-function \
+CI_STEPS_ALL    := sim outside-runs-rtl netlist-runs-synth cfg-reset-status status-mutants status-mutants-bad \
+                   signoff-function \
                    ci-flow check-floorplan check-floorplan-bad spare-check-placed spare-check-bad \
                    scan-sim scan-sim-bad xcheck xcheck-bad vt-share vt-share-bad equiv early
 CI_STEPS_LAYOUT := ci-flow check-floorplan check-floorplan-bad spare-check-placed spare-check-bad \

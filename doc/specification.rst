@@ -970,6 +970,10 @@ Check                          Measures                                         
 Scan shift simulation          a pattern shifted through each of the 25 chains in the     final netlist
                                simulator, against the chain's length
 Four-state reset simulation    no control output unknown after either reset               RTL and netlists
+Configuration reset STATUS     the three error bits of ``STATUS``, set by the errors      RTL, CI
+                               vectors, a wrong ``cand_block_end`` and a stray word,
+                               kept through a configuration reset (interface, section
+                               8), in a bench of its own
 Clock skew and insertion       skew and insertion delay of both clocks                    clock tree, final
 SLVT share                     SLVT cells as a share of all cells                         final netlist
 Floorplan and scan             utilization, keep-outs, pin sides, macro orientation,      placed design, CI
