@@ -18,8 +18,10 @@ It checks that the vectors are current, runs the model's self-checks and
 every testbench run on the RTL in the simulator, runs the runs outside each design
 list on the RTL in Verilator too and on the synthesized netlist in both
 simulators, checks that ``size_step`` fails on release 2.0's RTL under the
-derivative's bound, runs the bench on each STATUS mutant and on the band
-spacing variant, which must fail,
+derivative's bound, runs a bench of its own that takes a configuration
+reset with the three error bits of ``STATUS`` set on the RTL, runs the
+benches on each STATUS mutant and on the band spacing variant, which must
+fail,
 runs sign-off on the sources (design rules, testbench, coverage and
 mutants), runs the flow through placement with its checks,
 checks the placed design against the floorplan and scan targets, shifts a
